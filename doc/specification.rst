@@ -1,0 +1,494 @@
+.. ---------------------------------------------------------------------------
+.. specification.rst  design specification of the toe block
+.. ---------------------------------------------------------------------------
+
+==========================
+Stawell-TOE specification
+==========================
+
+1. Design
+=========
+
+Stawell-TOE (``toe``) is the initiator-side RapidIO transaction ordering engine of the
+payload DSP. It turns AXI4 reads and writes into RapidIO NREAD, NWRITE_R and SWRITE
+request packets, sends them to the neighboring PHY block on a 64-bit packet interface,
+matches the returning RESPONSE packets, and returns read data and write responses to
+each AXI ID in request order. It is one flat hardened block in IHP SG13G2 on the
+restricted cell list, clocked at 137 MHz (7.299 ns), with eight SRAM macros.
+
+What is seen at the ports and registers is given in the *Stawell-TOE interface
+datasheet*. This document gives the units, pipelines, memories, clocking, floorplan and
+budgets. *N* stands for ``PENDING_ENTRIES`` (package ``toe_pkg``, default 48, range 32
+to 64).
+
+2. Units
+========
+
+Each unit is one module. Table 2-1 lists them.
+
+===================  ==================================================================
+Module               Function
+===================  ==================================================================
+``toe``              Top level: ports, reset synchronizers, payload macros, unit wiring
+``toe_axi_if``       Two-entry skid registers of the five AXI channels
+``toe_request``      AW/AR selection, windows, splitting, W to payload, R0 and R2
+``toe_order``        Pending-entry flops, the one-cycle hazard check (R1), ages, tags
+``toe_sched``        Four queues in the header macro, head registers, credits, TX build
+``toe_response``     RX parse, table read, read-buffer write, per-ID lists, R and B
+``toe_regs``         Registers, windows, counters, timeout status, tick, quarantine, irq
+``toe_apb``          APB slave in ``pclk`` and the handshake into ``clk``
+``toe_sram_table``   Wrapper of the 64x64 single-port table macro
+``toe_sram_header``  Wrapper of the 256x64 single-port header macro
+``toe_sram_2p``      Wrapper of one 256x32 two-port macro
+``toe_clock_gate``   Wrapper of ``sg13g2_slgcp_1``
+``toe_sync``         Two-flop synchronizer
+``toe_reset_sync``   Reset synchronizer, asynchronous assertion, with test bypass
+===================  ==================================================================
+
+Every SRAM wrapper registers the macro's DOUT in a flop with no logic between, so a read
+issued in cycle *c* gives data in a flop at the end of cycle *c* + 1. ``A_DLY`` and
+``B_DLY`` are tied to 1 and the BIST pins are tied inactive.
+
+3. Request pipeline
+===================
+
+3.1 Stages
+----------
+
+A piece passes four stages, one cycle each.
+
+=====  ===========================================================================
+Stage  Work
+=====  ===========================================================================
+R0     ``toe_request`` selects a piece of the write side or the read side, looks up
+       the window, applies the posted-write floor, and registers the flow key, the
+       signature and the piece's fields
+R1     ``toe_order`` compares the piece with every pending entry and with the piece in
+       W, finds the lowest free tag (excluding the tag in W), and registers one hold
+       bit, the tag and its next generation
+R2     If not held and the table port is granted, the piece is allocated:
+       ``toe_request`` writes the table row and the header entry, and tells
+       ``toe_response`` to append the tag to its ID list
+W      ``toe_order`` writes the pending entry and the allocation bit from its W
+       register; they are visible to the check from the next cycle
+=====  ===========================================================================
+
+R0 launches a piece at most every second cycle, so R1 of a piece coincides with W of the
+piece before it. That is the previous-cycle correction: R1 sees the W piece as pending
+and its tag as taken. A piece leaves R2 at most every second cycle, which is the header
+rate of one every two cycles.
+
+A held piece returns to its side and is launched again later. R0 alternates between the
+write side and the read side when both have a piece, and after a hold the other side
+goes first, so a held read does not stop writes and the reverse. Pieces of one side keep
+their order. While R2 waits for the table port, R1 and R0 wait too, and R1 repeats its
+check every cycle.
+
+Completion and a check in the same cycle use the entry's state before completion. This
+can only add a hold for one more round, never remove one.
+
+3.2 Write side
+--------------
+
+AW requests wait in a queue of four. W beats of the head AW are written into payload
+slots: the slot is taken at the block's first beat and the beat is written with its
+byte mask. A byte-strobe mask of 64 bits is collected for the block being filled. When
+the burst's last beat in the block arrives, the block record (slot, mask, first and last
+doubleword, AW fields, first and last block of the burst) enters a queue of two block
+records, and the piece generator cuts it into pieces (section 3.2 of the interface
+datasheet) one piece per launch. ``axi_wready`` is low while no slot is free or the block
+queue is full. W beats of a burst through a disabled window, or of a FIXED or WRAP
+burst, are taken and dropped without a slot, and one local piece follows the last beat.
+
+3.3 Read side
+-------------
+
+AR requests wait in a queue of four and are cut into one piece per block.
+
+3.4 Posted-write floor
+----------------------
+
+``toe_request`` keeps for each window a floor valid bit and a floor queue. An SWRITE
+allocated in R2 sets the floor of its window to the lower of its queue and the current
+floor. R0 computes a piece's queue as the lower of its requested queue and its window's
+floor, including a floor set in the same cycle. When an allocated non-posted piece is in
+the floor's queue of its window, a fence bit is kept for its tag. When that piece's
+response is matched (DONE or ERROR) and the floor still has that queue, the floor is
+cleared.
+
+4. Ordering unit
+================
+
+Each entry *t* holds these fields in flops.
+
+============  =====  ===================================================================
+Field         Bits   Meaning
+============  =====  ===================================================================
+allocated     1      Tag taken, from W until release
+quarantine    1      Tag timed out, out of allocation for one more timeout period
+pending       1      Pending for ordering, from W until complete
+waiting       1      Sent and waiting for its response
+kind          2      NREAD, NWRITE_R, SWRITE or local
+generation    2      Advances at each allocation
+destination   8      Flow key
+queue         2      Flow key
+signature     20     Block signature
+channel       1      Write side (0) or read side (1)
+burst         1      Belongs to the current burst of its side
+age           2      Ticks since sent, or since timeout in quarantine
+============  =====  ===================================================================
+
+A piece in R1 hits entry *t* when *t* is pending and either its flow key equals the
+piece's, or its destination and signature equal the piece's, except when the piece is not
+the first of its burst and *t* has the piece's side and its burst bit set. The burst bits
+of a side are cleared when the first piece of a new burst of that side is written in W.
+Local pieces are never held by hits and never pending.
+
+At each tick the age of a waiting or quarantined entry advances. A waiting entry whose age
+is 3 at a tick times out: pending and waiting clear, quarantine sets, age restarts at 0, and
+a timeout event with the tag is sent to ``toe_response`` (one per cycle, lowest tag first;
+others wait a cycle). A quarantined entry whose age is 3 at a tick leaves quarantine. A tag
+is free when neither allocated nor quarantined.
+
+The check broadcasts 30 key bits to *N* entries, compares them, and reduces *N* + 1 hits to
+one registered hold. The budget at 48 entries is about 1.0 ns for the broadcast, 1.5 ns
+for the compare and 1.0 ns for the OR, within the 6.0 ns left in a stage.
+
+5. Response path
+================
+
+5.1 Stages
+----------
+
+=====  =============================================================================
+Stage  Work
+=====  =============================================================================
+X0     RX input register
+X1     Header decode, match against the entry flops of the tag, table read
+X2     Match result registered, table row captured, first data doubleword written
+X3     Order-list check, read-buffer read address of the first beat
+X4     Read data captured at the macro
+X5     R output register
+=====  =============================================================================
+
+A response whose tag is at the head of its ID's read list gives its first R beat 5 cycles
+after its header beat is registered, against the bound of 7. The read buffer is written
+at the doubleword's index within the piece's aligned region. An R beat never reads a
+doubleword before it is written. Between two pieces that are ready, R waits at most one
+idle cycle.
+
+The table port is shared: a response's X1 read first, then a table read for timeout
+status, then a request's R2 write.
+
+5.2 Lists and write bursts
+--------------------------
+
+For each AXI ID the unit keeps a read list and a write list: a head and a tail per ID and
+a next pointer per tag. Every read piece is appended to its ID's read list at R2. Only the
+first piece of a write burst is appended to the write list. For each such head tag the
+unit keeps the number of pieces not yet complete, a flag that the last piece has been
+allocated, and the worst status. Every write piece names its head tag. A write piece's
+completion decrements its head's count. When the flag is set and the count is zero, the
+burst's B can be sent once the head is first in its list.
+
+A tag is released to ``toe_order`` after the last R beat of a read piece, after the B of a
+write head, and at completion for any other write piece.
+
+6. Scheduler and TX
+===================
+
+The header macro holds four rings of 64 entries, one per queue. The head entry of each
+queue is kept in a register, so strict priority is decided on registers and the macro is
+read only to refill a head. R2 writes have priority on the macro port. At most *N*
+headers exist, so a ring can never overflow.
+
+A packet of queue *q* starts only while the credit count exceeds watermark *q*. The
+credit count starts at 0 after a core reset, rises by one at each ``phy_tx_credit``
+pulse (saturating at 15) and falls by one when a packet's first beat is accepted.
+Payload doublewords are read from the payload macros two cycles ahead of use. When the
+next packet is eligible, it follows the last beat of the previous one without an idle
+cycle. When the PHY accepts a packet's last beat, the scheduler sends a sent event with
+the tag (and whether it was an SWRITE) to ``toe_order`` and ``toe_response``, and for the
+last piece of a block it frees the payload slot.
+
+7. Memories
+===========
+
+All eight memories are IHP SG13G2 macros behind wrappers. Table 7-1 lists them.
+
+===================  ===================================  =====  ===========================================
+Use                  Macro                                Count  Organisation
+===================  ===================================  =====  ===========================================
+Tag context table    RM_IHPSG13_1P_64x64_c2_bm_bist       1      Row *t*, fields in table 7-2
+Queue headers        RM_IHPSG13_1P_256x64_c2_bm_bist      1      Queue *q* at rows 64 *q* to 64 *q* + 63
+Write payload        RM_IHPSG13_2P_256x32_c2_bm_bist      2      256 x 64, row {slot, doubleword}
+Read buffer          RM_IHPSG13_2P_256x32_c2_bm_bist      4      Two banks of 256 x 64, bank *t*[5], row {*t*[4:0], doubleword}
+===================  ===================================  =====  ===========================================
+
+Table 7-2 gives the table row.
+
+=======  =========================================================
+Bits     Field
+=======  =========================================================
+63:60    AXI ID
+59:28    AXI address of the piece's first byte
+27:22    Beats of the piece minus one (reads)
+21:19    AXI size
+18       Last piece of its burst
+17:16    Kind
+15:14    Queue
+13:0     Timestamp (cycle count at R2)
+=======  =========================================================
+
+Table 7-3 gives the header entry.
+
+=======  =========================================================
+Bits     Field
+=======  =========================================================
+63:62    Kind (0 NREAD, 1 NWRITE_R, 2 SWRITE)
+61:54    Transaction ID {generation, tag}
+53:46    Destination ID
+45:15    RapidIO address [33:3]
+14:11    Size field
+10       wdptr
+9:5      Payload slot
+4:2      Doublewords of payload minus one
+1        Last piece of its block
+0        Reserved
+=======  =========================================================
+
+The macros' clock-to-output time is 5.15 to 5.40 ns at the slow corner. With 5% OCV and
+0.22 ns of uncertainty about 1.2 ns remain, so every DOUT bit is captured by the
+wrapper's flop placed at the macro's pins. Addresses and write data have about 5 ns of
+slack.
+
+8. Clocks, resets and modes
+===========================
+
+8.1 Clocks
+----------
+
+``clk`` clocks everything except the APB side of ``toe_apb``, which runs on ``pclk``.
+Clock gates (``toe_clock_gate``, test enable on ``scan_en``) are used on the pending-entry
+array, the order lists and the register file.
+
+8.2 Resets
+----------
+
+Three reset synchronizers are used: ``rst_n`` in ``clk`` (core reset), ``presetn`` in
+``pclk`` (APB side), and ``presetn`` in ``clk`` (core side of the APB handshake). Each
+asserts asynchronously and releases after two edges of its clock. ``test_mode`` bypasses
+them. ``phy_tx_init`` is the inverted output of a flop that the core reset clears and
+that sets in the first cycle after the release.
+
+8.3 APB handshake
+-----------------
+
+An APB access crosses by a request toggle (``pclk``) and an acknowledge toggle (``clk``),
+each through a two-flop synchronizer. The address, write data, direction and the read
+data are held in registers without reset, stable while the toggles cross.
+
+* APB side: in an access with the bridge ready and no access in flight, the held registers
+  are loaded and the request toggle flips. The access completes when the synchronized
+  acknowledge equals the request toggle, with the held read data and error. If the bridge
+  becomes not ready while the access waits, it completes with PSLVERR.
+* Core side: when the synchronized request differs from the last seen toggle, the access
+  is executed on ``toe_regs`` in one cycle, the read data and error are held, and then the
+  acknowledge toggle is set equal to the request.
+* Bridge ready: the core side clears its ready flag while the core reset or its copy of
+  ``presetn`` is asserted. After both have ended it waits until the APB side has
+  reported, through a synchronized echo, that it has seen the flag low and refuses
+  accesses. It then loads the last seen and acknowledge toggles from the synchronized
+  request toggle, without executing anything, and sets the flag. The APB side accepts
+  accesses only while its synchronized copy of the flag is set.
+
+So neither a core reset nor an APB reset alone can repeat or invent an access, whatever
+the number of accesses before it.
+
+8.4 Modes and scan
+------------------
+
+In ``shift`` mode ``scan_en`` and ``test_mode`` are 1 and both clocks run at 25 MHz. Eight
+chains are stitched in layout: chains 0 to 6 hold the ``clk`` flops and chain 7 the
+``pclk`` flops. Scan flops are ``sg13g2_sdfrbpq_2`` and ``sg13g2_sdfrbp_2``, since the
+drive-1 scan flops are excluded. No chain ends on a synchronizer's first stage.
+
+9. Floorplan and power grid
+===========================
+
+The core is a 3:2 rectangle (width by height) sized from 52% utilization. Data flows
+from the north edge (AXI) to the east edge (PHY) and back, so the logic lies in a band
+under the north edge and a strip inside the east edge, and the macros fill the
+southwest with their pins facing the logic.
+
+The macros are placed in four rows of two in the west part of the core, flipped so
+that their pins face north, with channels of about 100 um above each row. From the south:
+the payload pair, read-buffer bank 1, read-buffer bank 0, and the table (west) beside the
+header (east). A strip of 100 um is kept free at the west edge for the APB and scan pins
+and the clock trunk. The PHY pins and their registers lie in the northern 700 um of the
+east edge.
+
+The power grid uses Metal1 followpins, Metal5 horizontal stripes, which also cross the
+macros' supply pins on Metal4, and TopMetal1 vertical stripes. Only the VDD and VSS
+block pins are on TopMetal1. Signal pins are on Metal2 on the north edge and on Metal3 on
+the east and west edges. Nothing is drawn on TopMetal2, and signals route on Metal2 to
+Metal5.
+
+The ``clk`` tree is built from the southwest pin by a trunk of large buffers on Metal4
+and Metal5 to a root near the register centroid, then a balanced tree with at most 8
+sinks for each buffer. The macros' clock pins are on the same tree.
+
+10. Timing budgets
+==================
+
+Table 10-1 gives the budgets.
+
+=======================  ====================================================================
+Item                     Budget
+=======================  ====================================================================
+``clk`` period           7.299 ns; setup uncertainty 0.22 ns, hold 0.05 ns, 5% OCV
+Logic per stage          About 6.0 ns after clock-to-output, setup, uncertainty, OCV, scan mux
+AXI ports                3.3 ns outside, about 3.5 ns inside: every port registered
+PHY ports                2.9 ns outside
+APB ports                10 ns outside, ``pclk`` period 20 ns
+``clk`` insertion        At most 2.7 ns: trunk 0.5 ns, tree and gates 1.9 ns, margin 0.3 ns
+``clk`` skew             At most 0.6 ns, planned 0.3 ns
+Hold buffers             Under 8% of cell area
+Static IR drop           At most 2% on VDD and on VSS
+=======================  ====================================================================
+
+Port delays count from the mean clock arrival at the registers, with a minimum input and
+output delay of 0 ns.
+
+11. Unit interfaces
+===================
+
+All unit signals are in the ``clk`` domain and active high. *T* is the tag width (6),
+*N* is ``PENDING_ENTRIES``. A ``_valid`` signal without a ready is a one-cycle event.
+Arrays are packed, entry *t* in bits [*w* *t* + *w* - 1 : *w* *t*].
+
+11.1 toe_axi_if
+---------------
+
+The unit sits between the ports and the units. Its inner side uses the port names
+without the ``axi_`` prefix (``aw_valid``, ``aw_ready``, ``aw_id``, ``aw_addr``, ``aw_len``,
+``aw_size``, ``aw_burst``, ``aw_cache``, ``aw_qos``; ``w_valid``, ``w_ready``, ``w_data``,
+``w_strb``, ``w_last``; ``ar_*`` as AW without cache; ``b_valid``, ``b_ready``, ``b_id``,
+``b_resp``; ``r_valid``, ``r_ready``, ``r_id``, ``r_data``, ``r_resp``, ``r_last``).
+``aw_*``, ``w_*`` and ``ar_*`` go to ``toe_request``, ``b_*`` and ``r_*`` come from
+``toe_response``. The input ``accept_enable`` (from ``toe_regs``) is low during the
+quarantine: ``axi_awready``, ``axi_arready`` and ``axi_wready`` are then low. Each port
+output comes from a flop, and the ready outputs are flops too.
+
+11.2 toe_request and toe_order
+------------------------------
+
+=========================  =====  ====  ======================================================
+Signal                     Dir    Bits  Meaning
+=========================  =====  ====  ======================================================
+check_valid                R>O    1     A piece is in R1
+check_destination          R>O    8
+check_queue                R>O    2     After the posted-write floor
+check_signature            R>O    20
+check_channel              R>O    1     0 write side, 1 read side
+check_first                R>O    1     First piece of its burst
+check_local                R>O    1     Local piece: no hit, needs only a tag
+check_hold                 O>R    1     Registered at the end of R1: do not allocate
+check_tag                  O>R    T     Registered with the hold: lowest free tag
+check_generation           O>R    2     Registered: the tag's generation after allocation
+alloc_valid                R>O    1     The R2 piece is allocated in this cycle
+alloc_kind                 R>O    2     0 NREAD, 1 NWRITE_R, 2 SWRITE, 3 local
+=========================  =====  ====  ======================================================
+
+``toe_order`` keeps its own R2 copy of the check fields and uses it with ``alloc_valid``.
+``check_tag`` is meaningful only when ``check_hold`` is low.
+
+11.3 toe_order with toe_sched, toe_response and toe_regs
+--------------------------------------------------------
+
+=========================  =====  ====  ======================================================
+Signal                     Dir    Bits  Meaning
+=========================  =====  ====  ======================================================
+sent_valid                 S>O,P  1     PHY accepted the last beat of a request packet
+sent_tag                   S>O,P  T
+sent_posted                S>O,P  1     The packet was an SWRITE: complete now
+complete_valid             P>O,R  1     A response was matched in X2
+complete_tag               P>O,R  T
+complete_error             P>O,R  1     ERROR status
+release_valid              P>O    1     The tag's AXI response is handed over
+release_tag                P>O    T
+timeout_valid              O>P    1     Registered timeout event
+timeout_tag                O>P    T
+entry_waiting              O>P    N     Waiting for a response
+entry_generation           O>P    2N
+entry_destination          O>P    8N
+entry_kind                 O>P    2N
+tick                       G>O    1     Timeout tick
+tags_allocated             O>G    7     Count for STATUS
+=========================  =====  ====  ======================================================
+
+(R ``toe_request``, O ``toe_order``, S ``toe_sched``, P ``toe_response``, G ``toe_regs``.)
+
+11.4 toe_request with toe_response
+----------------------------------
+
+=========================  =====  ====  ======================================================
+Signal                     Dir    Bits  Meaning
+=========================  =====  ====  ======================================================
+table_write_valid          R>P    1     R2 wants the table port
+table_write_grant          P>R    1     Same cycle: the port is free
+table_write_tag            R>P    T
+table_write_data           R>P    64    Table row (table 7-2)
+list_valid                 R>P    1     With ``alloc_valid``
+list_tag                   R>P    T
+list_id                    R>P    4
+list_read                  R>P    1     Read piece
+list_first                 R>P    1     First piece of its burst
+list_last                  R>P    1     Last piece of its burst
+list_head_tag              R>P    T     Write pieces: tag of the burst's first piece
+list_local                 R>P    1     Local piece, complete at once
+list_status                R>P    2     Local piece's response (OKAY, SLVERR, DECERR)
+list_posted                R>P    1     SWRITE: complete at its sent event
+list_beats                 R>P    6     Read pieces: beats minus one
+list_size                  R>P    3     Read pieces: AXI size
+list_address               R>P    6     Read pieces: address of the first byte in the block
+list_region                R>P    3     Read pieces: first doubleword of the NREAD region
+=========================  =====  ====  ======================================================
+
+``toe_request`` also takes ``complete_valid``, ``complete_tag`` and ``complete_error`` for
+the posted-write floor.
+
+11.5 toe_request with toe_sched and the payload macros
+-------------------------------------------------------
+
+=========================  =====  ====  ======================================================
+Signal                     Dir    Bits  Meaning
+=========================  =====  ====  ======================================================
+header_valid               R>S    1     Write a header entry (table 7-3) at R2
+header_queue               R>S    2
+header_data                R>S    64
+slot_free_valid            S>R    1     The last piece of a block was sent
+slot_free                  S>R    5
+payload_write_enable       R>M    1     Port A of both payload macros
+payload_write_address      R>M    8     {slot, doubleword}
+payload_write_data         R>M    64    AXI lane order
+payload_write_mask         R>M    64    Bit mask from the strobes
+payload_read_enable        S>M    1     Port B
+payload_read_address       S>M    8
+payload_read_data          M>S    64    From the wrappers' capture flops, two cycles later
+=========================  =====  ====  ======================================================
+
+11.6 toe_regs
+-------------
+
+``toe_regs`` gives ``source_id`` (8), ``watermark`` (16), ``window_enable`` (16),
+``window_destination`` (128), ``window_high`` (96), ``tick``, ``accept_enable`` and
+``irq``. It takes ``credits`` (4) from ``toe_sched``, ``tags_allocated`` from
+``toe_order``, ``slots_free`` (6) from ``toe_request``, ``sent_valid`` from
+``toe_sched``, and from ``toe_response`` the events ``unexpected_valid``,
+``complete_valid``, ``complete_error``, ``latency_valid`` with ``latency`` (14),
+``timeout_info_valid`` with ``timeout_info_tid`` (8), ``timeout_info_id`` (4),
+``timeout_info_write`` and ``timeout_info_address`` (32), and ``timeout_valid`` from
+``toe_order``. Its access port is ``reg_access``, ``reg_write``, ``reg_address`` (12),
+``reg_write_data`` (32), with ``reg_read_data`` (32) and ``reg_error`` given in the same
+cycle.
