@@ -151,15 +151,20 @@ apb_pslverr     out    1
 Address bits [31:28] of an AXI request select one of 16 outbound windows (register
 ``WINDOW``). An enabled window gives the destination device ID and RapidIO address bits
 [33:28]. The RapidIO address of a byte is ``{ADDR_HIGH, axaddr[27:0]}``. A request
-through a disabled window sends no packet and is answered DECERR in its ID's order.
+through a disabled window sends no packet and is answered DECERR in its ID's order,
+whatever its burst type. Two enabled windows must not give the same destination ID and
+``ADDR_HIGH``, because ordering (section 4) is kept within one window's view of a block
+only.
 
 3.2 Pieces
 ----------
 
 Every burst is cut at 64-byte block boundaries. Each piece is one transaction with one
 tag. Only INCR bursts with ``axsize`` up to 3 are served. A FIXED or WRAP burst sends no
-packet and is answered SLVERR, in its ID's order. ``axsize`` above 3 and a burst that
-crosses a 4 KB boundary are AXI protocol errors, and their outcome is undefined.
+packet and is answered SLVERR, in its ID's order, with one local piece for each block
+that its beats' INCR address sequence would touch. ``axsize`` above 3, a burst that crosses
+a 4 KB boundary, a ``wlast`` on the wrong beat and strobes outside a narrow beat's lanes
+are AXI protocol errors, and their outcome is undefined.
 
 Reads. Each block that a read burst touches becomes one NREAD. The NREAD reads the
 smallest naturally aligned region of 8, 16, 32 or 64 bytes inside the block that holds
@@ -212,8 +217,8 @@ queue. A piece can be moved to a lower queue by the posted-write floor (section 
 --------------
 
 A piece is complete when its response is matched, when it times out, or, for SWRITE,
-when the PHY has accepted its last beat. A DONE response gives OKAY, any other status
-gives SLVERR. A timeout gives SLVERR.
+when the PHY has accepted its last beat. A DONE response gives OKAY. A response with any
+other status is taken as an ERROR response and gives SLVERR. A timeout gives SLVERR.
 
 * A read piece returns its beats on R once it is complete and every earlier read piece
   of the same AXI ID has been returned. The beats of an erroneous piece carry its error
@@ -226,8 +231,9 @@ gives SLVERR. A timeout gives SLVERR.
 ----------------------------
 
 Each piece takes a tag ``t`` (0 to *N* - 1). The RapidIO transaction ID is
-``{generation[1:0], t[5:0]}``. The generation of a tag advances each time the tag is
-allocated, so a duplicate or late response to an earlier use of the tag carries an old
+``{generation[1:0], t[5:0]}``. The generation of a tag is 0 after a core reset and
+advances each time the tag is allocated, so the first transaction ID of tag 0 is 0x40. A
+duplicate or late response to an earlier use of the tag therefore carries an old
 transaction ID.
 
 A tag is allocated from the piece's acceptance until its AXI response has been handed
@@ -238,7 +244,8 @@ one further timeout period, so that its late response finds no waiting transacti
 
 The tag, table row and read-buffer slot of a piece have the same index. The payload of
 a write is held in one of 32 payload slots of 64 bytes, taken at the first W beat of a
-block and freed when the last piece of the block has been sent.
+block and freed when the last piece of the block has been sent, or as soon as the block
+is decided if it gives no packet.
 
 3.6 Response matching
 ---------------------
@@ -476,7 +483,8 @@ PSLVERR or the value of the register it addressed.
 ============
 
 Registers are 32 bits wide at word addresses. An access to an address that is not listed
-completes with PSLVERR, reads 0 and has no effect. Counters are 32 bits, wrap, and are
+completes with PSLVERR, reads 0 and has no effect. A write to a read-only register is
+ignored without PSLVERR. Counters are 32 bits, wrap, and are
 cleared by any write. Reserved bits read 0.
 
 =========  ======================  ======  ============  ===========================================

@@ -202,7 +202,10 @@ queue is kept in a register, so strict priority is decided on registers and the 
 read only to refill a head. R2 writes have priority on the macro port. At most *N*
 headers exist, so a ring can never overflow.
 
-A packet of queue *q* starts only while the credit count exceeds watermark *q*. The
+The scheduler starts the packet of the highest queue that has a head and whose
+watermark the credit count exceeds, so a higher queue held by its watermark does not stop
+a lower one. A packet of queue *q* starts only while the credit count exceeds watermark
+*q*. The
 credit count starts at 0 after a core reset, rises by one at each ``phy_tx_credit``
 pulse (saturating at 15) and falls by one when a packet's first beat is accepted.
 Payload doublewords are read from the payload macros two cycles ahead of use. When the
