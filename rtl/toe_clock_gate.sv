@@ -1,0 +1,21 @@
+// ----------------------------------------------------------------------------
+// toe_clock_gate.sv  latch-based clock gate with scan enable
+// ----------------------------------------------------------------------------
+
+module toe_clock_gate
+  import toe_pkg::*;
+(
+  input  logic clk,
+  input  logic enable,
+  input  logic test_enable,
+  output logic gated_clk
+);
+
+  sg13g2_slgcp_1 u_gate (
+    .CLK  (clk),
+    .GATE (enable),
+    .SCE  (test_enable),
+    .GCLK (gated_clk)
+  );
+
+endmodule
