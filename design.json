@@ -47,13 +47,28 @@
   "bench": {
     "top": "toe_tb",
     "files": [
+      "tb/toe_tb_pkg.sv",
+      "tb/toe_tb_axi.sv",
+      "tb/toe_tb_apb.sv",
+      "tb/toe_tb_phy.sv",
+      "tb/toe_tb_scoreboard.sv",
       "tb/toe_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=flow",
+      "+test=writes",
+      "+test=tags",
+      "+test=errors",
+      "+test=priority",
+      "+test=core_reset",
+      "+test=apb",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3"
     ]
   },
   "spec": "doc/specification.rst",

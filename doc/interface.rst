@@ -17,8 +17,8 @@ the pieces. Read data and write responses are returned to each AXI ID in the ord
 which its requests were accepted. Registers are reached over APB in the ``pclk``
 domain.
 
-All sizes below are for the default build, ``PENDING_ENTRIES`` = 48. The symbol *N*
-stands for ``PENDING_ENTRIES``.
+All sizes below are for the build as signed off, ``PENDING_ENTRIES`` = 32, which
+``CONFIG`` reports. The symbol *N* stands for ``PENDING_ENTRIES``.
 
 2. Ports
 ========
@@ -161,8 +161,8 @@ only.
 
 Every burst is cut at 64-byte block boundaries. Each piece is one transaction with one
 tag. Only INCR bursts with ``axsize`` up to 3 are served. A FIXED or WRAP burst sends no
-packet and is answered SLVERR, in its ID's order, with one local piece for each block
-that its beats' INCR address sequence would touch. ``axsize`` above 3, a burst that crosses
+packet and is answered SLVERR, in its ID's order, through one local piece (such bursts
+have at most 16 beats). ``axsize`` above 3, a burst that crosses
 a 4 KB boundary, a ``wlast`` on the wrong beat and strobes outside a narrow beat's lanes
 are AXI protocol errors, and their outcome is undefined.
 
@@ -491,7 +491,7 @@ cleared by any write. Reserved bits read 0.
 Address    Name                    Access  Reset         Fields
 =========  ======================  ======  ============  ===========================================
 0x000      ID                      RO      0x544F_0100   Block identifier and version
-0x004      CONFIG                  RO      0x0000_2030   [6:0] PENDING_ENTRIES, [13:8] payload slots
+0x004      CONFIG                  RO      0x0000_2020   [6:0] PENDING_ENTRIES, [13:8] payload slots
 0x008      SOURCE_ID               RW      0x0000_0000   [7:0] own device ID
 0x00C      TIMEOUT                 RW      0x0000_03FF   [19:0] PRESCALE
 0x010      WATERMARK               RW      0x0000_0123   [3:0] queue 0, [7:4] queue 1, [11:8] queue 2, [15:12] queue 3

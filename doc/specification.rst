@@ -18,8 +18,8 @@ restricted cell list, clocked at 137 MHz (7.299 ns), with eight SRAM macros.
 
 What is seen at the ports and registers is given in the *Stawell-TOE interface
 datasheet*. This document gives the units, pipelines, memories, clocking, floorplan and
-budgets. *N* stands for ``PENDING_ENTRIES`` (package ``toe_pkg``, default 48, range 32
-to 64).
+budgets. *N* stands for ``PENDING_ENTRIES`` (package ``toe_pkg``, range 32 to 64). It is
+set to 32, the value nearest the planned 31,000 cells as placed (section 12).
 
 2. Units
 ========
@@ -81,8 +81,9 @@ rate of one every two cycles.
 A held piece returns to its side and is launched again later. R0 alternates between the
 write side and the read side when both have a piece, and after a hold the other side
 goes first, so a held read does not stop writes and the reverse. Pieces of one side keep
-their order. While R2 waits for the table port, R1 and R0 wait too, and R1 repeats its
-check every cycle.
+their order. R1 and R2 share one piece register. While R2 waits for the table port, R0
+launches nothing, and the check made in R1 stays valid because no other piece can be
+allocated meanwhile and completions only remove hits.
 
 Completion and a check in the same cycle use the entry's state before completion. This
 can only add a hold for one more round, never remove one.
@@ -185,11 +186,11 @@ status, then a request's R2 write.
 
 For each AXI ID the unit keeps a read list and a write list: a head and a tail per ID and
 a next pointer per tag. Every read piece is appended to its ID's read list at R2. Only the
-first piece of a write burst is appended to the write list. For each such head tag the
-unit keeps the number of pieces not yet complete, a flag that the last piece has been
-allocated, and the worst status. Every write piece names its head tag. A write piece's
-completion decrements its head's count. When the flag is set and the count is zero, the
-burst's B can be sent once the head is first in its list.
+first piece of a write burst is appended to the write list. Every write piece names its
+head tag and keeps an outstanding bit until it is complete. For each head the unit keeps a
+flag that the burst's last piece has been allocated and the worst status. Once per cycle
+one closed head is checked against the outstanding bits of all pieces that name it, and
+when none is left the burst's B can be sent as soon as the head is first in its list.
 
 A tag is released to ``toe_order`` after the last R beat of a read piece, after the B of a
 write head, and at completion for any other write piece.
@@ -225,7 +226,7 @@ Use                  Macro                                Count  Organisation
 Tag context table    RM_IHPSG13_1P_64x64_c2_bm_bist       1      Row *t*, fields in table 7-2
 Queue headers        RM_IHPSG13_1P_256x64_c2_bm_bist      1      Queue *q* at rows 64 *q* to 64 *q* + 63
 Write payload        RM_IHPSG13_2P_256x32_c2_bm_bist      2      256 x 64, row {slot, doubleword}
-Read buffer          RM_IHPSG13_2P_256x32_c2_bm_bist      4      Two banks of 256 x 64, bank *t*[5], row {*t*[4:0], doubleword}
+Read buffer          RM_IHPSG13_2P_256x32_c2_bm_bist      4      Two banks of 256 x 64, bank *t*[0], row {*t*[5:1], doubleword}
 ===================  ===================================  =====  ===========================================
 
 Table 7-2 gives the table row.

@@ -5,7 +5,7 @@
 package toe_pkg;
 
   // sizing
-  parameter int PENDING_ENTRIES = 48;
+  parameter int PENDING_ENTRIES = 32;
   localparam int TAG_WIDTH       = 6;
   localparam int PAYLOAD_SLOTS   = 32;
   localparam int SLOT_WIDTH      = 5;

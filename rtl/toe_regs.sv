@@ -131,9 +131,13 @@ module toe_regs
       window_destination <= '0;
       window_high        <= '0;
     end else if (write_access && window_hit) begin
-      window_enable[window_index]          <= reg_write_data[0];
-      window_destination[8*window_index+:8] <= reg_write_data[15:8];
-      window_high[6*window_index+:6]        <= reg_write_data[21:16];
+      for (int w = 0; w < WINDOWS; w++) begin
+        if (window_index == 4'(w)) begin
+          window_enable[w]            <= reg_write_data[0];
+          window_destination[8*w +: 8] <= reg_write_data[15:8];
+          window_high[6*w +: 6]        <= reg_write_data[21:16];
+        end
+      end
     end
   end
 

@@ -337,7 +337,7 @@ module toe_response
   logic [7:0]  rx_write_address;
 
   assign rx_write_data    = swap_bytes({rx_carry, x0_data[63:16]});
-  assign rx_write_address = {rx_data_tag[4:0], rx_data_count[2:0]};
+  assign rx_write_address = {rx_data_tag[5:1], rx_data_count[2:0]};
 
   // ==========================================================================
   // Table port
@@ -832,11 +832,12 @@ module toe_response
   logic [7:0]  rbuf_read_address;
   logic [63:0] rbuf_data [2];
 
-  assign rbuf_write[0]     = rx_write & ~rx_data_tag[5];
-  assign rbuf_write[1]     = rx_write & rx_data_tag[5];
-  assign rbuf_read[0]      = issue & ~current_zero & ~current_tag[5];
-  assign rbuf_read[1]      = issue & ~current_zero & current_tag[5];
-  assign rbuf_read_address = {current_tag[4:0], current_index};
+  // Bank by the lowest tag bit, so both banks serve at every PENDING_ENTRIES
+  assign rbuf_write[0]     = rx_write & ~rx_data_tag[0];
+  assign rbuf_write[1]     = rx_write & rx_data_tag[0];
+  assign rbuf_read[0]      = issue & ~current_zero & ~current_tag[0];
+  assign rbuf_read[1]      = issue & ~current_zero & current_tag[0];
+  assign rbuf_read_address = {current_tag[5:1], current_index};
 
   toe_sram_2p u_rbuf0 (
     .clk           (clk),
@@ -921,7 +922,7 @@ module toe_response
   assign issue_beat.resp      = current_status;
   assign issue_beat.last      = current_record.last & issue_final;
   assign issue_beat.zero      = current_zero;
-  assign issue_beat.bank      = current_tag[5];
+  assign issue_beat.bank      = current_tag[0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
