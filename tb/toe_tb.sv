@@ -62,15 +62,25 @@ module toe_tb;
     void'($value$plusargs("period_ns=%f", period_ns));
   end
 
+  // clocks, held low by clocks_stopped
+  logic clocks_stopped = 1'b0;
+  logic test_mode = 1'b0;
+
   initial begin
     #1;
-    forever #(period_ns / 2.0) clk = ~clk;
+    forever begin
+      #(period_ns / 2.0);
+      clk = ~clk & ~clocks_stopped;
+    end
   end
 
   // APB clock with its own phase
   initial begin
     #3.7;
-    forever #10.0 pclk = ~pclk;
+    forever begin
+      #10.0;
+      pclk = ~pclk & ~clocks_stopped;
+    end
   end
 
   always @(posedge clk)
@@ -147,7 +157,7 @@ module toe_tb;
     .rst_n        (rst_n),
     .pclk         (pclk),
     .presetn      (presetn),
-    .test_mode    (1'b0),
+    .test_mode    (test_mode),
     .scan_en      (1'b0),
     .scan_in      (8'h00),
     .scan_out     (scan_out),
@@ -439,10 +449,33 @@ module toe_tb;
     set_prescale(prescale);
   endtask
 
+  // Reset with the clocks stopped and the synchronizers bypassed: the core
+  // must leave reset at the first clk edge after rst_n rises.
+  task automatic cold_reset();
+    clocks_stopped = 1'b1;
+    test_mode = 1'b1;
+    #(period_ns * 2.0);
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    #(period_ns * 2.0);
+    rst_n = 1'b1;
+    presetn = 1'b1;
+    #(period_ns * 2.0);
+    clocks_stopped = 1'b0;
+    @(posedge clk);
+    #(period_ns * 0.25);
+    if (tx_init !== 1'b0)
+      fail($sformatf("phy_tx_init is %b one clk edge after rst_n rose with test_mode set", tx_init));
+    wait_cycles(8);
+    repeat (4) @(posedge pclk);
+    test_mode = 1'b0;
+  endtask
+
   task automatic start(int prescale);
     random_state = random_seed(seed, 3);
     u_axi.set_seed(seed);
     u_phy.set_seed(seed);
+    cold_reset();
     rst_n = 1'b0;
     presetn = 1'b0;
     #50;
