@@ -445,7 +445,7 @@ module toe_sched
   logic [15:0] carry;
   logic [63:0] payload_wire;
   tx_entry_t  push_entry;
-  tx_entry_t  fifo [3];
+  tx_entry_t  fifo [4];
   logic [2:0] fifo_count;
   logic [2:0] fifo_fill;
   logic       tx_pop;
@@ -499,14 +499,16 @@ module toe_sched
   assign fifo_fill   = fifo_count - {2'b0, tx_pop};
   assign sop_accept  = tx_pop & phy_tx_sop;
 
-  // Three entries cover the two-cycle payload latency at full rate.
-  assign space_ready = (fifo_fill + {2'b0, stage1_valid} + {2'b0, stage2_valid}) <= 3'd2;
+  // The issue decision ignores the beat popped in the same cycle, so that
+  // phy_tx_ready reaches only the FIFO. Four entries then still cover the
+  // two-cycle payload latency at full rate.
+  assign space_ready = (fifo_count + {2'b0, stage1_valid} + {2'b0, stage2_valid}) <= 3'd3;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fifo_count   <= '0;
       phy_tx_valid <= 1'b0;
-      for (int i = 0; i < 3; i++) begin
+      for (int i = 0; i < 4; i++) begin
         fifo[i] <= '0;
       end
     end else begin
@@ -515,6 +517,7 @@ module toe_sched
       if (tx_pop) begin
         fifo[0] <= fifo[1];
         fifo[1] <= fifo[2];
+        fifo[2] <= fifo[3];
       end
       if (stage2_valid) begin
         fifo[fifo_fill[1:0]] <= push_entry;
