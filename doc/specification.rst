@@ -282,8 +282,11 @@ array, the order lists and the register file.
 Three reset synchronizers are used: ``rst_n`` in ``clk`` (core reset), ``presetn`` in
 ``pclk`` (APB side), and ``presetn`` in ``clk`` (core side of the APB handshake). Each
 asserts asynchronously and releases after two edges of its clock. ``test_mode`` bypasses
-them. ``phy_tx_init`` is the inverted output of a flop that the core reset clears and
-that sets in the first cycle after the release.
+them. The synchronized core reset then feeds one more synchronizer pair for each unit
+(``u_axi_reset_sync`` and the like), so that every unit leaves reset on the same edge,
+two cycles later, and each reset tree stays inside its unit. ``phy_tx_init`` is the
+inverted output of a flop that the core reset clears and that sets in the first cycle
+after the release.
 
 8.3 APB handshake
 -----------------

@@ -93,6 +93,58 @@ module toe
     .rst_n_out (core_rst_n)
   );
 
+  // Reset distribution: a local synchronizer pair per unit, fed by the
+  // synchronized core reset, so that every unit releases on the same edge and
+  // each reset tree stays local to its unit.
+  logic axi_rst_n;
+  logic request_rst_n;
+  logic order_rst_n;
+  logic sched_rst_n;
+  logic response_rst_n;
+  logic regs_rst_n;
+
+  toe_reset_sync u_axi_reset_sync (
+    .clk       (clk),
+    .rst_n_in  (core_rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (axi_rst_n)
+  );
+
+  toe_reset_sync u_request_reset_sync (
+    .clk       (clk),
+    .rst_n_in  (core_rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (request_rst_n)
+  );
+
+  toe_reset_sync u_order_reset_sync (
+    .clk       (clk),
+    .rst_n_in  (core_rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (order_rst_n)
+  );
+
+  toe_reset_sync u_sched_reset_sync (
+    .clk       (clk),
+    .rst_n_in  (core_rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (sched_rst_n)
+  );
+
+  toe_reset_sync u_response_reset_sync (
+    .clk       (clk),
+    .rst_n_in  (core_rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (response_rst_n)
+  );
+
+  toe_reset_sync u_regs_reset_sync (
+    .clk       (clk),
+    .rst_n_in  (core_rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (regs_rst_n)
+  );
+
   toe_reset_sync u_apb_reset_sync (
     .clk       (pclk),
     .rst_n_in  (presetn),
@@ -246,7 +298,7 @@ module toe
 
   toe_axi_if u_axi_if (
     .clk           (clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (axi_rst_n),
     .accept_enable (accept_enable),
     .axi_awid      (axi_awid),
     .axi_awaddr    (axi_awaddr),
@@ -320,7 +372,7 @@ module toe
 
   toe_request u_request (
     .clk                   (clk),
-    .rst_n                 (core_rst_n),
+    .rst_n                 (request_rst_n),
     .aw_valid              (aw_valid),
     .aw_ready              (aw_ready),
     .aw_id                 (aw_id),
@@ -393,7 +445,7 @@ module toe
 
   toe_order u_order (
     .clk               (clk),
-    .rst_n             (core_rst_n),
+    .rst_n             (order_rst_n),
     .scan_enable       (scan_en),
     .check_valid       (check_valid),
     .check_destination (check_destination),
@@ -431,7 +483,7 @@ module toe
 
   toe_sram_2p u_payload0 (
     .clk           (clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (request_rst_n),
     .write_enable  (payload_write_enable),
     .write_address (payload_write_address),
     .write_data    (payload_write_data[31:0]),
@@ -443,7 +495,7 @@ module toe
 
   toe_sram_2p u_payload1 (
     .clk           (clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (request_rst_n),
     .write_enable  (payload_write_enable),
     .write_address (payload_write_address),
     .write_data    (payload_write_data[63:32]),
@@ -459,7 +511,7 @@ module toe
 
   toe_sched u_sched (
     .clk                  (clk),
-    .rst_n                (core_rst_n),
+    .rst_n                (sched_rst_n),
     .header_valid         (header_valid),
     .header_queue         (header_queue),
     .header_data          (header_data),
@@ -490,7 +542,7 @@ module toe
 
   toe_response u_response (
     .clk                  (clk),
-    .rst_n                (core_rst_n),
+    .rst_n                (response_rst_n),
     .scan_enable          (scan_en),
     .phy_rx_data          (phy_rx_data),
     .phy_rx_sop           (phy_rx_sop),
@@ -557,7 +609,7 @@ module toe
 
   toe_regs u_regs (
     .clk                  (clk),
-    .rst_n                (core_rst_n),
+    .rst_n                (regs_rst_n),
     .scan_enable          (scan_en),
     .reg_access           (reg_access),
     .reg_write            (reg_write),
@@ -594,7 +646,7 @@ module toe
     .pclk           (pclk),
     .pclk_rst_n     (pclk_rst_n),
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (regs_rst_n),
     .core_presetn   (core_presetn),
     .apb_psel       (apb_psel),
     .apb_penable    (apb_penable),
