@@ -499,3 +499,68 @@ payload_read_data          M>S    64    From the wrappers' capture flops, two cy
 ``toe_order``. Its access port is ``reg_access``, ``reg_write``, ``reg_address`` (12),
 ``reg_write_data`` (32), with ``reg_read_data`` (32) and ``reg_error`` given in the same
 cycle.
+
+12. Sizing
+==========
+
+The first synthesis of the full RTL set ``PENDING_ENTRIES``. Table 12-1 gives the cells
+that Yosys mapped onto the restricted slow library for each value tried (``synth
+-flatten``, ``dfflibmap``, ``abc``; macros not counted). Each entry costs about 490 cells,
+most of them in the ordering unit and the per-tag state of the response unit.
+
+==================  =========  ===========================
+PENDING_ENTRIES     Cells      Standard-cell area (mm2)
+==================  =========  ===========================
+32                  33,823     0.615
+40                  38,178     0.681
+48                  41,600     0.738
+==================  =========  ===========================
+
+The planned 31,000 cells as placed would need about 26 entries, below the range, so 32 is
+the nearest value. Buffers, scan and the clock tree add to these counts as placed; the
+run records give the placed figures.
+
+With 32 entries, 32 tags cover a round trip of 64 cycles at the header rate of one piece
+every two cycles, which is more than the round trip of the sustained workload.
+
+13. Verification
+================
+
+13.1 Testbench runs
+-------------------
+
+The top-level testbench (``toe_tb``) has eleven runs. Table 13-1 lists them.
+
+===================  ==========================================================================
+Run                  Content
+===================  ==========================================================================
+workload             Sustained workload: the three measured phases, then mixed traffic for power
+flow                 Single-flow bound, a held read with writes flowing and the reverse, 256-byte
+                     bursts over 16 destinations
+writes               Splitting: every strobe pattern, partial last strobes, W late, 0x1008 burst,
+                     more pieces than tags, NWRITE_R bursts with an ERROR on a middle piece
+tags                 Tag reuse with delayed responses, 31 tags used, tag, slot and table-port
+                     exhaustion
+errors               Timeouts, late, duplicate and unexpected responses, ERROR responses, irq
+priority             Watermarks under scarce credits, a queued write that must not time out,
+                     the posted-write floor with a fabric that lets priority 2 pass priority 0
+core_reset           Core reset alone in mid-traffic with reads outstanding, quarantine, credits
+                     and ``phy_tx_init``, first accesses after the reset
+apb                  Registers, APB resets at every phase of a crossing access, first accesses
+random (seeds 1-3)   Random traffic on all 16 IDs with the scoreboard
+===================  ==========================================================================
+
+Every run starts with a reset applied while both clocks are stopped and ``test_mode`` is
+set, and checks that the core leaves reset at the first ``clk`` edge.
+
+13.2 Workload figures
+---------------------
+
+The workload run measures three figures at the signed-off period. TX throughput counts the
+bytes of request packets accepted on ``phy_tx`` (8 for a beat, 4 for a half beat) during
+64-byte bufferable writes over 64 flows, with the neighbor returning each credit 4 cycles
+after the packet. RX throughput counts the bytes accepted on ``phy_rx`` during 64-byte reads
+over 64 flows with a round trip of about 40 cycles. The header interval is the mean number
+of cycles between first beats on ``phy_tx`` over 550 8-byte reads to 64 flows, with a
+neighbor that returns each credit after one cycle, so that the link's buffers never
+throttle the engine.
