@@ -1,0 +1,43 @@
+# -----------------------------------------------------------------------------
+# Makefile  build, test and sign-off of the toe block
+# -----------------------------------------------------------------------------
+
+SHELL   := /bin/bash
+CONFIG  := signoff/toe.toml
+THREADS ?= 8
+
+.PHONY: all test bench mutants model pytest fourstate signoff clean
+
+all: place
+
+# Function
+bench:
+	signoff run $(CONFIG) --only lock,design,bench --out build/signoff/bench
+
+mutants:
+	signoff run $(CONFIG) --only mutants --out build/signoff/mutants
+
+pytest:
+	python3 -m pytest -q tests/model
+
+# The bad netlist must fail, to show that the check can fail.
+fourstate: synth
+	bash tests/fourstate/run.sh $(FLOW_RESULTS)/1_2_yosys.v build/fourstate/synth
+	! bash tests/fourstate/run.sh tests/cases/fourstate/toe_unreset_output.v build/fourstate/bad > /dev/null
+	@echo "FOURSTATE bad netlist rejected as expected"
+
+# Physical flow, restricted library and floorplan checks
+include flow/flow.mk
+
+# Protocol models (outside CI)
+include model/murphi/model.mk
+
+# Continuous integration
+test: bench pytest place check-cells check-floorplan early fourstate
+
+# Full sign-off
+signoff: place
+	signoff run $(CONFIG) --out build/signoff/full
+
+clean:
+	rm -rf build/*
