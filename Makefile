@@ -33,7 +33,7 @@ include flow/flow.mk
 include model/murphi/model.mk
 
 # Continuous integration
-test: bench pytest place check-cells check-floorplan early fourstate
+test: bench mutants pytest place check-cells check-floorplan early fourstate
 
 # Full sign-off
 signoff: place

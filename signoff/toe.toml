@@ -39,3 +39,57 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched after placement; scan_en and test_mode are 0 in functional operation"
+
+# Ports that the locked limits leave out
+[[timing.port]]
+name       = "scan_*"
+input_pct  = [0, 25]
+output_pct = [0, 25]
+driver     = "sg13g2_buf_2"
+load_ff    = 20
+
+[[timing.port]]
+name      = "irq"
+output_ns = [0.0, 3.3]
+load_ff   = 20
+
+[[timing.port]]
+name   = "rst_n"
+driver = "sg13g2_buf_2"
+
+[[timing.port]]
+name   = "presetn"
+driver = "sg13g2_buf_2"
+
+[[timing.port]]
+name   = "clk"
+driver = "sg13g2_buf_8"
+
+[[timing.port]]
+name   = "pclk"
+driver = "sg13g2_buf_8"
+
+# The functional budgets hold in shift mode too
+[[timing.port]]
+name      = "axi_*"
+modes     = ["shift"]
+input_ns  = [0.0, 3.3]
+output_ns = [0.0, 3.3]
+driver    = "sg13g2_buf_2"
+load_ff   = 20
+
+[[timing.port]]
+name      = "phy_*"
+modes     = ["shift"]
+input_ns  = [0.0, 2.9]
+output_ns = [0.0, 2.9]
+driver    = "sg13g2_buf_2"
+load_ff   = 10
+
+[[timing.port]]
+name      = "apb_*"
+modes     = ["shift"]
+input_ns  = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+driver    = "sg13g2_buf_2"
+load_ff   = 20

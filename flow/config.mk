@@ -1,0 +1,103 @@
+# -----------------------------------------------------------------------------
+# config.mk  OpenROAD-flow-scripts settings for toe
+# -----------------------------------------------------------------------------
+
+PROJECT_ROOT        := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_DIR            := $(PROJECT_ROOT)/flow
+export FLOW_SCRIPTS := $(FLOW_DIR)/scripts
+LIB_DIR             ?= $(PROJECT_ROOT)/build/lib
+DESIGN_JSON         ?= $(PROJECT_ROOT)/design.json
+PYTHON              ?= python3
+
+# =============================================================================
+# Design and platform
+# =============================================================================
+export PLATFORM             = ihp-sg13g2
+export DESIGN_NAME         := $(shell $(PYTHON) $(FLOW_SCRIPTS)/design_files.py top --design $(DESIGN_JSON))
+export DESIGN_NICKNAME      = toe
+export WORK_HOME           ?= $(PROJECT_ROOT)/build/flow
+export FLOW_VARIANT        ?= base
+export NUM_CORES           ?= 8
+
+export VERILOG_FILES       := $(shell $(PYTHON) $(FLOW_SCRIPTS)/design_files.py files --design $(DESIGN_JSON))
+export VERILOG_INCLUDE_DIRS := $(shell $(PYTHON) $(FLOW_SCRIPTS)/design_files.py inc --design $(DESIGN_JSON))
+export SDC_FILE             = $(WORK_HOME)/constraints/toe_flow.sdc
+export SDC_LIST             = $(PROJECT_ROOT)/constraints/flow.list
+export TOE_PROJECT_ROOT     = $(PROJECT_ROOT)
+
+# =============================================================================
+# Restricted library and macros
+# =============================================================================
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+export SRAM_MASTERS = RM_IHPSG13_1P_64x64_c2_bm_bist \
+                      RM_IHPSG13_1P_256x64_c2_bm_bist \
+                      RM_IHPSG13_2P_256x32_c2_bm_bist
+
+export SC_LEF          = $(LIB_DIR)/sg13g2_stdcell.lef
+export ADDITIONAL_LEFS = $(foreach m,$(SRAM_MASTERS),$(SRAM_DIR)/lef/$(m).lef)
+export ADDITIONAL_LIBS = $(foreach m,$(SRAM_MASTERS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+export ADDITIONAL_GDS  = $(foreach m,$(SRAM_MASTERS),$(SRAM_DIR)/gds/$(m).gds)
+export GDS_ALLOW_EMPTY = RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+
+export SLOW_LIB_FILES = $(LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $(foreach m,$(SRAM_MASTERS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+export FAST_LIB_FILES = $(LIB_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(foreach m,$(SRAM_MASTERS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+export TYP_LIB_FILES  = $(LIB_DIR)/sg13g2_stdcell_typ_1p20V_25C.lib \
+                        $(foreach m,$(SRAM_MASTERS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
+export LIB_FILES      = $(SLOW_LIB_FILES)
+export CORNERS        = slow fast
+
+# The pad views that the platform adds with a footprint script are not used
+export LOAD_ADDITIONAL_FILES = 0
+
+# =============================================================================
+# Synthesis
+# =============================================================================
+export SYNTH_HDL_FRONTEND     = slang
+export ABC_AREA               = 1
+export REMOVE_ABC_BUFFERS     = 1
+export ABC_CLOCK_PERIOD_IN_PS = 7299
+
+# =============================================================================
+# Floorplan
+# =============================================================================
+export CORE_UTILIZATION   = 52
+export CORE_ASPECT_RATIO  = 0.6667
+export CORE_MARGIN        = 10
+export PRE_FLOORPLAN_TCL  = $(FLOW_SCRIPTS)/pre_floorplan.tcl
+export MAKE_TRACKS        = $(FLOW_SCRIPTS)/make_tracks.tcl
+export FASTROUTE_TCL      = $(FLOW_SCRIPTS)/fastroute.tcl
+
+# Pins are placed at floorplan, so the flow's own pin placement is skipped
+export FOOTPRINT_TCL      = $(FLOW_SCRIPTS)/pins.tcl
+export WEST_STRIP_UM      = 100
+
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macros.tcl
+export MACRO_ARRANGEMENT  ?= header_south
+export MACRO_HALO_UM       = 10
+export MACRO_PLACE_HALO    = $(MACRO_HALO_UM) $(MACRO_HALO_UM)
+export MACRO_CHANNEL_UM    = 100
+export MACRO_GAP_UM        = 40
+
+export TAPCELL_TCL = $(FLOW_SCRIPTS)/tapcell.tcl
+export PDN_TCL     = $(FLOW_SCRIPTS)/pdn.tcl
+
+# =============================================================================
+# Placement
+# =============================================================================
+export PLACE_DENSITY          = 0.60
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_SCRIPTS)/post_global_place.tcl
+export SETUP_SLACK_MARGIN     = 0.0
+export HOLD_SLACK_MARGIN      = 0.05
+
+# =============================================================================
+# Clock tree and routing
+# =============================================================================
+export CTS_CLUSTER_SIZE     = 8
+export CTS_BUF_DISTANCE     = 100
+export MIN_ROUTING_LAYER    = Metal2
+export MAX_ROUTING_LAYER    = Metal5
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_adjust.tcl

@@ -1,0 +1,10 @@
+run,date,commit-or-worktree,stage reached,WNS ns,TNS ns,hold WNS ns,overflow,DRC count,cell area um2,cells
+pdn_channels,2026-12-21,dcab43e+worktree (bring-up netlist),floorplan (PDN-0179),,,,,,,
+scan_enable_budget (before),2026-12-22,6e96e1a+worktree,detailed placement,-1.003,-77.230,-0.664,,,1007646,
+scan_enable_budget (after),2026-12-22,6e96e1a+worktree,detailed placement,-0.815,-53.325,-0.647,798,,826971,49048
+macro_arrangement header_north,2026-12-22,6e96e1a+worktree,global placement,,,,798,,,
+macro_arrangement header_south,2026-12-22,6e96e1a+worktree,global placement,-0.937,-62.815,-0.641,381,,812320,47469
+capture_flops (flops moved),2026-12-22,6e96e1a+worktree,detailed placement,-1.266,-131.643,-0.655,,,822123,48803
+capture_flops (buffers removed),2026-12-22,6e96e1a+worktree,detailed placement,-1.175,-120.304,-0.660,,,821989,48794
+east_pin_margin (before),2026-12-22,2671324+worktree,detailed placement (check_floorplan FAIL),,,,,,,
+east_pin_margin (after),2026-12-22,2671324+worktree,detailed placement,-0.221,-2.287,-0.645,,,829050,49092

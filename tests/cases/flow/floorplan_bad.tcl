@@ -1,0 +1,31 @@
+# -----------------------------------------------------------------------------
+# floorplan_bad.tcl  placed design spoiled for check_floorplan.tcl
+# -----------------------------------------------------------------------------
+
+read_db $::env(PLACED_ODB_IN)
+set block [ord::get_db_block]
+set tech  [ord::get_db_tech]
+
+# Table unflipped, pins facing south
+foreach inst [$block getInsts] {
+  if {[string match *u_table* [$inst getName]] && [[$inst getMaster] getType] eq "BLOCK"} {
+    $inst setPlacementStatus PLACED
+    $inst setOrient R0
+    $inst setPlacementStatus FIRM
+  }
+}
+
+# One AXI pin moved to the west edge on Metal3
+set bterm [$block findBTerm axi_awvalid]
+foreach bpin [$bterm getBPins] { odb::dbBPin_destroy $bpin }
+set bpin [odb::dbBPin_create $bterm]
+odb::dbBox_create $bpin [$tech findLayer Metal3] 0 500000 400 500200
+$bpin setPlacementStatus PLACED
+
+# Chain 3 broken at its first flop
+set net [[$block findBTerm {scan_in[3]}] getNet]
+foreach iterm [$net getITerms] {
+  if {[[$iterm getMTerm] getName] eq "SCD"} { $iterm disconnect }
+}
+
+write_db $::env(PLACED_ODB_OUT)
