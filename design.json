@@ -68,7 +68,8 @@
       "+test=apb",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=random +seed=3"
+      "+test=random +seed=3",
+      "+test=model_cases"
     ]
   },
   "spec": "doc/specification.rst",

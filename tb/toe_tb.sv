@@ -42,6 +42,7 @@ module toe_tb;
   localparam int ACTION_SHORT      = 7;
   localparam int ACTION_BAD_TTYPE  = 8;
   localparam int ACTION_BAD_SOURCE = 9;
+  localparam int ACTION_ECHO       = 10;
 
   // ==========================================================================
   // Clocks and resets
@@ -1558,6 +1559,65 @@ module toe_tb;
     end
   end
 
+  // ==========================================================================
+  // Run: protocol-model counterexamples
+  // ==========================================================================
+
+  task automatic run_model_cases();
+    logic [31:0] unexpected_before;
+    logic [31:0] unexpected_after;
+
+    start(1023);
+    u_phy.latency = 40;
+
+    // burst bits of the previous burst seen one cycle late, write side
+    u_phy.add_rule(window_dest(6), rio_address(6, 32'h0008_0040), 0, KIND_NWRITE_R, ACTION_DELAY, 600, 1);
+    write_burst(1, axi_address(6, 32'h0008_0040), 7, 3, 0, 0);
+    wait_cycles(60);
+    write_burst(2, axi_address(6, 32'h0008_0000), 15, 3, 0, 4);
+    wait_cycles(400);
+    if (u_score.sent_count(window_dest(6), rio_address(6, 32'h0008_0040)) != 1)
+      fail("the second piece of a burst passed a pending write to its block in another queue");
+    wait_quiet();
+
+    // the same on the read side
+    u_phy.add_rule(window_dest(7), rio_address(7, 32'h0008_0040), 0, KIND_NREAD, ACTION_DELAY, 600, 1);
+    read_burst(3, axi_address(7, 32'h0008_0040), 7, 3, 4);
+    wait_cycles(60);
+    read_burst(4, axi_address(7, 32'h0008_0000), 15, 3, 0);
+    wait_cycles(400);
+    if (u_score.sent_count(window_dest(7), rio_address(7, 32'h0008_0040)) != 1)
+      fail("the second piece of a read burst passed a pending read of its block in another queue");
+    wait_quiet();
+
+    // a duplicate DONE response in the cycle after the first
+    reg_read(REG_UNEXPECTED_COUNT, unexpected_before);
+    u_phy.add_rule(window_dest(8), rio_address(8, 32'h0008_0000), 0, KIND_NWRITE_R, ACTION_DUPLICATE, 0, 1);
+    write_burst(5, axi_address(8, 32'h0008_0000), 15, 3, 0, 0);
+    wait_quiet();
+    reg_read(REG_UNEXPECTED_COUNT, unexpected_after);
+    if (unexpected_after != unexpected_before + 1)
+      fail($sformatf("a back-to-back duplicate changed UNEXPECTED_COUNT by %0d, expected 1", unexpected_after - unexpected_before));
+
+    // a duplicate unexpected_after three more uses of its tag is still dropped
+    reg_read(REG_UNEXPECTED_COUNT, unexpected_before);
+    u_phy.add_rule(window_dest(9), rio_address(9, 32'h0008_0000), 0, KIND_NREAD, ACTION_ECHO, 420, 1);
+    u_phy.add_rule(window_dest(9), rio_address(9, 32'h0008_00C0), 0, KIND_NREAD, ACTION_DELAY, 400, 1);
+    read_burst(6, axi_address(9, 32'h0008_0000), 0, 3, 0);
+    wait_cycles(120);
+    read_burst(6, axi_address(9, 32'h0008_0040), 0, 3, 0);
+    wait_cycles(120);
+    read_burst(6, axi_address(9, 32'h0008_0080), 0, 3, 0);
+    wait_cycles(120);
+    read_burst(6, axi_address(9, 32'h0008_00C0), 0, 3, 0);
+    wait_quiet();
+    reg_read(REG_UNEXPECTED_COUNT, unexpected_after);
+    if (unexpected_after != unexpected_before + 1)
+      fail($sformatf("a duplicate after three reuses of its tag changed UNEXPECTED_COUNT by %0d, expected 1",
+                     unexpected_after - unexpected_before));
+    check_counters();
+  endtask
+
   initial begin
     $timeformat(-9, 1, " ns", 0);
     #2;
@@ -1572,6 +1632,7 @@ module toe_tb;
       "core_reset": run_core_reset();
       "apb":        run_apb();
       "random":     run_random();
+      "model_cases": run_model_cases();
       default:      fail({"unknown run ", test});
     endcase
     wait_cycles(20);

@@ -35,6 +35,7 @@ module toe_tb_phy (
   localparam int ACTION_SHORT     = 7;
   localparam int ACTION_BAD_TTYPE = 8;
   localparam int ACTION_BAD_SOURCE = 9;
+  localparam int ACTION_ECHO       = 10;
 
   // ==========================================================================
   // Settings
@@ -328,6 +329,17 @@ module toe_tb_phy (
       copy.ready = ready;
       copy.order = order++;
       insert_response(copy);
+      junk_sent++;
+    end
+
+    // a copy of the response delivered extra cycles after it
+    if (request.action == ACTION_ECHO) begin
+      tb_response echo;
+      echo = new();
+      echo.bytes = response.bytes;
+      echo.ready = ready + longint'(request.extra);
+      echo.order = order++;
+      insert_response(echo);
       junk_sent++;
     end
   endfunction
