@@ -33,7 +33,7 @@ Run names are those of the top-level testbench (``+test=NAME``) and of the flow.
      - high
      - The hold stays. Ordering ends at completion, a held piece lets the other channel
        go, and the single-flow bound is stated (interface datasheet 3.8).
-     - TBD
+     - Bench run ``flow`` (single-flow figure 197 MB/s, a held read with writes flowing and the reverse) and ``workload`` (1041 and 1096 MB/s over many flows)
    * - DR-2
      - The kind and pieces of a write depend on strobes not yet received, so a 256-beat
        bufferable burst at 0x1008 needed 33 slots, and a 0x5A beat wrote lanes it should
@@ -41,44 +41,44 @@ Run names are those of the top-level testbench (``+test=NAME``) and of the flow.
      - high
      - Slots are taken at a block's first W beat and pieces are decided per complete
        block from its strobes.
-     - TBD
+     - Bench run ``writes``: W 20 cycles late, partial last strobes, every strobe pattern, the 256-beat burst at 0x1008, byte by byte at the PHY model
    * - DR-3
      - A two-piece NWRITE_R burst deadlocked because its first piece was retired only at
        the B, which needed the second.
      - high
      - Ordering ends at completion. One B per burst with the worst status.
-     - TBD
+     - Bench run ``writes``: NWRITE_R bursts of 2 and 33 pieces with an ERROR on a middle piece, one B, no hang
    * - DR-4
      - A tag freed at SWRITE acceptance was reused while its B still waited, merging two
        ID lists.
      - high
      - A tag stays allocated until its AXI response is handed over; ordering is a separate
        bit.
-     - TBD
+     - Bench run ``tags``: a B waiting behind a delayed write of its ID while another ID reads, and a timeout taken while RREADY is low
    * - DR-5
      - With 47 tags used, a piece in R1 saw the tag taken in the stage after it as free.
      - medium
      - R1 sees the W-stage piece as pending and its tag as taken.
-     - TBD
+     - Bench run ``tags`` (31 of 32 tags used, two pieces back to back); Murphi configuration ``pipeline_dr5`` fails without the correction, as it must
    * - DR-6
      - After a core reset, or after a generation wrap, a late response completed a new
        transaction with wrong data.
      - high
      - Matching also needs the destination ID and the generation; a timed-out tag is
        quarantined; requests wait eight ticks after a core reset.
-     - TBD
+     - Bench runs ``core_reset`` (reads outstanding, responses delayed past the reset, data marked by device) and ``errors`` (late responses); Murphi configuration ``messages_dr6`` fails without the fix, as it must
    * - DR-7
      - A reset in the middle of a crossing APB access could land a torn word or a word in
        another register.
      - medium
      - Holding registers have no reset; the core side sees ``presetn`` only through its
        synchronizer.
-     - TBD
+     - Bench run ``apb``: each reset at 64 phases of a crossing access, reads and writes, only the old or new value seen
    * - DR-8
      - Five macro rows left a north band of 206 um at 94% density.
      - high
      - Four rows of two macros, a north band of about 370 um and a west strip of 100 um.
-     - TBD
+     - Flow: all eight macros placed legally by ``flow/scripts/macros.tcl`` (``check_placed.tcl``). Open: 381 gcells still overflow at global placement, so the channel ends are not clear yet
    * - DR-9
      - A PHY register in the southeast corner saw up to 2.95 ns of insertion.
      - medium
@@ -88,44 +88,44 @@ Run names are those of the top-level testbench (``+test=NAME``) and of the flow.
      - Signal pins on TopMetal1 would break the Metal5 signal limit.
      - medium
      - Only VDD and VSS pins on TopMetal1; signal pins on Metal2 and Metal3.
-     - TBD
+     - Flow: ``check_floorplan.tcl`` reads pin layers from the placed database (Metal2 north, Metal3 east and west, supply pins on TopMetal1 only). The routing check of sign-off has not run yet
    * - S-1
      - A write burst with more pieces than tags (64 beats of strobe 0x01) could never get
        its B, and hung the engine.
      - high
      - Only the first piece's tag waits for the B; the other pieces' tags are freed at
        completion.
-     - TBD
+     - Bench run ``writes``: a 64-beat INCR write of 8-byte beats with WSTRB 0x01, one B
    * - S-2
      - A request that timed out in its queue was still sent later and overwrote newer
        data, and stale headers could overrun a ring.
      - high
      - Ages start when the PHY accepts the packet, so a queued piece never times out and
        no header outlives its tag.
-     - TBD
+     - Bench run ``priority``: queue 0 starved of credits while queue 3 sends; the queued write does not time out, and later writes to its block land in order
    * - S-3
      - A read at higher priority passed a completed SWRITE in the fabric and returned old
        data.
      - high
      - The posted-write floor of each window (interface datasheet 4.4).
-     - TBD
+     - Bench run ``priority``: an SWRITE at QoS 0 completes, then a read at QoS 8 of its block returns the new data with a fabric that lets priority 2 pass priority 0
    * - S-4
      - Pieces of one burst held each other, so 256-byte bursts over 16 flows moved about
        85 MB/s.
      - high
      - Pieces of one burst are exempt from hits on each other.
-     - TBD
+     - Bench run ``flow``: 256-byte bursts over 16 destinations with a 1 us round trip, 928 MB/s of read data
    * - S-5
      - After a core reset alone the credit count could not be known, since pulses during
        the reset were lost.
      - high
      - The new output ``phy_tx_init``: the neighbor resends one credit per free buffer
        when it falls, and the count starts at 0.
-     - TBD
+     - Bench run ``core_reset``: a core reset alone with link buffers in use and credit pulses during the reset; ``phy_tx_init``, STATUS credits and every queue checked after it
    * - S-6
      - A reset of one domain could repeat the last APB access after an odd number of
        accesses.
      - medium
      - The bridge-ready handshake of specification 8.3 reloads the toggles after either
        reset without executing anything.
-     - TBD
+     - Bench run ``apb``: odd and even numbers of accesses, then each reset alone; no register changes without an access

@@ -275,8 +275,9 @@ timeout period lies between 3 and 4 tick periods. A piece never times out while 
 waits in its queue. ``LAST_TIMEOUT`` and ``LAST_TIMEOUT_ADDRESS`` record the last timeout,
 ``TIMEOUT_COUNT`` counts them and ``IRQ_STATUS.TIMEOUT`` is set.
 
-The system must answer every request within two timeout periods or never. A response
-later than that can complete a later use of the same tag and generation.
+The system must answer every request within six tick periods of its send or never. A
+timed-out tag leaves quarantine between six and eight tick periods after its send, so a
+response later than that can complete a later use of the same tag and generation.
 
 3.8 Throughput
 --------------
@@ -351,7 +352,9 @@ SWRITE has arrived, and clears the floor. A timeout does not clear it.
 A timed-out piece is complete with SLVERR and leaves ordering at once, so the pieces
 that it held go ahead. Its tag stays out of allocation for one more timeout period. A
 response to it that arrives later is dropped and counted in ``UNEXPECTED_COUNT``. A
-second response to a matched piece is dropped and counted in the same way. A response
+second response to a matched piece is dropped and counted in the same way while the tag
+has been allocated at most three more times since. After the fourth reuse the
+generation has wrapped, and such a duplicate completes the later piece. A response
 that matches nothing (wrong generation, tag not waiting, source ID that is not the
 piece's destination, transaction type that does not fit, wrong destination ID, a packet
 that is not a RESPONSE) is dropped and counted. ``IRQ_STATUS.UNEXPECTED`` is set.
@@ -452,7 +455,9 @@ After the core reset ends, the block accepts no AXI request for eight ticks at t
 value of ``TIMEOUT.PRESCALE`` (8,192 cycles), which is two timeout periods
 (``STATUS.QUARANTINE``). During that time ``phy_rx_ready`` is high and every response is
 dropped and counted as unexpected. No response to a transaction issued before the reset
-can therefore complete one issued after it. An AXI request presented in the first cycle
+can therefore complete one issued after it, provided the targets answer within
+8,192 cycles. Software that raises ``TIMEOUT.PRESCALE`` to allow slower targets loses that
+guarantee across a core reset, because the quarantine is counted at the reset value. An AXI request presented in the first cycle
 after the reset ends waits until the quarantine is over. A response beat in that cycle is
 taken and dropped.
 

@@ -143,13 +143,17 @@ A piece in R1 hits entry *t* when *t* is pending and either its flow key equals 
 piece's, or its destination and signature equal the piece's, except when the piece is not
 the first of its burst and *t* has the piece's side and its burst bit set. The burst bits
 of a side are cleared when the first piece of a new burst of that side is written in W.
-Local pieces are never held by hits and never pending.
+That write lands at the end of the cycle in which the burst's second piece is checked, so
+while the piece in W is the first piece of a burst of the checked piece's side, R1 takes
+the array's burst bits as clear. Local pieces are never held by hits and never pending.
 
 At each tick the age of a waiting or quarantined entry advances. A waiting entry whose age
 is 3 at a tick times out: pending and waiting clear, quarantine sets, age restarts at 0, and
 a timeout event with the tag is sent to ``toe_response`` (one per cycle, lowest tag first;
 others wait a cycle). A quarantined entry whose age is 3 at a tick leaves quarantine. A tag
-is free when neither allocated nor quarantined.
+is free when neither allocated nor quarantined. A piece completes exactly once: a response
+matched in the cycle after the timeout cancels the timeout event, and a timeout at the
+tick on which the response is matched is not taken.
 
 The check broadcasts 30 key bits to *N* entries, compares them, and reduces *N* + 1 hits to
 one registered hold. The budget at 48 entries is about 1.0 ns for the broadcast, 1.5 ns
@@ -179,7 +183,9 @@ doubleword before it is written. Between two pieces that are ready, R waits at m
 idle cycle.
 
 The table port is shared: a response's X1 read first, then a table read for timeout
-status, then a request's R2 write.
+status, then a request's R2 write. X2 completes a piece only while its entry still waits
+with the same generation, so a duplicate header in the next cycle, or a timeout between
+X1 and X2, cannot complete it a second time.
 
 5.2 Lists and write bursts
 --------------------------
@@ -330,13 +336,19 @@ southwest with their pins facing the logic.
 
 The macros are placed in four rows of two in the west part of the core, flipped so
 that their pins face north, with channels of about 100 um above each row. From the south:
-the payload pair, read-buffer bank 1, read-buffer bank 0, and the table (west) beside the
-header (east). A strip of 100 um is kept free at the west edge for the APB and scan pins
-and the clock trunk. The PHY pins and their registers lie in the northern 700 um of the
-east edge.
+the table (west) beside the header (east), the payload pair, read-buffer bank 1 and
+read-buffer bank 0. The plan had the table row nearest the north band; at global placement
+that order overflowed 798 gcells against 381, because the table row is the widest
+(1,609 um) and pinched the east strip beside the band, and its DOUT wires were longer
+(mean 230 um against 161). The run record of the macro arrangement gives the figures. A
+strip of 100 um is kept free at the west edge for the APB and scan pins and the clock
+trunk. The PHY pins and their registers lie in the northern 700 um of the east edge. Each
+DOUT capture flop is moved to its macro pin after global placement.
 
-The power grid uses Metal1 followpins, Metal5 horizontal stripes, which also cross the
-macros' supply pins on Metal4, and TopMetal1 vertical stripes. Only the VDD and VSS
+The power grid uses Metal1 followpins, TopMetal1 vertical stripes, and Metal5
+horizontal stripes over the macros, which cross the macros' supply pins on Metal4. Core
+Metal5 stripes between the macro rows stopped the grid generator (PDN-0179), so the core
+rows are joined from Metal1 to TopMetal1 directly. Only the VDD and VSS
 block pins are on TopMetal1. Signal pins are on Metal2 on the north edge and on Metal3 on
 the east and west edges. Nothing is drawn on TopMetal2, and signals route on Metal2 to
 Metal5.
@@ -564,3 +576,24 @@ over 64 flows with a round trip of about 40 cycles. The header interval is the m
 of cycles between first beats on ``phy_tx`` over 550 8-byte reads to 64 flows, with a
 neighbor that returns each credit after one cycle, so that the link's buffers never
 throttle the engine.
+
+14. Protocol models
+===================
+
+The ordering and completion rules were model-checked in Murphi before the RTL of
+``toe_order`` and ``toe_response`` was relied on (*Stawell-TOE protocol models*). The
+models found three faults in the rules as first written, and the rules above carry the
+fixes.
+
+* The second piece of a burst was checked against burst bits that the first piece was
+  clearing in the same cycle, so it could pass a pending piece of the previous burst to its
+  block (section 4).
+* A piece could complete twice, when its timeout tick fell between X1 and X2, or when a
+  duplicate header followed in the next cycle (sections 4 and 5.1).
+* A duplicate response can complete a later use of its tag once the 2-bit generation has
+  wrapped, so the datasheet promises the drop only within three further allocations of
+  the tag (interface datasheet section 4.5).
+
+Each counterexample is a case of the testbench run ``model_cases``, except the timeout tick
+between X1 and X2, which the scoreboard cannot judge because it refuses responses within
+the timeout window. That case is covered only by the pipeline model, not on the RTL.
