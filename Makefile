@@ -6,13 +6,16 @@ SHELL   := /bin/bash
 CONFIG  := signoff/toe.toml
 THREADS ?= 8
 
-.PHONY: all test bench mutants model pytest fourstate signoff clean
+.PHONY: all test bench coverage mutants model pytest fourstate signoff clean
 
 all: place
 
 # Function
 bench:
 	signoff run $(CONFIG) --only lock,design,bench --out build/signoff/bench
+
+coverage:
+	signoff run $(CONFIG) --only coverage --out build/signoff/coverage
 
 mutants:
 	signoff run $(CONFIG) --only mutants --out build/signoff/mutants
@@ -33,7 +36,7 @@ include flow/flow.mk
 include model/murphi/model.mk
 
 # Continuous integration
-test: bench mutants pytest place check-cells check-floorplan early fourstate
+test: bench coverage mutants pytest place check-cells check-floorplan early fourstate
 
 # Full sign-off
 signoff: place

@@ -1567,8 +1567,26 @@ module toe_tb;
     logic [31:0] unexpected_before;
     logic [31:0] unexpected_after;
 
-    start(1023);
+    start(4095);
     u_phy.latency = 40;
+
+    // an overlap hit on every entry: write k holds tag k and answers late,
+    // and a read of its block in another queue must wait for that answer
+    for (int k = 0; k < tags - 1; k++) begin
+      u_phy.add_rule(window_dest(k % 16), rio_address(k % 16, 32'h0009_0000 + 64 * k), 0, KIND_NWRITE_R,
+                     ACTION_DELAY, 400 + 150 * k, 1);
+      write_burst(k % 16, axi_address(k % 16, 32'h0009_0000 + 64 * k), 0, 3, 0, 4 * (k / 16));
+    end
+    wait_cycles(300);
+    for (int k = 0; k < tags - 1; k++) begin
+      read_burst(k % 16, axi_address(k % 16, 32'h0009_0000 + 64 * k), 0, 3, 8);
+      wait_cycles(100);
+      if (u_score.sent_count(window_dest(k % 16), rio_address(k % 16, 32'h0009_0000 + 64 * k)) != 1)
+        fail($sformatf("a read passed the pending write to its block held in tag %0d", k));
+      while (u_score.sent_count(window_dest(k % 16), rio_address(k % 16, 32'h0009_0000 + 64 * k)) != 2)
+        wait_cycles(1);
+    end
+    wait_quiet();
 
     // burst bits of the previous burst seen one cycle late, write side
     u_phy.add_rule(window_dest(6), rio_address(6, 32'h0008_0040), 0, KIND_NWRITE_R, ACTION_DELAY, 600, 1);
