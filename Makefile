@@ -6,7 +6,7 @@ SHELL   := /bin/bash
 CONFIG  := signoff/toe.toml
 THREADS ?= 8
 
-.PHONY: all test bench coverage mutants model pytest fourstate signoff clean
+.PHONY: all test print-test-targets bench coverage mutants model pytest fourstate signoff clean
 
 all: place
 
@@ -36,7 +36,12 @@ include flow/flow.mk
 include model/murphi/model.mk
 
 # Continuous integration
-test: bench coverage mutants pytest place check-cells check-floorplan early fourstate
+TEST_TARGETS := bench coverage mutants pytest place check-cells check-floorplan early fourstate
+
+test: $(TEST_TARGETS)
+
+print-test-targets:
+	@echo $(TEST_TARGETS)
 
 # Full sign-off
 signoff: place
