@@ -101,29 +101,28 @@ accepted, queued or in the fabric. Reads taken while it is suspended are not che
 4. Results
 ==========
 
-Table 4-1 gives the configurations that ``make model`` runs, with the figures of the last
-run. Spec means the rules as the documents state them. The proposed switches are the fixes
-of section 5.1 and 5.2. State counts of failing runs change slightly from run to run with
-the thread schedule.
+Table 4-1 gives the configurations that ``make model`` runs, with the figures of the run
+on commit d97b386. The default configurations use the rules as the documents now state
+them, with the fixes of sections 5.1 and 5.2. The configurations without one of the fixes
+are kept, and must fail, to show that the checks find each fault. State counts of failing
+runs change slightly from run to run with the thread schedule.
 
-===========================  ==============================  ========  ===========  ===========  ======
-Configuration                Switches                        Expected  Outcome      States       Time
-===========================  ==============================  ========  ===========  ===========  ======
-pipeline                     spec, no timeouts               pass      fails (5.2)  9,161        0 s
-pipeline_guard               completion guard, no timeouts   pass      fails (5.1)  22,437       0 s
-pipeline_timeout             spec, 1 ID, 2 shapes            pass      fails (5.2)  285          0 s
-pipeline_proposed            both fixes, no timeouts         pass      pass         2,497,207    116 s
-pipeline_proposed_timeout    both fixes, 1 ID, 2 shapes      pass      pass         12,030,896   88 s
-pipeline_dr5                 no W-stage correction           fail      fail         1,388        0 s
-messages                     spec                            pass      pass         4,697,555    177 s
-messages_dr6                 no destination match, no        fail      fail         49,570       0 s
+===========================  ===============================  ========  ========  ===========  ======
+Configuration                Switches                         Expected  Outcome   States       Time
+===========================  ===============================  ========  ========  ===========  ======
+pipeline                     rules, no timeouts               pass      pass      2,497,207    118 s
+pipeline_timeout             rules, 1 ID, 2 shapes            pass      pass      12,030,896   88 s
+pipeline_no_guard            no completion guard (5.2)        fail      fail      9,829        0 s
+pipeline_burst_late          no burst-bit bypass (5.1)        fail      fail      23,887       0 s
+pipeline_dr5                 no W-stage correction            fail      fail      1,592        0 s
+messages                     rules                            pass      pass      4,697,555    185 s
+messages_dr6                 no destination match, no         fail      fail      48,996       0 s
                              reset quarantine
-messages_duplicate           2 generations, late duplicates  fail      fail         955,051      4 s
-===========================  ==============================  ========  ===========  ===========  ======
+messages_duplicate           2 generations, late duplicates   fail      fail      1,207,061    6 s
+===========================  ===============================  ========  ========  ===========  ======
 
-The whole target takes about 7.5 minutes. ``make model`` fails today because of the three
-spec runs, which are findings, not model faults. The configurations with timeouts run with
-one ID and two request shapes (a read and an NWRITE_R over two blocks) without the
+The whole target takes about 7 minutes and passes. The configurations with timeouts run
+with one ID and two request shapes (a read and an NWRITE_R over two blocks) without the
 liveness property, because the full size ran past 300 s.
 
 The bad variants fail as expected. Without the W-stage correction a two-block read takes
