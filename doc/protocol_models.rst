@@ -196,16 +196,16 @@ is dropped. The model shows it with two generations (``messages_duplicate``); th
 four generations needs six requests per run and was not run. The main message run assumes
 that a duplicate arrives before its tag is allocated again.
 
-The rules must either narrow the promise (a duplicate is dropped if it arrives before
-the tag has been allocated three more times) or keep every completed tag out of
-allocation for the response deadline. The directed test is:
+The datasheet now narrows the promise: a duplicate is dropped while the tag has been
+allocated at most three more times since (interface datasheet section 4.5). The directed
+test, in the testbench run ``model_cases``, is:
 
-1. With no other traffic, issue a read of one doubleword to device D and hold a copy of
-   its RESPONSE in the PHY model after the first has been delivered.
-2. Issue four more such reads one after the other, each after the previous R, so that
-   each takes the same tag.
-3. Deliver the held copy while the fifth read waits. It must be counted in
-   ``UNEXPECTED_COUNT``, and the fifth read must return the data of its own response.
+1. With no other traffic, issue a read of one doubleword to device D and deliver a copy of
+   its RESPONSE 420 cycles after the first.
+2. Issue three more such reads one after the other, each after the previous R, so that
+   each takes the same tag, and delay the response of the last one by 400 cycles.
+3. The copy arrives while the fourth read waits. It must be counted in
+   ``UNEXPECTED_COUNT``, and the fourth read must return the data of its own response.
 
 5.4 Findings from the writing of the models
 -------------------------------------------
