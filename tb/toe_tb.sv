@@ -470,6 +470,15 @@ module toe_tb;
     wait_cycles(8);
     repeat (4) @(posedge pclk);
     test_mode = 1'b0;
+
+    // no event may have been counted from the state before the reset
+    wait_bridge();
+    reg_expect(REG_TIMEOUT_COUNT, 0, "TIMEOUT_COUNT after a cold reset");
+    reg_expect(REG_UNEXPECTED_COUNT, 0, "UNEXPECTED_COUNT after a cold reset");
+    reg_expect(REG_ERROR_COUNT, 0, "ERROR_COUNT after a cold reset");
+    reg_expect(REG_REQUEST_COUNT, 0, "REQUEST_COUNT after a cold reset");
+    reg_expect(REG_RESPONSE_COUNT, 0, "RESPONSE_COUNT after a cold reset");
+    reg_expect(REG_IRQ_STATUS, 0, "IRQ_STATUS after a cold reset");
   endtask
 
   task automatic start(int prescale);
