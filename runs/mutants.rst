@@ -47,9 +47,10 @@ These were read and not killed.
 * The first stage of a local reset synchronizer has the constant 1 as its input. Without
   its reset, its unit leaves reset one cycle before the others, while the quarantine still
   holds every AXI ready low, so no output changes.
-* ``timeout_valid`` is assigned in every cycle. Its lost reset shows only if its random
-  start value is 1 at the first edge after a cold reset; the start value that the mutant
-  run draws is 0, so the counter check above does not see it.
+* ``timeout_valid`` is assigned in every cycle. Its lost reset can show only through its
+  random start value at the first edge after the cold reset. The mutant still survives the
+  counter check above, which was not analysed further; a forced start value of 1 was not
+  caught by that check either, but by the counters at the end of each run.
 * The inverted clock pin of a clock gate clocks one entry on the falling edge. In a
   zero-delay simulation every input of that entry is already stable then, so the entry
   takes the same values half a cycle early and no output changes. Only timing can show it.
