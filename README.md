@@ -13,29 +13,37 @@ macros.
 ![Placed layout](runs/toe_placed.png)
 
 The block is **not signed off**. The RTL, testbench, protocol models, constraints and the
-flow through detailed placement are in place; clock tree, routing and the full sign-off
-run are open (section "Status").
+flow through detailed placement are in place and pass; the clock tree, routing, GDS and
+the full sign-off run are open (section "Status").
 
 ## Targets and results
 
-Each figure names the run and the commit that gave it. The bench figures come from
-`signoff run signoff/toe.toml --only lock,design,bench`; the layout figures from the flow
-run recorded in `runs/runs.csv`.
+Each figure names the run and the commit that gave it. "CI d97b386" is the CI script
+(`.ci/run`) run on a clean checkout of commit d97b386; its bench figures come from
+`signoff run signoff/toe.toml --only lock,design,bench` and its layout figures from the
+flow through detailed placement, in the mode `func` at the slow corner with placement
+parasitics and ideal clocks.
 
-| Target                                   | Limit            | Measured   | Run, commit |
-|------------------------------------------|------------------|------------|-------------|
-| Core clock                               | 137 MHz (7.299 ns) | see placed WNS | |
-| TX throughput, sustained workload        | >= 1000 MB/s     | 1041 MB/s  | bench workload, 38d4c1a |
-| RX throughput, sustained workload        | >= 1000 MB/s     | 1096 MB/s  | bench workload, 38d4c1a |
-| Header interval                          | <= 2.0 cycles    | 2.00       | bench workload, 38d4c1a |
-| First R beat after a response header     | <= 7 cycles      | 7 at the AXI port | toe_response smoke test (not a bench figure) |
-| Cells as placed                          | about 31,000     | TBD        | |
-| Excluded cells at every stage            | 0                | TBD        | |
-| Setup WNS at placement, slow corner      | >= -0.36 ns      | TBD        | |
-| Clock insertion / skew                   | <= 2.7 / 0.6 ns  | not built  | |
-| Hold buffers                             | < 8% of cell area | not built | |
-| Static IR drop                           | <= 2% per rail   | not run    | |
-| Outline / starting utilization           | 3:2 / 52%        | TBD        | |
+| Target                                   | Limit              | Measured                 | Run |
+|------------------------------------------|--------------------|--------------------------|-----|
+| TX throughput, sustained workload        | at least 1000 MB/s | 1041 MB/s                | CI d97b386, bench `workload` |
+| RX throughput, sustained workload        | at least 1000 MB/s | 1096 MB/s                | CI d97b386, bench `workload` |
+| Header interval                          | at most 2.0 cycles | 2.00                     | CI d97b386, bench `workload` |
+| First R beat after a response header     | at most 7 cycles   | 7 at the AXI port        | toe_response unit test, not a bench figure |
+| Setup WNS at placement (137 MHz)         | no worse than -0.36 ns | -0.22 ns (TNS -3.06 ns) | CI d97b386, `make place` |
+| Cells as placed                          | about 31,000       | 49,092 (miss)            | CI d97b386, `make place` |
+| Excluded cells, synthesis to placement   | 0                  | 0 at every stage         | CI d97b386, `make check-cells` |
+| Outline / utilization at floorplan       | 3:2 / 52%          | 1.505 / 52.7%            | CI d97b386, `make check-floorplan` |
+| Scan chains                              | 8 (0-6 clk, 7 pclk) | 7 x 1033 on clk, 77 on pclk | CI d97b386, `make check-floorplan` |
+| Line and branch coverage                 | at least 90%       | 99.9% / 99.4%            | `signoff run --only coverage`, commit 8987d9b |
+| Mutants caught                           | 26 of 30, 14 of 20 | passed, 5 survivors      | `runs/mutants.rst` |
+| Clock insertion / skew                   | at most 2.7 / 0.6 ns | not built              | open |
+| Hold buffers                             | under 8% of cell area | not repaired yet      | open |
+| Static IR drop                           | at most 2% per rail | not run                 | open |
+
+`PENDING_ENTRIES` is 32, the lowest allowed value, and still gives 58% more cells than
+planned (`runs/pending_entries.rst`). The block is flat, so its sign-off timing is the
+flat timing.
 
 ## Test command
 
@@ -76,4 +84,13 @@ Debian's packages) for `make model`.
 
 ## Status
 
-Closed: TBD. Open: TBD.
+Closed: the specification and interface datasheet, the design review table, the Murphi
+models (`make model` passes, with the three faults they found fixed in the rules), the
+Python reference model, the full RTL, the testbench (twelve runs, all passing, with the
+workload goals met), coverage, mutants, the restricted library, the constraints of both
+modes, and the flow through detailed placement with its checks, all in CI.
+
+Open, each with its figure in `signoff/pending`: the clock tree, routing, GDS and every
+sign-off check that needs them; the placed cell count (49,092 against about 31,000); the
+global-route overflow of 381 gcells seen at placement; and the timing of the ordering
+unit's hold bit (WNS -0.22 ns at placement). No RTL freeze has been declared.
