@@ -12,6 +12,7 @@
     "rtl/toe_regs.sv",
     "rtl/toe_apb.sv",
     "rtl/toe_order.sv",
+    "rtl/toe_piece_buffer.sv",
     "rtl/toe_request_write.sv",
     "rtl/toe_request_read.sv",
     "rtl/toe_request.sv",

@@ -604,33 +604,21 @@ module toe_request_write
   // Piece buffer
   // --------------------------------------------------------------------------
 
-  // Entry 0 is the oldest piece not yet allocated. While it sits unheld in R2,
-  // entry 1 is offered so that the side can launch again in the same cycle.
-  piece_t pieces [2];
   piece_t offered;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      pieces[0]   <= '0;
-      pieces[1]   <= '0;
-      piece_count <= '0;
-    end else begin
-      if ((piece_count == 2'd0 && emit) || (piece_count == 2'd1 && piece_pop && emit)) begin
-        pieces[0] <= generated;
-      end else if (piece_count == 2'd2 && piece_pop) begin
-        pieces[0] <= pieces[1];
-      end
-      if (piece_count == 2'd1 && emit && !piece_pop) begin
-        pieces[1] <= generated;
-      end
-      if (emit != piece_pop) begin
-        piece_count <= emit ? piece_count + 2'd1 : piece_count - 2'd1;
-      end
-    end
-  end
-
-  assign offered     = piece_advance ? pieces[1] : pieces[0];
-  assign piece_valid = piece_advance ? (piece_count == 2'd2) : (piece_count != 2'd0);
+  toe_piece_buffer #(
+    .WIDTH ($bits(piece_t))
+  ) u_pieces (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .push          (emit),
+    .push_piece    (generated),
+    .pop           (piece_pop),
+    .advance       (piece_advance),
+    .offered_valid (piece_valid),
+    .offered_piece (offered),
+    .count         (piece_count)
+  );
 
   assign piece_address     = offered.address;
   assign piece_id          = offered.id;

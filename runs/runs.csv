@@ -8,3 +8,4 @@ capture_flops (flops moved),2026-12-22,6e96e1a+worktree,detailed placement,-1.26
 capture_flops (buffers removed),2026-12-22,6e96e1a+worktree,detailed placement,-1.175,-120.304,-0.660,,,821989,48794
 east_pin_margin (before),2026-12-22,2671324+worktree,detailed placement (check_floorplan FAIL),,,,,,,
 east_pin_margin (after),2026-12-22,2671324+worktree,detailed placement,-0.221,-2.287,-0.645,,,829050,49092
+d97b386 CI,2026-12-22,d97b386,detailed placement,-0.22,-3.06,,,,829050,49092
