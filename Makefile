@@ -32,11 +32,15 @@ fourstate: synth
 # Physical flow, restricted library and floorplan checks
 include flow/flow.mk
 
+# Scan shift, hold buffers and outline
+include tests/scan/scan.mk
+
 # Protocol models (outside CI)
 include model/murphi/model.mk
 
 # Continuous integration
-TEST_TARGETS := bench coverage mutants pytest place check-cells check-floorplan early fourstate
+TEST_TARGETS := bench coverage mutants pytest place check-cells check-floorplan early fourstate \
+                scan-shift scan-shift-case hold-buffers hold-buffers-case outline outline-case
 
 test: $(TEST_TARGETS)
 
