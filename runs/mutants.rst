@@ -19,7 +19,7 @@ Survivor                                              6e96e1a+   bench of   benc
 ``u_apb_reset_sync.test_mode`` stuck at 0             survived   caught     caught
 ``u_response.stream_valid`` never reset               survived   caught     caught
 ``u_order.check_first`` never reset                   survived   survived   survived
-``u_order.timeout_valid`` never reset                 survived   survived   survived
+``u_order.timeout_valid`` never reset                 survived   survived   caught
 ``u_order.g_hit[22].same_block`` stuck at 0           (not drawn) survived  caught
 ``u_axi_reset_sync.first_stage`` never reset          (not drawn) survived  survived
 ===================================================  =========  =========  =========
@@ -48,9 +48,9 @@ These were read and not killed.
   its reset, its unit leaves reset one cycle before the others, while the quarantine still
   holds every AXI ready low, so no output changes.
 * ``timeout_valid`` is assigned in every cycle. Its lost reset can show only through its
-  random start value at the first edge after the cold reset. The mutant still survives the
-  counter check above, which was not analysed further; a forced start value of 1 was not
-  caught by that check either, but by the counters at the end of each run.
+  random start value at the first edge after the cold reset. It survived the counter
+  check above in one mutant run and was caught in the next, so the catch depends on the
+  random start value that the run draws; this was not analysed further.
 * The inverted clock pin of a clock gate clocks one entry on the falling edge. In a
   zero-delay simulation every input of that entry is already stable then, so the entry
   takes the same values half a cycle early and no output changes. Only timing can show it.

@@ -37,6 +37,7 @@ parasitics and ideal clocks.
 | Scan chains                              | 8 (0-6 clk, 7 pclk) | 7 x 1033 on clk, 77 on pclk | CI d97b386, `make check-floorplan` |
 | Line and branch coverage                 | at least 90%       | 99.9% / 99.4%            | `signoff run --only coverage`, commit 8987d9b |
 | Mutants caught                           | 26 of 30, 14 of 20 | passed, 5 survivors      | `runs/mutants.rst` |
+| Scan shift through the eight chains      | no wrong bit       | pass (placed database)   | `make scan-shift`, commit 1d9ff84 |
 | Clock insertion / skew                   | at most 2.7 / 0.6 ns | not built              | open |
 | Hold buffers                             | under 8% of cell area | not repaired yet      | open |
 | Static IR drop                           | at most 2% per rail | not run                 | open |
