@@ -290,7 +290,8 @@ Three reset synchronizers are used: ``rst_n`` in ``clk`` (core reset), ``presetn
 asserts asynchronously and releases after two edges of its clock. ``test_mode`` bypasses
 them. The synchronized core reset then feeds one more synchronizer pair for each unit
 (``u_axi_reset_sync`` and the like), so that every unit leaves reset on the same edge,
-two cycles later, and each reset tree stays inside its unit. ``phy_tx_init`` is the
+two cycles later. Synthesis merges these equal pairs into one, so the local trees are not
+yet kept apart in the netlist. ``phy_tx_init`` is the
 inverted output of a flop that the core reset clears and that sets in the first cycle
 after the release.
 
