@@ -94,10 +94,30 @@ export SETUP_SLACK_MARGIN     = 0.0
 export HOLD_SLACK_MARGIN      = 0.05
 
 # =============================================================================
-# Clock tree and routing
+# Clock tree
 # =============================================================================
-export CTS_CLUSTER_SIZE     = 8
-export CTS_BUF_DISTANCE     = 100
-export MIN_ROUTING_LAYER    = Metal2
-export MAX_ROUTING_LAYER    = Metal5
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_adjust.tcl
+export CTS_CLUSTER_SIZE       = 8
+export CTS_BUF_DISTANCE       = 200
+export CTS_BUF_LIST           = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+
+# CTS_ARGS replaces the two settings above, so they are repeated as flags.
+# Liberty's fanout limit of 8 binds the leaves, and the root is a large buffer.
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
+                                -sink_clustering_size $(CTS_CLUSTER_SIZE) \
+                                -distance_between_buffers $(CTS_BUF_DISTANCE) \
+                                -buf_list "$(CTS_BUF_LIST)" -root_buf sg13g2_buf_16
+
+# Port budgets follow the built tree, so the SDC is read again before repair.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_SCRIPTS)/post_cts.tcl
+export TOE_FLOW_SDC           = $(WORK_HOME)/constraints/toe_flow.sdc
+export CTS_SETUP_MARGIN       = 0.15
+
+# =============================================================================
+# Routing
+# =============================================================================
+export MIN_ROUTING_LAYER      = Metal2
+export MAX_ROUTING_LAYER      = Metal5
+export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_SCRIPTS)/route_adjust.tcl
+export PRE_DETAIL_ROUTE_TCL   = $(FLOW_SCRIPTS)/route_fill.tcl
+export FILL_CELLS             = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

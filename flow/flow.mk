@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# flow.mk  restricted library, synthesis, floorplan and placement
+# flow.mk  restricted library, stages of the flow, checks
 # -----------------------------------------------------------------------------
 
 FLOW_CONFIG    := $(abspath flow/config.mk)
@@ -15,7 +15,8 @@ ORFS            = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                   FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(FLOW_THREADS) $(FLOW_ARGS)
 
 .PHONY: lib flow-sdc synth floorplan place check-cells check-floorplan early \
-        report-func layout-picture
+        report-func layout-picture cts route finish clock-report clock-report-case \
+        routed-picture
 
 # =============================================================================
 # Restricted library
@@ -46,6 +47,17 @@ floorplan: synth
 place: floorplan
 	$(ORFS) place
 
+# Later stages start from the results already in the variant's folder, so a
+# variant can begin from a copy of another's placed database.
+cts: | $(FLOW_RESULTS)/3_place.odb
+	$(ORFS) do-4_1_cts do-4_cts
+
+route: | $(FLOW_RESULTS)/4_cts.odb
+	$(ORFS) do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+finish: | $(FLOW_RESULTS)/5_route.odb
+	$(ORFS) do-finish do-gds
+
 # =============================================================================
 # Checks
 # =============================================================================
@@ -72,3 +84,21 @@ layout-picture:
 	env IMAGE_ODB=$(FLOW_RESULTS)/3_place.odb IMAGE_FILE=$(FLOW_WORK)/pictures/placed.png \
 	  QT_QPA_PLATFORM=offscreen openroad -gui -no_init -no_splash flow/scripts/save_layout.tcl
 	convert $(FLOW_WORK)/pictures/placed.png -colors 16 -strip runs/toe_placed.png
+
+CLOCK_REPORT = $(ORFS) run RUN_SCRIPT=$(abspath flow/scripts/clock_report.tcl) \
+               REPORT_ODB=$(or $(REPORT_ODB),4_cts.odb) CLOCK_PARASITICS=$(or $(CLOCK_PARASITICS),placement)
+
+clock-report:
+	$(CLOCK_REPORT) RUN_LOG_NAME_STEM=clock_report_$(basename $(notdir $(or $(REPORT_ODB),4_cts.odb)))
+
+# A source latency past the limit must fail the report, to show that it can.
+clock-report-case:
+	! $(CLOCK_REPORT) RUN_LOG_NAME_STEM=clock_report_case \
+	  CLOCK_EXTRA_SDC=$(abspath tests/cases/clock_report/late_source.sdc)
+	@echo "CLOCK REPORT late source latency rejected as expected"
+
+routed-picture:
+	mkdir -p $(FLOW_WORK)/pictures
+	env IMAGE_ODB=$(FLOW_RESULTS)/6_final.odb IMAGE_FILE=$(FLOW_WORK)/pictures/routed.png \
+	  QT_QPA_PLATFORM=offscreen openroad -gui -no_init -no_splash flow/scripts/save_layout.tcl
+	convert $(FLOW_WORK)/pictures/routed.png -colors 16 -strip runs/toe_routed.png

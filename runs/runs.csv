@@ -9,3 +9,12 @@ capture_flops (buffers removed),2026-12-22,6e96e1a+worktree,detailed placement,-
 east_pin_margin (before),2026-12-22,2671324+worktree,detailed placement (check_floorplan FAIL),,,,,,,
 east_pin_margin (after),2026-12-22,2671324+worktree,detailed placement,-0.221,-2.287,-0.645,,,829050,49092
 d97b386 CI,2026-12-22,d97b386,detailed placement,-0.22,-3.06,,,,829050,49092
+route_first_pass cts 1,2026-12-22,b1a2fa8+worktree,clock tree and repair (insertion 2.887 ns),-0.567,-2.367,0.022,,,944136,54005
+route_first_pass cts 2,2026-12-22,b1a2fa8+worktree,clock tree and repair,-0.026,-0.026,-0.027,,,930069,53389
+route_first_pass grt 1,2026-12-22,b1a2fa8+worktree,global route (stopped at iteration 25),,,,8073,,,
+route_first_pass grt 2,2026-12-22,b1a2fa8+worktree,global route (stopped at iteration 20),,,,8198,,,
+route_first_pass cts 3 (gap 240),2026-12-22,b1a2fa8+worktree,clock tree and repair (insertion 2.880 ns),0.003,0.000,-0.235,,,934739,53955
+route_first_pass grt 3 (gap 240),2026-12-22,b1a2fa8+worktree,global route (GRT-0116),,,,2664,,,
+route_first_pass grt 4 (gap 240),2026-12-22,b1a2fa8+worktree,global route (GRT-0116),,,,862,,,
+route_first_pass cts 4 (gap 240 west 160),2026-12-22,b1a2fa8+worktree,clock tree and repair (insertion 2.929 ns),0.010,0.000,0.022,,,934198,53778
+route_first_pass grt 5 (gap 240 west 160),2026-12-22,b1a2fa8+worktree,global route (GRT-0116),,,,5275,,,

@@ -1,0 +1,155 @@
+# -----------------------------------------------------------------------------
+# clock_report.tcl  clk insertion and skew at the slow corner
+# -----------------------------------------------------------------------------
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/$::env(REPORT_ODB)
+
+set clock_name     clk
+set corner_name    slow
+set insertion_max  2.7
+set skew_max       0.6
+set failures       0
+
+proc fail {message} {
+  puts "CLOCK FAIL  $message"
+  incr ::failures
+}
+
+# Constraints of the func mode on the built tree
+set ::clock_tree_built 1
+set list_file [open [file join $::env(TOE_PROJECT_ROOT) constraints func.list]]
+foreach sdc [split [string trim [read $list_file]] "\n"] {
+  read_sdc [file join $::env(TOE_PROJECT_ROOT) $sdc]
+}
+close $list_file
+if {[info exists ::env(CLOCK_EXTRA_SDC)] && $::env(CLOCK_EXTRA_SDC) ne ""} {
+  read_sdc $::env(CLOCK_EXTRA_SDC)
+}
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# Parasitics
+# A routed database needs CLOCK_PARASITICS=extracted.
+set parasitics [expr {[info exists ::env(CLOCK_PARASITICS)] ? $::env(CLOCK_PARASITICS) : "placement"}]
+switch $parasitics {
+  placement { estimate_parasitics -placement }
+  extracted {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+  }
+  default {
+    puts "CLOCK FAIL  unknown CLOCK_PARASITICS $parasitics"
+    exit 1
+  }
+}
+puts "clock report: $::env(REPORT_ODB), clock $clock_name, corner $corner_name, $parasitics parasitics"
+
+# Late arrival of the active edge at each sink
+# A path's tag names its corner and clock. Clock pins that pass the clock on
+# (the clock gates) are not sinks.
+proc late_arrival {pin clock corner} {
+  set vertex [lindex [$pin vertices] 0]
+  set worst ""
+  foreach transition {rise fall} {
+    set paths [$vertex path_iterator $transition max]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {![regexp {^\S+ (\S+) \S+ (\S+) ([v^]) \(clock prop} [$path tag] -> path_corner path_clock mark]} continue
+      if {$path_corner ne $corner || $path_clock ne $clock || $mark ne "^"} continue
+      set time [sta::time_sta_ui [$path arrival]]
+      if {$worst eq "" || $time > $worst} { set worst $time }
+    }
+    $paths finish
+  }
+  return $worst
+}
+
+proc drives_clock {pin} {
+  set edges [[lindex [$pin vertices] 0] out_edge_iterator]
+  set found 0
+  while {[$edges has_next]} {
+    set edge [$edges next]
+    if {[$edge role] ni {"Reg Clk to Q" "Latch En to Q" combinational}} continue
+    if {[sta::is_clock [$edge to_pin]]} { set found 1 }
+  }
+  $edges finish
+  return $found
+}
+
+sta::worst_slack_cmd max
+set block [ord::get_db_block]
+set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
+set sinks {}
+foreach pin [sta::all_registers -clock_pins] {
+  if {[drives_clock $pin]} continue
+  set time [late_arrival $pin $clock_name $corner_name]
+  if {$time eq ""} continue
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  if {$inst eq "NULL" || $inst eq ""} {
+    fail "no database instance for [sta::get_full_name $pin]"
+    continue
+  }
+  set box  [$inst getBBox]
+  set kind [expr {[[$inst getMaster] getType] eq "BLOCK" ? "macro" : "register"}]
+  lappend sinks [list [sta::get_full_name $pin] $time \
+    [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}] $kind]
+}
+
+set registers [lsearch -all -inline -index 4 $sinks register]
+set macros    [lsearch -all -inline -index 4 $sinks macro]
+puts [format "sinks of %s: %d registers, %d macro clock pins" $clock_name [llength $registers] [llength $macros]]
+if {![llength $registers]} {
+  fail "no register of $clock_name has a propagated arrival at $corner_name"
+  exit 1
+}
+
+# Registers nearest the core corners
+set core [$block getCoreArea]
+set core_corners [list \
+  southwest [$core xMin] [$core yMin] southeast [$core xMax] [$core yMin] \
+  northwest [$core xMin] [$core yMax] northeast [$core xMax] [$core yMax]]
+foreach {label x y} $core_corners {
+  set x [expr {$x / double($dbu)}]
+  set y [expr {$y / double($dbu)}]
+  set best ""
+  foreach sink $registers {
+    lassign $sink name time sink_x sink_y
+    set distance [expr {hypot($sink_x - $x, $sink_y - $y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $name $time $sink_x $sink_y] }
+  }
+  lassign $best distance name time sink_x sink_y
+  set verdict [expr {$time <= $insertion_max ? "ok" : "MISS"}]
+  puts [format "insertion %-9s %6.3f ns  limit %.1f  %-4s  %s at (%.0f, %.0f)" \
+    $label $time $insertion_max $verdict $name $sink_x $sink_y]
+  if {$verdict eq "MISS"} { fail "insertion at the $label register" }
+}
+
+# Largest insertion over every sink, and skew over the registers
+set ordered [lsort -real -index 1 $sinks]
+lassign [lindex $ordered end] name largest
+set verdict [expr {$largest <= $insertion_max ? "ok" : "MISS"}]
+puts [format "insertion largest   %6.3f ns  limit %.1f  %-4s  %s" $largest $insertion_max $verdict $name]
+if {$verdict eq "MISS"} { fail "largest insertion" }
+
+set ordered [lsort -real -index 1 $registers]
+lassign [lindex $ordered 0] early_name earliest
+lassign [lindex $ordered end] late_name latest
+set skew [expr {$latest - $earliest}]
+set verdict [expr {$skew <= $skew_max ? "ok" : "MISS"}]
+puts [format "skew registers      %6.3f ns  limit %.1f  %-4s  %.3f at %s to %.3f at %s" \
+  $skew $skew_max $verdict $earliest $early_name $latest $late_name]
+if {$verdict eq "MISS"} { fail "register skew" }
+
+if {[llength $macros]} {
+  set ordered [lsort -real -index 1 $macros]
+  puts [format "macro clock pins    %6.3f to %.3f ns" [lindex $ordered 0 1] [lindex $ordered end 1]]
+}
+
+if {$failures} {
+  puts "CLOCK REPORT: FAIL ($failures)"
+  exit 1
+}
+puts "CLOCK REPORT: PASS"
+exit 0

@@ -1,0 +1,28 @@
+# -----------------------------------------------------------------------------
+# post_cts.tcl  constraints on the built tree, then timing repair
+# -----------------------------------------------------------------------------
+
+# Port delays
+# The SDC measures the mean clock arrival once the tree exists, so it is read
+# again here. SDC_FILE is no longer set at this stage.
+set ::clock_tree_built 1
+source $::env(TOE_FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Setup, then hold, at both corners
+# Setup is repaired with a margin because it reads worse at global route, and
+# again after hold repair and legalization, which cost up to 0.4 ns.
+repair_timing_helper -setup -setup_margin $::env(CTS_SETUP_MARGIN)
+repair_timing_helper -hold
+detailed_placement
+estimate_parasitics -placement
+repair_timing_helper -setup
+detailed_placement
+check_placement -verbose
+
+# Result
+estimate_parasitics -placement
+report_worst_slack -max -digits 3
+report_tns -digits 3
+report_worst_slack -min -digits 3
