@@ -78,12 +78,12 @@ Run names are those of the top-level testbench (``+test=NAME``) and of the flow.
      - Five macro rows left a north band of 206 um at 94% density.
      - high
      - Four rows of two macros, a north band of about 370 um and a west strip of 100 um.
-     - Flow: all eight macros placed legally by ``flow/scripts/macros.tcl`` (``check_placed.tcl``). Open: 381 gcells still overflow at global placement, so the channel ends are not clear yet
+     - Flow: all eight macros placed legally by ``flow/scripts/macros.tcl`` (``check_placed.tcl``). Open: global routing overflows in every run so far (862 gcells at best), because the rows block Metal2 to Metal4 and the passages beside them fill, so the arrangement must change
    * - DR-9
      - A PHY register in the southeast corner saw up to 2.95 ns of insertion.
      - medium
      - Trunk and tree budgets; PHY pins in the northern 700 um of the east edge.
-     - Open: the clock tree is not built yet
+     - Clock report after the first tree (cts 2 of the first routing pass): 2.26 to 2.46 ns at the registers nearest the four corners, 2.625 ns largest (a macro clock pin). Open: not yet on a routed database
    * - DR-10
      - Signal pins on TopMetal1 would break the Metal5 signal limit.
      - medium

@@ -13,8 +13,9 @@ macros.
 ![Placed layout](runs/toe_placed.png)
 
 The block is **not signed off**. The RTL, testbench, protocol models, constraints and the
-flow through detailed placement are in place and pass; the clock tree, routing, GDS and
-the full sign-off run are open (section "Status").
+flow through detailed placement are in place and pass, and the clock tree has been built
+once; global routing overflows on this macro arrangement, so routing, GDS and the full
+sign-off run are open (section "Status").
 
 ## Targets and results
 
@@ -38,8 +39,9 @@ parasitics and ideal clocks.
 | Line and branch coverage                 | at least 90%       | 99.9% / 99.4%            | `signoff run --only coverage`, commit 8987d9b |
 | Mutants caught                           | 26 of 30, 14 of 20 | passed, 5 survivors      | `runs/mutants.rst` |
 | Scan shift through the eight chains      | no wrong bit       | pass (placed database)   | `make scan-shift`, commit 1d9ff84 |
-| Clock insertion / skew                   | at most 2.7 / 0.6 ns | not built              | open |
-| Hold buffers                             | under 8% of cell area | not repaired yet      | open |
+| Clock insertion / skew                   | at most 2.7 / 0.6 ns | 2.625 / 0.422 ns before routing | `runs/route_first_pass.rst` (cts 2), commit cd5690e |
+| Hold buffers                             | under 8% of cell area | 1.51% before routing  | `runs/route_first_pass.rst` (cts 2), commit cd5690e |
+| Global routing                           | no overflow        | 862 gcells (miss)        | `runs/route_first_pass.rst` (grt 4) |
 | Static IR drop                           | at most 2% per rail | not run                 | open |
 
 `PENDING_ENTRIES` is 32, the lowest allowed value, and still gives 58% more cells than
@@ -91,7 +93,10 @@ Python reference model, the full RTL, the testbench (twelve runs, all passing, w
 workload goals met), coverage, mutants, the restricted library, the constraints of both
 modes, and the flow through detailed placement with its checks, all in CI.
 
-Open, each with its figure in `signoff/pending`: the clock tree, routing, GDS and every
-sign-off check that needs them; the placed cell count (49,092 against about 31,000); the
-global-route overflow of 381 gcells seen at placement; and the timing of the ordering
-unit's hold bit (WNS -0.22 ns at placement). No RTL freeze has been declared.
+Open, each with its figure in `signoff/pending`: routing, GDS and every sign-off check
+that needs them. Global routing overflows (862 gcells at best) because the SRAM rows block
+Metal2 to Metal4 across the core and the passages beside them fill, so the macro
+arrangement has to change before the next pass (`runs/route_first_pass.rst`). Also open:
+the placed cell count (49,092 against about 31,000), the reset tree, which synthesis
+merges into one flop and placement buffers with chains of small buffers, and the timing of
+the ordering unit's hold bit (WNS -0.22 ns at placement). No RTL freeze has been declared.
