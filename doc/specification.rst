@@ -177,7 +177,9 @@ X5     R output register
 =====  =============================================================================
 
 A response whose tag is at the head of its ID's read list gives its first R beat 5 cycles
-after its header beat is registered, against the bound of 7. The read buffer is written
+after its header beat is registered in X0. With the cycle of X0 itself and the AXI skid
+register, the first beat is at the port 7 cycles after the header beat is taken from the
+PHY, which is the bound (bench run ``model_cases``, figure ``first_beat_cycles``). The read buffer is written
 at the doubleword's index within the piece's aligned region. An R beat never reads a
 doubleword before it is written. Between two pieces that are ready, R waits at most one
 idle cycle.

@@ -87,6 +87,17 @@ module toe_tb;
   always @(posedge clk)
     cycle <= cycle + 1;
 
+  // cycle of the last response header taken and of the first R beat after it
+  longint unsigned rx_header_cycle = 0;
+  longint unsigned r_first_cycle = 0;
+
+  always @(posedge clk) begin
+    if (rx_valid && rx_ready && rx_sop)
+      rx_header_cycle <= cycle;
+    if (rvalid && r_first_cycle < rx_header_cycle)
+      r_first_cycle <= cycle;
+  end
+
   // ==========================================================================
   // Design and models
   // ==========================================================================
@@ -1596,6 +1607,14 @@ module toe_tb;
         wait_cycles(1);
     end
     wait_quiet();
+
+    // first R beat of a response at the head of its list, against the bound of 7
+    read_burst(10, axi_address(10, 32'h000A_0000), 0, 3, 0);
+    wait_quiet();
+    $display("FIGURE first_beat_cycles %0d", r_first_cycle - rx_header_cycle);
+    if (r_first_cycle - rx_header_cycle > 7)
+      fail($sformatf("the first R beat came %0d cycles after its response header, bound 7",
+                     r_first_cycle - rx_header_cycle));
 
     // burst bits of the previous burst seen one cycle late, write side
     u_phy.add_rule(window_dest(6), rio_address(6, 32'h0008_0040), 0, KIND_NWRITE_R, ACTION_DELAY, 600, 1);
