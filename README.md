@@ -30,7 +30,7 @@ parasitics and ideal clocks.
 | TX throughput, sustained workload        | at least 1000 MB/s | 1041 MB/s                | CI d97b386, bench `workload` |
 | RX throughput, sustained workload        | at least 1000 MB/s | 1096 MB/s                | CI d97b386, bench `workload` |
 | Header interval                          | at most 2.0 cycles | 2.00                     | CI d97b386, bench `workload` |
-| First R beat after a response header     | at most 7 cycles   | 7                        | bench `model_cases`, commit of this line |
+| First R beat after a response header     | at most 7 cycles   | 7                        | bench `model_cases`, commit 18156e2 |
 | Setup WNS at placement (137 MHz)         | no worse than -0.36 ns | -0.22 ns (TNS -3.06 ns) | CI d97b386, `make place` |
 | Cells as placed                          | about 31,000       | 49,092 (miss)            | CI d97b386, `make place` |
 | Excluded cells, synthesis to placement   | 0                  | 0 at every stage         | CI d97b386, `make check-cells` |
