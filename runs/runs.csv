@@ -18,3 +18,8 @@ route_first_pass grt 3 (gap 240),2026-12-22,b1a2fa8+worktree,global route (GRT-0
 route_first_pass grt 4 (gap 240),2026-12-22,b1a2fa8+worktree,global route (GRT-0116),,,,862,,,
 route_first_pass cts 4 (gap 240 west 160),2026-12-22,b1a2fa8+worktree,clock tree and repair (insertion 2.929 ns),0.010,0.000,0.022,,,934198,53778
 route_first_pass grt 5 (gap 240 west 160),2026-12-22,b1a2fa8+worktree,global route (GRT-0116),,,,5275,,,
+macro_arrangement_route header_south reference,2026-12-22,d1f75a5+worktree (netlist of b1a2fa8),global placement (global route GRT-0229),0.031,0.000,-0.652,,,819347,47763
+macro_arrangement_route west_stack stock hook,2026-12-22,d1f75a5+worktree (netlist of b1a2fa8),global placement and global route (GRT-0115),-0.920,-49.231,-0.642,1521,,824255,48051
+macro_arrangement_route west_stack pin side,2026-12-22,d1f75a5+worktree (netlist of b1a2fa8),global placement and global route (GRT-0115),-0.703,-39.644,-0.638,585,,824255,48051
+macro_arrangement_route west_east pin side,2026-12-22,d1f75a5+worktree (netlist of b1a2fa8),global placement and global route (GRT-0115),-0.692,-30.799,-0.614,1644,,817746,47611
+macro_arrangement_route south_west pin side,2026-12-22,d1f75a5+worktree (netlist of b1a2fa8),global placement and global route (GRT-0115),-1.110,-163.009,-0.659,1043,,819339,47775

@@ -57,42 +57,56 @@ toe_floorplan::result [expr {abs($aspect / 1.5 - 1.0) <= 0.02}] \
 # Macros, keep-outs and halos
 # =============================================================================
 source $::env(FLOW_SCRIPTS)/arrangements.tcl
-set rows $toe_rows
 set macros {}
-set previous_top -1
+set slots 0
 set order_ok 1
-foreach row $rows {
-  set row_insts {}
-  foreach pattern $row {
-    if {[catch {toe_find_macro $pattern} inst]} {
-      toe_floorplan::result 0 "macro $pattern: $inst"
-      set order_ok 0
-      continue
+foreach stack $toe_stack_list {
+  set previous_top -1
+  foreach level [lindex $stack 3] {
+    set level_insts {}
+    foreach pattern [lrange $level 1 end] {
+      if {[catch {toe_find_macro $pattern} inst]} {
+        toe_floorplan::result 0 "macro $pattern: $inst"
+        set order_ok 0
+        continue
+      }
+      lappend level_insts $inst
+      lappend macros $inst
     }
-    lappend row_insts $inst
-    lappend macros $inst
+    if {![llength $level_insts]} continue
+    set level_low  [[[lindex $level_insts 0] getBBox] yMin]
+    set level_high [[[lindex $level_insts 0] getBBox] yMax]
+    foreach inst $level_insts {
+      set level_low  [expr {min($level_low, [[$inst getBBox] yMin])}]
+      set level_high [expr {max($level_high, [[$inst getBBox] yMax])}]
+    }
+    if {[llength $level_insts] == 2} {
+      incr slots
+      lassign $level_insts west east
+      if {[[$west getBBox] xMax] > [[$east getBBox] xMin]} { set order_ok 0 }
+    }
+    if {$level_low < $previous_top} { set order_ok 0 }
+    set previous_top $level_high
   }
-  if {[llength $row_insts] != 2} continue
-  lassign $row_insts west east
-  set west_box [$west getBBox]
-  set east_box [$east getBBox]
-  if {[$west_box xMax] > [$east_box xMin]} { set order_ok 0 }
-  if {min([$west_box yMin], [$east_box yMin]) < $previous_top} { set order_ok 0 }
-  set previous_top [expr {max([$west_box yMax], [$east_box yMax])}]
 }
-toe_floorplan::result $order_ok "macro rows from the south in the $::env(MACRO_ARRANGEMENT) order"
+toe_floorplan::result $order_ok "macro levels from the south in the $::env(MACRO_ARRANGEMENT) order"
 
-# Pins facing north: every signal pin lies on the top edge of its macro
-foreach inst $macros {
+# Pins on the edge that the arrangement faces to a channel
+foreach pattern [dict keys $toe_facing] {
+  if {[catch {toe_find_macro $pattern} inst]} continue
+  set facing [dict get $toe_facing $pattern]
   set box [$inst getBBox]
-  set facing 1
+  set facing_ok 1
   foreach iterm [$inst getITerms] {
     if {[$iterm getSigType] in {POWER GROUND}} continue
     foreach shape [$iterm getGeometries] {
-      if {[[lindex $shape 1] yMin] < [$box yMax] - 2 * $dbu} { set facing 0 }
+      set shape_box [lindex $shape 1]
+      if {$facing eq "N" && [$shape_box yMin] < [$box yMax] - 2 * $dbu} { set facing_ok 0 }
+      if {$facing eq "S" && [$shape_box yMax] > [$box yMin] + 2 * $dbu} { set facing_ok 0 }
     }
   }
-  toe_floorplan::result $facing "[$inst getName] ([$inst getOrient]) has its pins on the north edge"
+  set edge [dict get {N north S south} $facing]
+  toe_floorplan::result $facing_ok "[$inst getName] ([$inst getOrient]) has its pins on the $edge edge"
 }
 
 # West strip free of macros
@@ -139,7 +153,7 @@ set soft 0
 foreach blockage [$block getBlockages] {
   if {[$blockage isSoft]} { incr soft }
 }
-toe_floorplan::result [expr {$soft >= [llength $rows]}] "$soft soft blockages in the slots between macros"
+toe_floorplan::result [expr {$soft >= $slots}] "$soft soft blockages in the slots between macros"
 
 # =============================================================================
 # Pins by edge and layer

@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# macros.tcl  SRAM rows in the west of the core
+# macros.tcl  SRAM rows or edge stacks of the core
 # -----------------------------------------------------------------------------
 
 source $::env(FLOW_SCRIPTS)/arrangements.tcl
@@ -15,6 +15,89 @@ foreach row $toe_rows {
   set insts {}
   foreach pattern $row { lappend insts [toe_find_macro $pattern] }
   lappend rows $insts
+}
+
+# Stacks at the core edges
+# Only the arrangements of the stack table are placed here, and the rows
+# below are then skipped.
+if {[dict exists $toe_stacks $::env(MACRO_ARRANGEMENT)]} {
+  set halo [expr {$::env(MACRO_HALO_UM) * $dbu}]
+  set gap  [expr {$::env(MACRO_GAP_UM) * $dbu}]
+  foreach stack $toe_stack_list {
+    lassign $stack edge anchor channel_um levels
+    set channel [expr {$channel_um * $dbu}]
+
+    set heights {}
+    set total 0
+    set previous ""
+    foreach level $levels {
+      set height 0
+      foreach pattern [lrange $level 1 end] {
+        set height [expr {max($height, [[[toe_find_macro $pattern] getMaster] getHeight])}]
+      }
+      lappend heights $height
+      if {$previous ne ""} {
+        set total [expr {$total + ($previous eq "S" && [lindex $level 0] eq "N" ? 2 * $halo : $channel)}]
+      }
+      set total [expr {$total + $height}]
+      set previous [lindex $level 0]
+    }
+    if {$anchor eq "south"} {
+      set y [$core yMin]
+    } else {
+      set y [expr {[$core yMax] - 4 * $halo - $total}]
+    }
+
+    set previous ""
+    foreach level $levels height $heights {
+      set facing [lindex $level 0]
+      if {$previous ne ""} {
+        set y [expr {$y + ($previous eq "S" && $facing eq "N" ? 2 * $halo : $channel)}]
+      }
+      set y_snap [expr {[$core yMin] + int(ceil(($y - [$core yMin]) / $row_height)) * int($row_height)}]
+      set insts {}
+      foreach pattern [lrange $level 1 end] { lappend insts [toe_find_macro $pattern] }
+      # An east stack is placed against the core edge, because rows left
+      # between its halo and the edge get no power stripe (PDN-0179).
+      if {$edge eq "west"} {
+        set x [expr {[$core xMin] + $::env(WEST_STRIP_UM) * $dbu}]
+      } else {
+        set width 0
+        foreach inst $insts { set width [expr {$width + [[$inst getMaster] getWidth]}] }
+        set x [expr {[$core xMax] - $width - $gap * ([llength $insts] - 1)}]
+      }
+      set placed {}
+      foreach inst $insts {
+        set master [$inst getMaster]
+        set sites [expr {($x - [$core xMin]) / $site_width}]
+        set sites [expr {$edge eq "west" ? ceil($sites) : floor($sites)}]
+        set x_snap [expr {[$core xMin] + int($sites) * int($site_width)}]
+        if {$facing eq "N"} {
+          set y_low [expr {$y_snap + $height - [$master getHeight]}]
+          set orient MX
+        } else {
+          set y_low $y_snap
+          set orient R0
+        }
+        place_macro -macro_name [$inst getName] \
+          -location [list [expr {$x_snap / double($dbu)}] [expr {$y_low / double($dbu)}]] \
+          -orientation $orient -exact
+        $inst setPlacementStatus FIRM
+        lappend placed $inst
+        set x [expr {$x_snap + [$master getWidth] + $gap}]
+      }
+      if {[llength $placed] == 2} {
+        lassign $placed west east
+        create_blockage -soft -region [list \
+          [expr {[[$west getBBox] xMax] / double($dbu)}] [expr {$y_snap / double($dbu)}] \
+          [expr {[[$east getBBox] xMin] / double($dbu)}] [expr {($y_snap + $height) / double($dbu)}]]
+      }
+      puts [format "stack %s level %s at y %.1f um: %s" $edge $facing [expr {$y_snap / double($dbu)}] [lrange $level 1 end]]
+      set y [expr {$y_snap + $height}]
+      set previous $facing
+    }
+  }
+  set rows {}
 }
 
 # Rows with pins facing north into a channel
