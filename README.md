@@ -96,7 +96,9 @@ modes, and the flow through detailed placement with its checks, all in CI.
 Open, each with its figure in `signoff/pending`: routing, GDS and every sign-off check
 that needs them. Global routing overflows (862 gcells at best) because the SRAM rows block
 Metal2 to Metal4 across the core and the passages beside them fill, so the macro
-arrangement has to change before the next pass (`runs/route_first_pass.rst`). Also open:
+arrangement has to change before the next pass (`runs/route_first_pass.rst`). Of three
+arrangements with the macros stacked at the core edges, `west_stack` overflowed least at
+global placement (585 gcells) and is the one to take next (`runs/macro_arrangement_route.rst`). Also open:
 the placed cell count (49,092 against about 31,000), the reset tree, which synthesis
 merges into one flop and placement buffers with chains of small buffers, and the timing of
 the ordering unit's hold bit (WNS -0.22 ns at placement). No RTL freeze has been declared.
