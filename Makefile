@@ -6,7 +6,7 @@ SHELL   := /bin/bash
 CONFIG  := signoff/toe.toml
 THREADS ?= 8
 
-.PHONY: all test print-test-targets bench coverage mutants model pytest fourstate signoff clean
+.PHONY: all test print-test-targets bench coverage mutants model pytest fourstate clean
 
 all: place
 
@@ -48,8 +48,48 @@ print-test-targets:
 	@echo $(TEST_TARGETS)
 
 # Full sign-off
-signoff: place
-	signoff run $(CONFIG) --out build/signoff/full
+# The command runs every check on the routed block, and the own checks then
+# run on its final database and netlist. Each records its exit status, so
+# that every check runs, and the summary fails if any missed.
+FINAL_ODB    = $(FLOW_RESULTS)/6_final.odb
+FINAL_CHECKS = final-cells final-hold-buffers final-outline final-clock final-scan final-fourstate
+
+.PHONY: signoff handoff-views signoff-run final-checks $(FINAL_CHECKS)
+
+define own_check
+	mkdir -p build/signoff
+	set -o pipefail; ( $(1) ) 2>&1 | tee build/signoff/$@.log; echo $$? > build/signoff/$@.status
+endef
+
+signoff: finish
+	$(MAKE) --no-print-directory handoff-views signoff-run final-checks
+	bash flow/scripts/signoff_summary.sh build/signoff handoff-views signoff-run $(FINAL_CHECKS)
+
+handoff-views:
+	$(call own_check,$(MAKE) --no-print-directory handoff)
+
+signoff-run:
+	$(call own_check,signoff run $(CONFIG) --out build/signoff/full)
+
+final-checks: $(FINAL_CHECKS)
+
+final-cells:
+	$(call own_check,$(FLOW_PYTHON) flow/scripts/count_excluded.py --results $(FLOW_RESULTS))
+
+final-hold-buffers:
+	$(call own_check,$(MAKE) --no-print-directory hold-buffers ODB=$(FINAL_ODB))
+
+final-outline:
+	$(call own_check,$(MAKE) --no-print-directory outline ODB=$(FINAL_ODB) FLOORPLAN_ODB=$(FLOW_RESULTS)/2_floorplan.odb)
+
+final-clock:
+	$(call own_check,$(MAKE) --no-print-directory clock-report REPORT_ODB=6_final.odb CLOCK_PARASITICS=extracted)
+
+final-scan:
+	$(call own_check,$(MAKE) --no-print-directory scan-shift ODB=$(FINAL_ODB))
+
+final-fourstate:
+	$(call own_check,bash tests/fourstate/run.sh $(FLOW_RESULTS)/6_final.v build/fourstate/final)
 
 clean:
 	rm -rf build/*

@@ -292,8 +292,8 @@ Three reset synchronizers are used: ``rst_n`` in ``clk`` (core reset), ``presetn
 asserts asynchronously and releases after two edges of its clock. ``test_mode`` bypasses
 them. The synchronized core reset then feeds one more synchronizer pair for each unit
 (``u_axi_reset_sync`` and the like), so that every unit leaves reset on the same edge,
-two cycles later. Synthesis merges these equal pairs into one, so the local trees are not
-yet kept apart in the netlist. ``phy_tx_init`` is the
+two cycles later. The pairs carry a keep attribute, because synthesis would otherwise
+merge them into one flop that drives the reset pins of the whole core. ``phy_tx_init`` is the
 inverted output of a flop that the core reset clears and that sets in the first cycle
 after the release.
 
@@ -337,16 +337,37 @@ from the north edge (AXI) to the east edge (PHY) and back, so the logic lies in 
 under the north edge and a strip inside the east edge, and the macros fill the
 southwest with their pins facing the logic.
 
-The macros are placed in four rows of two in the west part of the core, flipped so
-that their pins face north, with channels of about 100 um above each row. From the south:
-the table (west) beside the header (east), the payload pair, read-buffer bank 1 and
-read-buffer bank 0. The plan had the table row nearest the north band; at global placement
-that order overflowed 798 gcells against 381, because the table row is the widest
-(1,609 um) and pinched the east strip beside the band, and its DOUT wires were longer
-(mean 230 um against 161). The run record of the macro arrangement gives the figures. A
-strip of 100 um is kept free at the west edge for the APB and scan pins and the clock
-trunk. The PHY pins and their registers lie in the northern 700 um of the east edge. Each
-DOUT capture flop is moved to its macro pin after global placement.
+The macros are placed in one column against the 100 um west strip, with the header
+macro alone at the south edge east of it. Table 9-1 gives the column from the south. A
+level faces north (mirrored about x) or south, and two levels whose pins face each other
+share a channel of 100 um. Levels placed back to back are 20 um apart, the two halos.
+
+===== ======================= ======== ===========================================
+Level Macro                   Facing   Shares its channel with
+===== ======================= ======== ===========================================
+1     payload 0               north    payload 1
+2     payload 1               south    payload 0
+3     read buffer 2           north    read buffer 3 (bank 1)
+4     read buffer 3           south    read buffer 2
+5     read buffer 0           north    read buffer 1 (bank 0)
+6     read buffer 1           south    read buffer 0
+7     table                   north    the north band (about 112 um above it)
+===== ======================= ======== ===========================================
+
+The SRAMs obstruct Metal1 to Metal4 over their whole area, so no vertical route crosses a
+macro. The first arrangement of the plan, four rows of two macros, spanned 85% of the
+core width, and every route between a channel and the north band had to pass beside a
+row. Global routing overflowed by 862 gcells at best. In the column, every channel opens
+east onto about 1,160 um of core with full vertical capacity, and global routing of the
+detailed placement left no overflow. The run records of the first routing pass and of the
+macro arrangements give the figures. Global placement avoids the channels (soft
+blockages), which hold only the DOUT capture flops and repair buffers. Each capture flop
+is moved to its macro pin after global placement, on the pin side of the macro.
+
+The north band above the column and the core east of it hold the logic. The APB pins lie
+in the northern 100 um of the west edge, above the column, and the scan, reset and
+interrupt pins below them. The PHY pins and their registers lie in the northern 700 um of
+the east edge.
 
 The power grid uses Metal1 followpins, TopMetal1 vertical stripes, and Metal5
 horizontal stripes over the macros, which cross the macros' supply pins on Metal4. Core
@@ -356,9 +377,11 @@ block pins are on TopMetal1. Signal pins are on Metal2 on the north edge and on 
 the east and west edges. Nothing is drawn on TopMetal2, and signals route on Metal2 to
 Metal5.
 
-The ``clk`` tree is built from the southwest pin by a trunk of large buffers on Metal4
-and Metal5 to a root near the register centroid, then a balanced tree with at most 8
-sinks for each buffer. The macros' clock pins are on the same tree.
+The ``clk`` tree is built from the southwest pin by the tree builder, with
+``sg13g2_buf_16`` at the root and every 200 um of the upper levels, and at most 8 sinks
+for each leaf buffer. Clock nets route on Metal4 and Metal5, and every net of the upper
+tree (one that drives only buffers and clock gates) has double width and spacing. The
+macros' clock pins are clustered within 150 um and balanced with the registers.
 
 10. Timing budgets
 ==================

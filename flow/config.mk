@@ -74,7 +74,7 @@ export FOOTPRINT_TCL      = $(FLOW_SCRIPTS)/pins.tcl
 export WEST_STRIP_UM      = 100
 
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macros.tcl
-export MACRO_ARRANGEMENT  ?= header_south
+export MACRO_ARRANGEMENT  ?= west_column
 export MACRO_HALO_UM       = 10
 export MACRO_PLACE_HALO    = $(MACRO_HALO_UM) $(MACRO_HALO_UM)
 export MACRO_CHANNEL_UM    = 100
@@ -102,9 +102,16 @@ export CTS_BUF_LIST           = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 
 # CTS_ARGS replaces the two settings above, so they are repeated as flags.
 # Liberty's fanout limit of 8 binds the leaves, and the root is a large buffer.
+# Macro clock pins are clustered within 150 um, the two ports of one macro and
+# the facing macro across its channel. With the default diameter of 1,569 um
+# the macro tree's long clusters were matched by 0.3 ns of delay buffers at
+# the root of the register tree.
+export CTS_MACRO_DIAMETER     = 150
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
                                 -sink_clustering_size $(CTS_CLUSTER_SIZE) \
                                 -distance_between_buffers $(CTS_BUF_DISTANCE) \
+                                -macro_clustering_size 4 \
+                                -macro_clustering_max_diameter $(CTS_MACRO_DIAMETER) \
                                 -buf_list "$(CTS_BUF_LIST)" -root_buf sg13g2_buf_16
 
 # Port budgets follow the built tree, so the SDC is read again before repair.

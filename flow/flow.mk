@@ -15,7 +15,7 @@ ORFS            = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                   FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(FLOW_THREADS) $(FLOW_ARGS)
 
 .PHONY: lib flow-sdc synth floorplan place check-cells check-floorplan early \
-        report-func layout-picture cts route finish clock-report clock-report-case \
+        report-func layout-picture cts route finish handoff clock-report clock-report-case \
         routed-picture
 
 # =============================================================================
@@ -47,16 +47,36 @@ floorplan: synth
 place: floorplan
 	$(ORFS) place
 
-# Later stages start from the results already in the variant's folder, so a
-# variant can begin from a copy of another's placed database.
-cts: | $(FLOW_RESULTS)/3_place.odb
-	$(ORFS) do-4_1_cts do-4_cts
+cts: place
+	$(ORFS) cts
 
-route: | $(FLOW_RESULTS)/4_cts.odb
-	$(ORFS) do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+route: cts
+	$(ORFS) route
 
-finish: | $(FLOW_RESULTS)/5_route.odb
-	$(ORFS) do-finish do-gds
+finish: route
+	$(ORFS) finish
+
+# =============================================================================
+# Hand-off views
+# =============================================================================
+# Each timing view is written in a session of its own, because with both
+# corners loaded the fast view takes the slow clock-to-output.
+HANDOFF := $(FLOW_WORK)/handoff
+
+handoff: finish
+	mkdir -p $(HANDOFF)
+	for corner in slow fast; do \
+	  $(ORFS) do-generate_abstract CORNERS=$$corner && \
+	  cp $(FLOW_RESULTS)/toe.lib $(HANDOFF)/toe_$$corner.lib || exit 1; \
+	done
+	cp $(FLOW_RESULTS)/toe.lef $(HANDOFF)/toe.lef
+	cp $(FLOW_RESULTS)/6_final.gds $(HANDOFF)/toe.gds
+	cp $(FLOW_RESULTS)/6_final.v $(HANDOFF)/toe.v
+	cp $(FLOW_RESULTS)/6_final.spef $(HANDOFF)/toe.spef
+	cat $(shell cat constraints/func.list) > $(HANDOFF)/toe_func.sdc
+	cat $(shell cat constraints/shift.list) > $(HANDOFF)/toe_shift.sdc
+	$(FLOW_PYTHON) flow/scripts/count_excluded.py --results $(FLOW_RESULTS) > $(HANDOFF)/excluded_cells.txt
+	ls -l $(HANDOFF)
 
 # =============================================================================
 # Checks

@@ -15,6 +15,10 @@ module toe_reset_sync
   logic second_stage;
 
   // assert at once, release after two edges
+  // Every unit has a pair of its own, fed by the same core reset, and
+  // synthesis would merge them into one flop that drives the whole core.
+  // Keep holds one pair per unit, so that each pair drives a local tree.
+  (* keep *)
   always_ff @(posedge clk or negedge rst_n_in) begin
     if (!rst_n_in) begin
       first_stage  <= 1'b0;

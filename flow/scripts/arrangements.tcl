@@ -34,7 +34,8 @@ set toe_arrangements {
 
 # Stacks at the core edges, levels from the south
 # Each stack is an edge, the end it starts from, its channel height and its
-# levels. A level faces N (mirrored) or S and holds one or two macros from the
+# levels. A stack on the edge "beside" starts one macro gap east of the
+# stacks placed before it. A level faces N (mirrored) or S and holds one or two macros from the
 # edge inward. Levels that meet back to back are 20 um apart, and every other
 # pair of levels is one channel apart. These leave the middle of the core free
 # of macros, so vertical routes do not have to pass beside a row.
@@ -55,6 +56,17 @@ set toe_stacks {
     {east south 90 {
       {N u_payload0/u_macro} {S u_payload1/u_macro}
       {N */u_table/u_macro}  {S */u_header/u_macro}
+    }}
+  }
+  west_column {
+    {west south 100 {
+      {N u_payload0/u_macro} {S u_payload1/u_macro}
+      {N */u_rbuf2/u_macro}  {S */u_rbuf3/u_macro}
+      {N */u_rbuf0/u_macro}  {S */u_rbuf1/u_macro}
+      {N */u_table/u_macro}
+    }}
+    {beside south 0 {
+      {N */u_header/u_macro}
     }}
   }
   south_west {

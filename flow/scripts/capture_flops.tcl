@@ -3,7 +3,7 @@
 # -----------------------------------------------------------------------------
 
 # A read leaves about 1.2 ns after the macro's clock-to-output, so each flop
-# that DOUT drives directly is put in the first rows above its pin before
+# that DOUT drives directly is put in the first rows beside its pin before
 # legalization. Left to global placement, the payload capture flops were
 # pulled up to 1.3 mm towards their readers. Exclusive fences along the pin
 # edge stopped global placement with GPL-0305 instead.
@@ -40,7 +40,18 @@ set removed 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] ne "BLOCK"} continue
   set box [$inst getBBox]
-  set first_row [expr {[$core yMin] + int(ceil(([$box yMax] + $halo - [$core yMin]) / double($row_height))) * $row_height}]
+
+  # Rows on the pin side
+  # A macro facing north (MX) has its pins at the top of its box and one
+  # facing south (R0) at the bottom, so the rows start beyond that edge.
+  set pins_north [expr {[$inst getOrient] in {MX R180}}]
+  if {$pins_north} {
+    set first_row [expr {[$core yMin] + int(ceil(([$box yMax] + $halo - [$core yMin]) / double($row_height))) * $row_height}]
+    set row_step $row_height
+  } else {
+    set first_row [expr {[$core yMin] + (int(floor(([$box yMin] - $halo - [$core yMin]) / double($row_height))) - 1) * $row_height}]
+    set row_step [expr {-$row_height}]
+  }
   foreach iterm [$inst getITerms] {
     if {![string match *DOUT* [[$iterm getMTerm] getName]]} continue
     set net [$iterm getNet]
@@ -55,7 +66,7 @@ foreach inst [$block getInsts] {
     lassign [$iterm getAvgXY] found pin_x pin_y
     set row [expr {$moved % 3}]
     set x [expr {max([$box xMin], $pin_x - [[$flop getMaster] getWidth] / 2)}]
-    $flop setLocation $x [expr {$first_row + $row * $row_height}]
+    $flop setLocation $x [expr {$first_row + $row * $row_step}]
     incr moved
   }
 }

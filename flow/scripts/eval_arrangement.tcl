@@ -3,7 +3,7 @@
 # -----------------------------------------------------------------------------
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 3_3_place_gp.odb 2_floorplan.sdc
+load_design [expr {[info exists ::env(EVAL_ODB)] ? $::env(EVAL_ODB) : "3_place.odb"}] 2_floorplan.sdc
 set block [ord::get_db_block]
 set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
 

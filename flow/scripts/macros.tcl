@@ -23,6 +23,7 @@ foreach row $toe_rows {
 if {[dict exists $toe_stacks $::env(MACRO_ARRANGEMENT)]} {
   set halo [expr {$::env(MACRO_HALO_UM) * $dbu}]
   set gap  [expr {$::env(MACRO_GAP_UM) * $dbu}]
+  set stacks_east [$core xMin]
   foreach stack $toe_stack_list {
     lassign $stack edge anchor channel_um levels
     set channel [expr {$channel_um * $dbu}]
@@ -61,6 +62,8 @@ if {[dict exists $toe_stacks $::env(MACRO_ARRANGEMENT)]} {
       # between its halo and the edge get no power stripe (PDN-0179).
       if {$edge eq "west"} {
         set x [expr {[$core xMin] + $::env(WEST_STRIP_UM) * $dbu}]
+      } elseif {$edge eq "beside"} {
+        set x [expr {$stacks_east + $gap}]
       } else {
         set width 0
         foreach inst $insts { set width [expr {$width + [[$inst getMaster] getWidth]}] }
@@ -70,7 +73,7 @@ if {[dict exists $toe_stacks $::env(MACRO_ARRANGEMENT)]} {
       foreach inst $insts {
         set master [$inst getMaster]
         set sites [expr {($x - [$core xMin]) / $site_width}]
-        set sites [expr {$edge eq "west" ? ceil($sites) : floor($sites)}]
+        set sites [expr {$edge eq "east" ? floor($sites) : ceil($sites)}]
         set x_snap [expr {[$core xMin] + int($sites) * int($site_width)}]
         if {$facing eq "N"} {
           set y_low [expr {$y_snap + $height - [$master getHeight]}]
@@ -84,6 +87,7 @@ if {[dict exists $toe_stacks $::env(MACRO_ARRANGEMENT)]} {
           -orientation $orient -exact
         $inst setPlacementStatus FIRM
         lappend placed $inst
+        set stacks_east [expr {max($stacks_east, [[$inst getBBox] xMax])}]
         set x [expr {$x_snap + [$master getWidth] + $gap}]
       }
       if {[llength $placed] == 2} {
@@ -93,6 +97,24 @@ if {[dict exists $toe_stacks $::env(MACRO_ARRANGEMENT)]} {
           [expr {[[$east getBBox] xMin] / double($dbu)}] [expr {($y_snap + $height) / double($dbu)}]]
       }
       puts [format "stack %s level %s at y %.1f um: %s" $edge $facing [expr {$y_snap / double($dbu)}] [lrange $level 1 end]]
+
+      # Channel between two facing levels
+      # Only the capture flops, which the placement hook moves there, and
+      # repair buffers belong in a channel. Logic that global placement put
+      # there took the tracks that the macro pins need at the channel mouth.
+      if {$previous eq "N" && $facing eq "S"} {
+        set x_low  [$core xMax]
+        set x_high [$core xMin]
+        foreach inst [concat $placed $previous_placed] {
+          set x_low  [expr {min($x_low, [[$inst getBBox] xMin])}]
+          set x_high [expr {max($x_high, [[$inst getBBox] xMax])}]
+        }
+        create_blockage -soft -region [list [expr {$x_low / double($dbu)}] \
+          [expr {($previous_top + $halo) / double($dbu)}] [expr {$x_high / double($dbu)}] \
+          [expr {($y_snap - $halo) / double($dbu)}]]
+      }
+      set previous_placed $placed
+      set previous_top [expr {$y_snap + $height}]
       set y [expr {$y_snap + $height}]
       set previous $facing
     }

@@ -48,12 +48,18 @@ toe_pin_region [format "right:%.2f-%.2f" [expr {$height - 690.0}] [expr {$height
   {phy_rx_data* {phy_rx_sop phy_rx_eop phy_rx_half phy_rx_valid phy_rx_ready} \
    phy_tx_data* {phy_tx_sop phy_tx_eop phy_tx_half phy_tx_valid phy_tx_ready phy_tx_credit phy_tx_init}}
 
-# West edge, APB at the north end beside its slave
-toe_pin_region [format "left:%.2f-%.2f" [expr {$height - 420.0}] [expr {$height - 20.0}]] \
+# West edge, APB in the northern 100 um, above the macro column
+# The APB slave follows its pins. Beside the column it sat in the west strip,
+# which the clock tree reaches only around the macros, and its registers had
+# the largest insertion of the block (2.94 ns). The pins are placed before the
+# macros, so the band is a fixed height, within the 112 um that the column of
+# west_column leaves at the top.
+set apb_low [expr {$height - 100.0}]
+toe_pin_region [format "left:%.2f-%.2f" $apb_low [expr {$height - 10.0}]] \
   {{pclk presetn apb_psel apb_penable apb_pwrite apb_pready apb_pslverr} apb_paddr* apb_pwdata* apb_prdata*}
 
 # West edge, scan, test and reset controls and the interrupt below it
-toe_pin_region [format "left:%.2f-%.2f" 200.0 [expr {$height - 440.0}]] \
+toe_pin_region [format "left:%.2f-%.2f" 200.0 [expr {$apb_low - 20.0}]] \
   {{rst_n irq test_mode scan_en} scan_in* scan_out*}
 
 # Clock at the southwest corner, where the chip's clock buffer ends

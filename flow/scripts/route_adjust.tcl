@@ -3,17 +3,21 @@
 # -----------------------------------------------------------------------------
 
 # Crowding Metal2 slows detailed routing most, so it keeps the largest reserve.
-# The reserves of 0.65, 0.5 and 0.15 left three times the overflow of these.
-set_global_routing_layer_adjustment Metal2 0.50
-set_global_routing_layer_adjustment Metal3 0.40
-set_global_routing_layer_adjustment Metal4 0.10
-set_global_routing_layer_adjustment Metal5 0.10
+# With the macros in one column at the west edge, these left no overflow at
+# detailed placement with three quarters of the capacity unused.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.50
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
 
 # Passages beside the SRAM rows
+# Only the row arrangements have them. A stack leaves the middle of the core
+# open, and there these regions only lowered the reserve of cell rows.
 # The SRAMs block Metal2 to Metal4 over their whole area, so every vertical
 # route between the channels and the north band passes west of a row, in the
 # slot between its two macros, or east of it. These passages carry few cell
 # pins, so they get nearly their full capacity.
+source $::env(FLOW_SCRIPTS)/arrangements.tcl
 set block [ord::get_db_block]
 set dbu   [expr {double([[ord::get_db_tech] getDbUnitsPerMicron])}]
 set core  [$block getCoreArea]
@@ -57,6 +61,7 @@ foreach group $groups {
   lappend passages [list $x $y_low [expr {min([$core xMax], $x + $passage_east_um * $dbu)}] $y_high]
 }
 
+if {![dict exists $toe_arrangements $::env(MACRO_ARRANGEMENT)]} { set passages {} }
 foreach passage $passages {
   set box {}
   foreach value $passage { lappend box [expr {$value / $dbu}] }
@@ -65,14 +70,25 @@ foreach passage $passages {
   set_global_routing_region_adjustment $box -layer Metal4 -adjustment 0.05
 }
 
-# Clock nets without wide rules
-# The tree's non-default rules take two to three tracks for each clock net,
-# and the passages are the scarcest routing of the block.
-set ndr_nets 0
+# Clock trunk
+# Every clock net that drives only buffers and clock gates is part of the trunk
+# or the upper tree, and gets double width and spacing. The leaf nets keep the
+# default rule, since each has up to eight register pins to reach.
+create_ndr -name clock_trunk -width 2X -spacing 2X
+set trunk_nets 0
 foreach net [$block getNets] {
-  if {[$net getNonDefaultRule] ne "NULL"} {
-    $net setNonDefaultRule NULL
-    incr ndr_nets
+  if {[$net getSigType] ne "CLOCK"} continue
+  set sinks 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {![string match sg13g2_buf_* [$master getName]] && ![string match sg13g2_*lgcp_* [$master getName]]} {
+      incr sinks
+    }
+  }
+  if {$sinks == 0} {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+    incr trunk_nets
   }
 }
-puts "non-default rules removed from $ndr_nets nets"
+puts "clock_trunk rule on $trunk_nets nets"
