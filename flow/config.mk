@@ -126,5 +126,8 @@ export CTS_SETUP_MARGIN       = 0.15
 export MIN_ROUTING_LAYER      = Metal2
 export MAX_ROUTING_LAYER      = Metal5
 export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_SCRIPTS)/route_adjust.tcl
-export PRE_DETAIL_ROUTE_TCL   = $(FLOW_SCRIPTS)/route_fill.tcl
+
+# Plain fill cells go in after routing. Placed before it, they left no room
+# for the diodes of the antenna repair, and legalization failed (DPL-0036).
+# Decap cells are left out because they break Metal1 spacing (M1.b).
 export FILL_CELLS             = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
