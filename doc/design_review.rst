@@ -129,3 +129,58 @@ Run names are those of the top-level testbench (``+test=NAME``) and of the flow.
      - The bridge-ready handshake of specification 8.3 reloads the toggles after either
        reset without executing anything.
      - Bench run ``apb``: odd and even numbers of accesses, then each reset alone; no register changes without an access
+
+2. Floorplan change
+===================
+
+The four rows of two macros failed global routing, and the macros were moved to one
+column at the west edge (specification 9). The changed plan was read again by a reader
+who had no part in it and got only the requirements and sections 7 to 10 of the
+specification. Every figure of that reading is an estimate from the kit's slow-corner
+Liberty and LEF views, because no flow step was run for it. Table 2-1 lists the findings.
+
+.. list-table:: Table 2-1
+   :header-rows: 1
+   :widths: 6 30 8 34 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F-1
+     - Registers at the northeast corner are about 3,390 um from the clock pin. With a
+       buffer every 200 um the upper tree takes about 17 stages, and a gated register
+       there could see up to 2.83 ns of insertion against 2.7 ns.
+     - medium
+     - None in the plan. The tree built on the column gives 2.310 ns at the northeast
+       corner and 2.676 ns at most. The wider buffer spacing that the reading suggests
+       (about 700 um) was not tried.
+     - Clock report after the tree (variant ``colp``: largest 2.676 ns, skew 0.524 ns) and the final clock report of ``make signoff``
+   * - F-2
+     - A stage that starts at a DOUT capture flop can have 3,150 um of wire (payload
+       to PHY TX) and keeps 3.8 to 4.5 ns of logic, not the 6.0 ns of table 10-1.
+     - low
+     - Specification 10 gives these stages their own budget of 3.8 ns.
+     - Setup at the slow corner after the tree and after routing (``signoff`` slack)
+   * - F-3
+     - The table's VDDARRAY! pin covers a band of 18.9 um, which a Metal5 stripe pitch
+       over about 19 um can miss.
+     - low
+     - Already in the power-grid script, now stated in specification 9: the Metal5
+       stripes over the macros have a pitch of 15 um.
+     - ``check_power_grid`` in the CI floorplan check; ``signoff`` grid
+   * - F-4
+     - The 52% utilization does not say which area it counts, and with the placed cell
+       area it reads 55.1%.
+     - low
+     - Specification 9 states it: cells and macros at synthesis over the core area, at
+       the floorplan.
+     - CI floorplan check (52.7% at the floorplan); own outline report on the final database
+   * - F-5
+     - The macro clock pins are not within 150 um of each other. Channel pairs are 294 um
+       apart and the table and header 1,942 um.
+     - low
+     - Wording. The 150 um is the diameter of each cluster of up to four pins, which
+       gives five clusters (three channel pairs, the table and the header).
+     - Specification 9

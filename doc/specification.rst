@@ -332,7 +332,8 @@ drive-1 scan flops are excluded. No chain ends on a synchronizer's first stage.
 9. Floorplan and power grid
 ===========================
 
-The core is a 3:2 rectangle (width by height) sized from 52% utilization. Data flows
+The core is a 3:2 rectangle (width by height) sized from 52% utilization, counted as the
+area of the synthesized cells and the macros over the core area at the floorplan. Data flows
 from the north edge (AXI) to the east edge (PHY) and back, so the logic lies in a band
 under the north edge and a strip inside the east edge, and the macros fill the
 southwest with their pins facing the logic.
@@ -370,7 +371,9 @@ interrupt pins below them. The PHY pins and their registers lie in the northern 
 the east edge.
 
 The power grid uses Metal1 followpins, TopMetal1 vertical stripes, and Metal5
-horizontal stripes over the macros, which cross the macros' supply pins on Metal4. Core
+horizontal stripes over the macros, which cross the macros' supply pins on Metal4. The
+Metal5 stripes have a pitch of 15 um, so that the shortest supply pin, the table's
+VDDARRAY! band of about 19 um, is crossed by a stripe of its net. Core
 Metal5 stripes between the macro rows stopped the grid generator (PDN-0179), so the core
 rows are joined from Metal1 to TopMetal1 directly. Only the VDD and VSS
 block pins are on TopMetal1. Signal pins are on Metal2 on the north edge and on Metal3 on
@@ -381,7 +384,8 @@ The ``clk`` tree is built from the southwest pin by the tree builder, with
 ``sg13g2_buf_16`` at the root and every 200 um of the upper levels, and at most 8 sinks
 for each leaf buffer. Clock nets route on Metal4 and Metal5, and every net of the upper
 tree (one that drives only buffers and clock gates) has double width and spacing. The
-macros' clock pins are clustered within 150 um and balanced with the registers.
+macros' clock pins are grouped in clusters of up to four pins and at most 150 um across
+(the three channel pairs, the table and the header), and balanced with the registers.
 
 10. Timing budgets
 ==================
@@ -393,6 +397,7 @@ Item                     Budget
 =======================  ====================================================================
 ``clk`` period           7.299 ns; setup uncertainty 0.22 ns, hold 0.05 ns, 5% OCV
 Logic per stage          About 6.0 ns after clock-to-output, setup, uncertainty, OCV, scan mux
+Stage from a DOUT flop   About 3.8 ns, since up to 3,150 um of wire leaves the macro column
 AXI ports                3.3 ns outside, about 3.5 ns inside: every port registered
 PHY ports                2.9 ns outside
 APB ports                10 ns outside, ``pclk`` period 20 ns

@@ -33,6 +33,37 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
+# Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb.request_toggle", "u_apb.acknowledge_toggle", "u_apb.bridge_ready", "u_apb.refusing"]
+reason = "APB handshake: request and acknowledge toggles, bridge-ready flag and its echo, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb.held_address", "u_apb.held_write_data", "u_apb.held_write"]
+reason = "held in pclk while the request toggle crosses, and loaded in clk only once the synchronized toggle has changed"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb.held_read_data", "u_apb.held_error"]
+reason = "held in clk before the acknowledge toggle flips, and read in pclk only once the synchronized acknowledge equals the request"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_core_reset_sync.first_stage", "u_core_reset_sync.second_stage"]
+modes  = ["func"]
+reason = "core reset, asserted asynchronously and released through its synchronizer in clk"
+
+[[crossing]]
+scheme = "reset"
+from   = ["presetn"]
+to     = ["u_apb_reset_sync.first_stage", "u_apb_reset_sync.second_stage",
+          "u_handshake_reset_sync.first_stage", "u_handshake_reset_sync.second_stage"]
+modes  = ["func"]
+reason = "APB reset, released through one synchronizer in pclk and one in clk for the core side of the handshake"
+
 # Scan
 [[inserted]]
 hold   = { scan_en = 0, test_mode = 0 }
