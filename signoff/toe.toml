@@ -64,6 +64,16 @@ to     = ["u_apb_reset_sync.first_stage", "u_apb_reset_sync.second_stage",
 modes  = ["func"]
 reason = "APB reset, released through one synchronizer in pclk and one in clk for the core side of the handshake"
 
+# Inputs that the engine does not read (interface datasheet 2)
+[[allow]]
+what   = "unread_input"
+names  = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]",
+          "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]",
+          "apb_pwdata[30]", "apb_pwdata[31]", "axi_arcache", "axi_arlock", "axi_arprot",
+          "axi_arqos[0]", "axi_arqos[1]", "axi_awcache[1]", "axi_awcache[2]", "axi_awcache[3]",
+          "axi_awlock", "axi_awprot", "axi_awqos[0]", "axi_awqos[1]", "axi_wlast", "phy_rx_half"]
+reason = "word-addressed registers of at most 22 bits; of the AXI attributes only awcache[0] and qos[3:2] are served; bursts are counted by their length field; the RX parser takes a response's length from its header"
+
 # Scan
 [[inserted]]
 hold   = { scan_en = 0, test_mode = 0 }
