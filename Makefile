@@ -51,7 +51,7 @@ print-test-targets:
 # The command runs every check on the routed block, and the own checks then
 # run on its final database and netlist. Each records its exit status, so
 # that every check runs, and the summary fails if any missed.
-FINAL_ODB    = $(FLOW_RESULTS)/6_final.odb
+FINAL_ODB    = $(ECO_RESULTS)/6_final.odb
 FINAL_CHECKS = final-cells final-hold-buffers final-outline final-clock final-scan final-fourstate
 
 .PHONY: signoff handoff-views signoff-run final-checks $(FINAL_CHECKS)
@@ -61,7 +61,7 @@ define own_check
 	set -o pipefail; ( $(1) ) 2>&1 | tee build/signoff/$@.log; echo $$? > build/signoff/$@.status
 endef
 
-signoff: finish
+signoff: eco
 	$(MAKE) --no-print-directory handoff-views signoff-run final-checks
 	bash flow/scripts/signoff_summary.sh build/signoff handoff-views signoff-run $(FINAL_CHECKS)
 
@@ -73,8 +73,10 @@ signoff-run:
 
 final-checks: $(FINAL_CHECKS)
 
+# Every stage of the base variant, then the final database of the ECO
 final-cells:
-	$(call own_check,$(FLOW_PYTHON) flow/scripts/count_excluded.py --results $(FLOW_RESULTS))
+	$(call own_check,$(FLOW_PYTHON) flow/scripts/count_excluded.py --results $(FLOW_RESULTS) && \
+	  $(FLOW_PYTHON) flow/scripts/count_excluded.py --results $(ECO_RESULTS) --stages final)
 
 final-hold-buffers:
 	$(call own_check,$(MAKE) --no-print-directory hold-buffers ODB=$(FINAL_ODB))
@@ -83,13 +85,13 @@ final-outline:
 	$(call own_check,$(MAKE) --no-print-directory outline ODB=$(FINAL_ODB) FLOORPLAN_ODB=$(FLOW_RESULTS)/2_floorplan.odb)
 
 final-clock:
-	$(call own_check,$(MAKE) --no-print-directory clock-report REPORT_ODB=6_final.odb CLOCK_PARASITICS=extracted)
+	$(call own_check,$(MAKE) --no-print-directory clock-report FLOW_VARIANT=eco REPORT_ODB=6_final.odb CLOCK_PARASITICS=extracted)
 
 final-scan:
 	$(call own_check,$(MAKE) --no-print-directory scan-shift ODB=$(FINAL_ODB))
 
 final-fourstate:
-	$(call own_check,bash tests/fourstate/run.sh $(FLOW_RESULTS)/6_final.v build/fourstate/final)
+	$(call own_check,bash tests/fourstate/run.sh $(ECO_RESULTS)/6_final.v build/fourstate/final)
 
 clean:
 	rm -rf build/*

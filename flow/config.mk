@@ -131,3 +131,14 @@ export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_SCRIPTS)/route_adjust.tcl
 # for the diodes of the antenna repair, and legalization failed (DPL-0036).
 # Decap cells are left out because they break Metal1 spacing (M1.b).
 export FILL_CELLS             = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+
+# =============================================================================
+# Timing ECO on the routed database
+# =============================================================================
+# Setup is repaired to a small margin on the sign-off command's parasitics,
+# hold to HOLD_SLACK_MARGIN at both corners.
+export ECO_SETUP_MARGIN       = 0.05
+
+# Clock pins must see at most 150 ps at the typical corner. The slow corner
+# reads about 17% slower, so sinks over 150 ps there are buffered.
+export ECO_CLOCK_SLEW         = 0.15

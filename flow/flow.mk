@@ -15,7 +15,7 @@ ORFS            = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                   FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(FLOW_THREADS) $(FLOW_ARGS)
 
 .PHONY: lib flow-sdc synth floorplan place check-cells check-floorplan early \
-        report-func layout-picture cts route finish handoff clock-report clock-report-case \
+        report-func layout-picture cts route finish eco handoff clock-report clock-report-case \
         routed-picture
 
 # =============================================================================
@@ -57,25 +57,45 @@ finish: route
 	$(ORFS) finish
 
 # =============================================================================
+# Timing ECO on the routed database
+# =============================================================================
+# The sign-off command extracts the routed block of the base variant, and the
+# ECO repairs slew, setup and hold on those parasitics, routes what changed
+# and fills. Its database is the final one of the variant eco.
+ECO_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/toe/eco
+ECO_SPEF    := $(abspath build/signoff/eco_parasitics/parasitics)
+ORFS_ECO     = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+               DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) \
+               FLOW_VARIANT=eco NUM_CORES=$(FLOW_THREADS) $(FLOW_ARGS)
+
+eco: finish
+	signoff run $(SIGNOFF_CONFIG) -D variant=$(FLOW_VARIANT) --only parasitics --out build/signoff/eco_parasitics
+	mkdir -p $(ECO_RESULTS)
+	cp $(FLOW_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
+	$(ORFS_ECO) run RUN_SCRIPT=$(abspath flow/scripts/eco_timing.tcl) RUN_LOG_NAME_STEM=7_eco \
+	  ECO_SOURCE_ODB=$(FLOW_RESULTS)/6_final.odb ECO_SPEF_DIR=$(ECO_SPEF)
+	$(ORFS_ECO) do-6_final.sdc do-6_report
+	$(ORFS_ECO) do-gds
+
+# =============================================================================
 # Hand-off views
 # =============================================================================
 # Each timing view is written in a session of its own, because with both
 # corners loaded the fast view takes the slow clock-to-output.
 HANDOFF := $(FLOW_WORK)/handoff
 
-handoff: finish
+handoff:
 	mkdir -p $(HANDOFF)
 	for corner in slow fast; do \
-	  $(ORFS) do-generate_abstract CORNERS=$$corner && \
-	  cp $(FLOW_RESULTS)/toe.lib $(HANDOFF)/toe_$$corner.lib || exit 1; \
+	  $(ORFS_ECO) do-generate_abstract CORNERS=$$corner && \
+	  cp $(ECO_RESULTS)/toe.lib $(HANDOFF)/toe_$$corner.lib || exit 1; \
 	done
-	cp $(FLOW_RESULTS)/toe.lef $(HANDOFF)/toe.lef
-	cp $(FLOW_RESULTS)/6_final.gds $(HANDOFF)/toe.gds
-	cp $(FLOW_RESULTS)/6_final.v $(HANDOFF)/toe.v
-	cp $(FLOW_RESULTS)/6_final.spef $(HANDOFF)/toe.spef
+	cp $(ECO_RESULTS)/toe.lef $(HANDOFF)/toe.lef
+	cp $(ECO_RESULTS)/6_final.gds $(HANDOFF)/toe.gds
+	cp $(ECO_RESULTS)/6_final.v $(HANDOFF)/toe.v
+	cp $(ECO_RESULTS)/6_final.spef $(HANDOFF)/toe.spef
 	cat $(shell cat constraints/func.list) > $(HANDOFF)/toe_func.sdc
 	cat $(shell cat constraints/shift.list) > $(HANDOFF)/toe_shift.sdc
-	$(FLOW_PYTHON) flow/scripts/count_excluded.py --results $(FLOW_RESULTS) > $(HANDOFF)/excluded_cells.txt
 	ls -l $(HANDOFF)
 
 # =============================================================================

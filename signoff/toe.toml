@@ -5,10 +5,14 @@
 include = "signoff/toe.limits.toml"
 design  = "design.json"
 
+# The final database is that of the timing ECO on the routed base variant
+[vars]
+variant = "eco"
+
 [files]
 synth = "build/flow/results/ihp-sg13g2/toe/base/1_2_yosys.v"
-odb   = "build/flow/results/ihp-sg13g2/toe/base/6_final.odb"
-gds   = "build/flow/results/ihp-sg13g2/toe/base/6_final.gds"
+odb   = "build/flow/results/ihp-sg13g2/toe/$variant/6_final.odb"
+gds   = "build/flow/results/ihp-sg13g2/toe/$variant/6_final.gds"
 
 # Modes
 [[mode]]

@@ -1,0 +1,164 @@
+# -----------------------------------------------------------------------------
+# eco_timing.tcl  timing and electrical repair of the routed block
+# -----------------------------------------------------------------------------
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ECO_SOURCE_ODB)
+set block [ord::get_db_block]
+
+# Constraints on the built tree
+set ::clock_tree_built 1
+read_sdc $::env(TOE_FLOW_SDC)
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(FASTROUTE_TCL)
+
+# Parasitics
+# The sign-off command's own extraction of the routed block, one file for each
+# corner, so that repair sees the slack that sign-off reports. Estimates at
+# global route read up to 0.9 ns better on the APB read path.
+set slow_spef $::env(ECO_SPEF_DIR)/slow_1p08V_125C.spef
+sta::set_path_divider [lindex [exec grep -m1 DIVIDER $slow_spef] 1]
+read_spef -corner slow $slow_spef
+read_spef -corner fast $::env(ECO_SPEF_DIR)/fast_1p32V_m40C.spef
+sta::set_path_divider /
+puts "eco: before repair"
+report_worst_slack -max -digits 3
+report_tns -digits 3
+report_worst_slack -min -digits 3
+
+# Cells and connections before repair
+proc toe_cell_state {inst} {
+  set box [$inst getBBox]
+  return [list [[$inst getMaster] getName] [$box xMin] [$box yMin] [$inst getOrient]]
+}
+proc toe_net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return [lsort $pins]
+}
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [toe_cell_state $inst]
+}
+set nets_before [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  dict set nets_before [$net getName] [toe_net_pins $net]
+}
+
+# Clock sinks with slow edges, and clock nets over the fanout limit
+# Where the tree builder hung a register or a macro on an upper net that runs
+# around a macro, its clock pin saw slow edges (up to 0.45 ns at the slow
+# corner, against 150 ps at the typical corner). Each such sink gets a buffer
+# beside it. The root of the pclk tree drove 16 buffers, twice the library's
+# fanout limit, so half of them move to a buffer of their own.
+proc toe_pattern {name} { string map {[ \\[ ] \\] * \\* ? \\?} $name }
+proc toe_centroid {pins} {
+  set x_sum 0.0
+  set y_sum 0.0
+  foreach pin $pins {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    set x_sum [expr {$x_sum + $x}]
+    set y_sum [expr {$y_sum + $y}]
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set count [llength $pins]
+  return [list [expr {$x_sum / $count / $dbu}] [expr {$y_sum / $count / $dbu}]]
+}
+set clock_buffers 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set sta_net [get_nets [toe_pattern [$net getName]]]
+  set loads {}
+  foreach pin [get_pins -quiet -of_objects $sta_net] {
+    if {[get_property $pin direction] eq "input"} { lappend loads $pin }
+  }
+  set slow {}
+  foreach pin $loads {
+    set master [[sta::sta_to_db_pin $pin] getInst]
+    set master [$master getMaster]
+    set sink [expr {[$master getType] eq "BLOCK" || [string match sg13g2_sdf* [$master getName]]}]
+    if {$sink && [get_property $pin slew_max] > $::env(ECO_CLOCK_SLEW)} { lappend slow $pin }
+  }
+  if {[llength $slow]} {
+    insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $slow -location [toe_centroid $slow] \
+      -buffer_name eco_clock_buffer_$clock_buffers -net_name eco_clock_net_$clock_buffers
+    incr clock_buffers
+  } elseif {[llength $loads] > 8} {
+    set half [lrange [lsort -command {apply {{a b} {
+      expr {[lindex [[sta::sta_to_db_pin $a] getAvgXY] 2] < [lindex [[sta::sta_to_db_pin $b] getAvgXY] 2] ? -1 : 1}
+    }}} $loads] 0 [expr {[llength $loads] / 2 - 1}]]
+    insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $half -location [toe_centroid $half] \
+      -buffer_name eco_clock_buffer_$clock_buffers -net_name eco_clock_net_$clock_buffers
+    incr clock_buffers
+  }
+}
+puts "eco: $clock_buffers clock buffers inserted"
+
+# Repair
+# Slew, capacitance and fanout first, then setup, then hold at both corners.
+remove_fillers
+global_route -start_incremental
+repair_design -verbose
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+detailed_placement
+check_placement -verbose
+
+# Wires of every net whose cells changed or moved
+# The router keeps the wires of the other nets.
+set changed_nets [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [toe_cell_state $inst]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set changed_nets [$net getName] 1
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set name [$net getName]
+  if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [toe_net_pins $net]} {
+    dict set changed_nets $name 1
+  }
+}
+set destroyed 0
+foreach name [dict keys $changed_nets] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+set added 0
+foreach inst [$block getInsts] {
+  if {![dict exists $cells_before [$inst getName]]} { incr added }
+}
+puts "eco: $added cells added, [dict size $changed_nets] nets changed, $destroyed wires removed"
+
+# Routing of the changed nets
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
+  -output_maze $::env(RESULTS_DIR)/eco_maze.log -droute_end_iter 64 -verbose 1
+if {[repair_antennas]} {
+  detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
+    -output_maze $::env(RESULTS_DIR)/eco_maze.log -droute_end_iter 64 -verbose 1
+}
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+
+# Fill and supplies
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
