@@ -78,3 +78,51 @@ setup on 127 endpoints. Detailed routing reached 0 violations in 11 minutes. The
 antenna repair that follows then failed to legalize its 24 diodes (DPL-0036), because
 the fill cells had been placed ahead of routing and left no room. Fill now follows
 routing.
+
+5. Sign-off of the first routed block
+=====================================
+
+With fill after routing, the variant ``colp`` (tree of 5275e22, APB pins above the
+column) was taken to GDS in 35 minutes on 6 threads, and the whole ``signoff run`` was run
+on it from a copy of ``signoff/toe.toml`` whose files name that variant. It took 26
+minutes. Twenty-six checks passed, among them routing, antenna, grid, IR drop, DRC, LVS,
+equivalence, the RTL comparison and the gate-level runs of the bench. Four failed:
+
+* ``slack``: setup -1.203 ns at the slow corner on 86 endpoints (TNS -16.4 ns), from
+  ``u_apb.reg_address[2]`` through the register read multiplexer to
+  ``u_apb.held_read_data[13]``, and hold misses of up to 0.188 ns on 31 to 87 endpoints at
+  the slow, typical and fast corners, mostly scan-data inputs (``SCD``) of ``u_regs``.
+* ``electrical``: 25 pins over their slew limit at the slow corner, the worst an SRAM
+  ``A_DIN`` behind a hold buffer (0.967 ns against 0.595 ns), two hold buffers over
+  300 fF, and the root of the ``pclk`` tree with 16 loads against 8.
+* ``clocks``: five clock pins over 150 ps at the typical corner, the worst
+  ``u_payload1.read_data[15]`` (264 ps) and the table's ``A_CLK`` (371 ps), on upper
+  tree nets that run around a macro.
+* ``record``: no row in ``runs/signoff.csv`` yet.
+
+The flow's own report had read -0.256 ns at global route on the same APB path, which
+leaves 0.9 ns to the extracted figure. The last setup, hold, slew and clock-pin misses are
+therefore repaired by an ECO on the routed database, with the sign-off command's own
+parasitics.
+
+6. Timing ECO
+=============
+
+``flow/scripts/eco_timing.tcl`` reads the parasitics that ``signoff run --only
+parasitics`` extracts from the routed base variant (one file for the slow and one for the
+fast corner), buffers every register or macro clock pin that reads over 150 ps at the
+slow corner, gives half the loads of a clock net over the fanout limit a buffer of their
+own, and runs ``repair_design``, ``repair_timing -setup`` and ``repair_timing -hold``.
+It then legalizes, removes the wires of every net whose cells changed or moved, routes
+them, repairs antennas and fills. The final database is ``6_final.odb`` of the variant
+``eco``, which the sign-off configuration reads.
+
+On ``colp`` (before the clock-pin buffers were added) the repair read, on those parasitics::
+
+    eco: before repair            setup -1.327 ns  TNS -33.98 ns   hold -0.220 ns
+    repair_design                 16 buffers, 37 cells resized (20 slew, 10 fanout, 2 cap)
+    repair_timing -setup          WNS 0.055 ns after 261 iterations
+    repair_timing -hold           612 hold buffers, WNS 0.050 ns
+    eco: 628 cells added, 1920 nets changed, 1292 wires removed
+
+The ECO took 21 minutes on 4 threads, most of it in detailed routing.

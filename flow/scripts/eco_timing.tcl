@@ -17,12 +17,16 @@ source $::env(FASTROUTE_TCL)
 # Parasitics
 # The sign-off command's own extraction of the routed block, one file for each
 # corner, so that repair sees the slack that sign-off reports. Estimates at
-# global route read up to 0.9 ns better on the APB read path.
-set slow_spef $::env(ECO_SPEF_DIR)/slow_1p08V_125C.spef
-sta::set_path_divider [lindex [exec grep -m1 DIVIDER $slow_spef] 1]
-read_spef -corner slow $slow_spef
-read_spef -corner fast $::env(ECO_SPEF_DIR)/fast_1p32V_m40C.spef
-sta::set_path_divider /
+# global route read the worst setup path 1.17 ns better (-0.153 against
+# -1.327 ns at the slow corner).
+proc toe_read_spef {} {
+  set slow_spef $::env(ECO_SPEF_DIR)/slow_1p08V_125C.spef
+  sta::set_path_divider [lindex [exec grep -m1 DIVIDER $slow_spef] 1]
+  read_spef -corner slow $slow_spef
+  read_spef -corner fast $::env(ECO_SPEF_DIR)/fast_1p32V_m40C.spef
+  sta::set_path_divider /
+}
+toe_read_spef
 puts "eco: before repair"
 report_worst_slack -max -digits 3
 report_tns -digits 3
@@ -56,7 +60,11 @@ foreach net [$block getNets] {
 # corner, against 150 ps at the typical corner). Each such sink gets a buffer
 # beside it. The root of the pclk tree drove 16 buffers, twice the library's
 # fanout limit, so half of them move to a buffer of their own.
-proc toe_pattern {name} { string map {[ \\[ ] \\] * \\* ? \\?} $name }
+# Names from the database may already escape their brackets
+proc toe_pattern {name} {
+  if {[string first "\\\[" $name] >= 0} { return $name }
+  string map {[ \\[ ] \\]} $name
+}
 proc toe_centroid {pins} {
   set x_sum 0.0
   set y_sum 0.0
@@ -100,12 +108,27 @@ foreach net [$block getNets] {
 puts "eco: $clock_buffers clock buffers inserted"
 
 # Repair
-# Slew, capacitance and fanout first, then setup, then hold at both corners.
+# Nets that repair changes are estimated from their global routes, and every
+# other net keeps its extracted parasitics, which are read again over the
+# estimates. Without the estimates the changed nets had no wire at all, and
+# sign-off found more slew misses after the repair than before it. Hold
+# buffers at the SRAM inputs slow their edges, so slew is repaired again
+# after hold, and hold once more.
 remove_fillers
+global_route -allow_congestion
+estimate_parasitics -global_routing
+toe_read_spef
 global_route -start_incremental
 repair_design -verbose
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+repair_design -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+puts "eco: after repair"
+report_worst_slack -max -digits 3
+report_tns -digits 3
+report_worst_slack -min -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3
 detailed_placement
 check_placement -verbose
 

@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# save_layout.tcl  picture of the placed block
+# save_layout.tcl  picture of the placed or routed block
 # -----------------------------------------------------------------------------
 
 read_db $::env(IMAGE_ODB)
@@ -14,6 +14,8 @@ gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Misc/Instances/*" visible false
 gui::set_display_controls "Misc/Scale bar" visible true
+gui::set_display_controls "Instances/Physical/*" visible false
+gui::set_display_controls "Layers/Metal1" visible false
 
 # Die only, 900 pixels across
 set die [[ord::get_db_block] getDieArea]
