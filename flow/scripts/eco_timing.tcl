@@ -108,15 +108,15 @@ foreach net [$block getNets] {
 puts "eco: $clock_buffers clock buffers inserted"
 
 # Repair
-# Nets that repair changes are estimated from their global routes, and every
+# Nets that repair changes are estimated from their placement, and every
 # other net keeps its extracted parasitics, which are read again over the
-# estimates. Without the estimates the changed nets had no wire at all, and
+# estimates. Estimates from a new global route of the routed block stopped
+# repair_design with RSZ-0074. Without the estimates the changed nets had no wire at all, and
 # sign-off found more slew misses after the repair than before it. Hold
 # buffers at the SRAM inputs slow their edges, so slew is repaired again
 # after hold, and hold once more.
 remove_fillers
-global_route -allow_congestion
-estimate_parasitics -global_routing
+estimate_parasitics -placement
 toe_read_spef
 global_route -start_incremental
 repair_design -verbose
