@@ -135,10 +135,15 @@ export FILL_CELLS             = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2
 # =============================================================================
 # Timing ECO on the routed database
 # =============================================================================
-# Setup is repaired to a small margin on the sign-off command's parasitics,
-# hold to HOLD_SLACK_MARGIN at both corners.
-export ECO_SETUP_MARGIN       = 0.05
+# Setup is repaired to a margin on the sign-off command's parasitics, because
+# the nets that the repair changes are only estimated (a margin of 0.05 ns
+# left -0.33 ns at sign-off). Hold is repaired to HOLD_SLACK_MARGIN.
+export ECO_SETUP_MARGIN       = 0.20
 
 # Clock pins must see at most 150 ps at the typical corner. The slow corner
 # reads about 17% slower, so sinks over 150 ps there are buffered.
 export ECO_CLOCK_SLEW         = 0.15
+
+# Macro inputs over 0.55 ns of slew at the slow corner, against the SRAM
+# views' limit of 0.595 ns, get a buffer beside the pin.
+export ECO_MACRO_SLEW         = 0.55

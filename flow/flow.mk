@@ -91,7 +91,7 @@ handoff:
 	mkdir -p $(HANDOFF)
 	for corner in slow fast; do \
 	  $(ORFS_ECO) do-generate_abstract CORNERS=$$corner && \
-	  cp $(ECO_RESULTS)/toe.lib $(HANDOFF)/toe_$$corner.lib || exit 1; \
+	  cp $(ECO_RESULTS)/toe_$$corner.lib $(HANDOFF)/toe_$$corner.lib || exit 1; \
 	done
 	cp $(ECO_RESULTS)/toe.lef $(HANDOFF)/toe.lef
 	cp $(ECO_RESULTS)/6_final.gds $(HANDOFF)/toe.gds

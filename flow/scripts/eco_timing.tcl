@@ -54,12 +54,18 @@ foreach net [$block getNets] {
   dict set nets_before [$net getName] [toe_net_pins $net]
 }
 
-# Clock sinks with slow edges, and clock nets over the fanout limit
-# Where the tree builder hung a register or a macro on an upper net that runs
-# around a macro, its clock pin saw slow edges (up to 0.45 ns at the slow
-# corner, against 150 ps at the typical corner). Each such sink gets a buffer
-# beside it. The root of the pclk tree drove 16 buffers, twice the library's
-# fanout limit, so half of them move to a buffer of their own.
+# Incremental routing
+# Nets that repair changes are estimated from their placement, and every
+# other net keeps its extracted parasitics, which are read again over the
+# estimates. Estimates from a new global route of the routed block stopped
+# repair_design with RSZ-0074, and without any estimate the changed nets had
+# no wire at all, so that sign-off found more slew misses after the repair
+# than before it. Every cell added from here on is routed at the end.
+remove_fillers
+estimate_parasitics -placement
+toe_read_spef
+global_route -start_incremental
+
 # Names from the database may already escape their brackets
 proc toe_pattern {name} {
   if {[string first "\\\[" $name] >= 0} { return $name }
@@ -77,48 +83,72 @@ proc toe_centroid {pins} {
   set count [llength $pins]
   return [list [expr {$x_sum / $count / $dbu}] [expr {$y_sum / $count / $dbu}]]
 }
-set clock_buffers 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} continue
-  set sta_net [get_nets [toe_pattern [$net getName]]]
+proc toe_loads {net} {
   set loads {}
-  foreach pin [get_pins -quiet -of_objects $sta_net] {
+  foreach pin [get_pins -quiet -of_objects [get_nets [toe_pattern [$net getName]]]] {
     if {[get_property $pin direction] eq "input"} { lappend loads $pin }
   }
+  return $loads
+}
+proc toe_by_height {pins} {
+  lsort -command {apply {{a b} {
+    expr {[lindex [[sta::sta_to_db_pin $a] getAvgXY] 2] < [lindex [[sta::sta_to_db_pin $b] getAvgXY] 2] ? -1 : 1}
+  }}} $pins
+}
+set ::eco_buffers 0
+proc toe_buffer {cell pins} {
+  insert_buffer -buffer_cell $cell -load_pins $pins -location [toe_centroid $pins] \
+    -buffer_name eco_buffer_$::eco_buffers -net_name eco_net_$::eco_buffers
+  incr ::eco_buffers
+}
+
+# Clock sinks with slow edges, and clock nets over the fanout limit
+# Where the tree builder hung a register or a macro on an upper net that runs
+# around a macro, its clock pin saw slow edges (up to 0.45 ns at the slow
+# corner, against 150 ps at the typical corner). Each such sink gets a buffer
+# beside it. The root of the pclk tree drove 16 buffers, twice the library's
+# fanout limit, so its loads are regrouped under buffers of eight.
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set loads [toe_loads $net]
   set slow {}
   foreach pin $loads {
-    set master [[sta::sta_to_db_pin $pin] getInst]
-    set master [$master getMaster]
+    set master [[[sta::sta_to_db_pin $pin] getInst] getMaster]
     set sink [expr {[$master getType] eq "BLOCK" || [string match sg13g2_sdf* [$master getName]]}]
     if {$sink && [get_property $pin slew_max] > $::env(ECO_CLOCK_SLEW)} { lappend slow $pin }
   }
   if {[llength $slow]} {
-    insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $slow -location [toe_centroid $slow] \
-      -buffer_name eco_clock_buffer_$clock_buffers -net_name eco_clock_net_$clock_buffers
-    incr clock_buffers
+    toe_buffer sg13g2_buf_16 $slow
   } elseif {[llength $loads] > 8} {
-    set half [lrange [lsort -command {apply {{a b} {
-      expr {[lindex [[sta::sta_to_db_pin $a] getAvgXY] 2] < [lindex [[sta::sta_to_db_pin $b] getAvgXY] 2] ? -1 : 1}
-    }}} $loads] 0 [expr {[llength $loads] / 2 - 1}]]
-    insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $half -location [toe_centroid $half] \
-      -buffer_name eco_clock_buffer_$clock_buffers -net_name eco_clock_net_$clock_buffers
-    incr clock_buffers
+    set sorted [toe_by_height $loads]
+    for {set first 0} {$first < [llength $sorted]} {incr first 8} {
+      toe_buffer sg13g2_buf_16 [lrange $sorted $first [expr {$first + 7}]]
+    }
   }
 }
-puts "eco: $clock_buffers clock buffers inserted"
+puts "eco: $::eco_buffers clock buffers inserted"
+
+# Macro inputs with slow edges
+# The read-buffer write data reaches two macros in different channels, and the
+# hold buffers in front of some inputs drive wires that run around a macro.
+# Their edges at the macro pins reached 0.97 ns against a limit of 0.595 ns,
+# and repair_design, which does not see the detour, left them. Each such pin
+# gets a buffer of its own beside it.
+set before $::eco_buffers
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "BLOCK"} continue
+  foreach pin [get_pins -quiet -of_objects [get_cells [toe_pattern [$inst getName]]]] {
+    if {[get_property $pin direction] ne "input"} continue
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    if {[get_property $pin slew_max] > $::env(ECO_MACRO_SLEW)} { toe_buffer sg13g2_buf_4 [list $pin] }
+  }
+}
+puts "eco: [expr {$::eco_buffers - $before}] macro input buffers inserted"
 
 # Repair
-# Nets that repair changes are estimated from their placement, and every
-# other net keeps its extracted parasitics, which are read again over the
-# estimates. Estimates from a new global route of the routed block stopped
-# repair_design with RSZ-0074. Without the estimates the changed nets had no wire at all, and
-# sign-off found more slew misses after the repair than before it. Hold
-# buffers at the SRAM inputs slow their edges, so slew is repaired again
-# after hold, and hold once more.
-remove_fillers
-estimate_parasitics -placement
-toe_read_spef
-global_route -start_incremental
+# Hold buffers at the SRAM inputs slow their edges, so slew is repaired
+# again after hold, and hold once more.
 repair_design -verbose
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
