@@ -10,43 +10,47 @@ order. Registers, counters and timeout status sit behind APB. It is one flat blo
 IHP SG13G2 on the yield-approved (restricted) cell list, at 137 MHz, with eight SRAM
 macros.
 
-![Placed layout](runs/toe_placed.png)
+![Routed layout](runs/toe_routed.png)
 
-The block is **not signed off**. The RTL, testbench, protocol models, constraints and the
-flow through detailed placement are in place and pass, and the clock tree has been built
-once; global routing overflows on this macro arrangement, so routing, GDS and the full
-sign-off run are open (section "Status").
+The block is **not signed off**. It is routed and filled, with a GDS, and `make signoff`
+has run to the end with SIGNOFF FAIL: 23 checks pass, among them DRC, antenna, IR drop,
+equivalence, the RTL comparison, crossings, clocks and the gate-level bench; routing,
+LVS, parasitics, slack and electrical fail, each listed with its figure in
+`signoff/pending`. The block is flat, so its sign-off timing is the flat timing.
+
+RTL freeze: commit b2cf451. After it an RTL change needs a reason from a report, a
+review finding or a failing test, written in its commit message.
 
 ## Targets and results
 
-Each figure names the run and the commit that gave it. "CI d97b386" is the CI script
-(`.ci/run`) run on a clean checkout of commit d97b386; its bench figures come from
-`signoff run signoff/toe.toml --only lock,design,bench` and its layout figures from the
-flow through detailed placement, in the mode `func` at the slow corner with placement
-parasitics and ideal clocks.
+"release c586357" is `make signoff` in one checkout: the flow through routing and fill
+was built from a clean checkout of commit 3c6bf9c (40 minutes on 8 threads), and the
+timing ECO, the sign-off command and the own checks were then run at commit c586357,
+whose changes since touch only the ECO stage and the sign-off configuration (45
+minutes). The run record is `runs/macro_column.rst`. Timing is the sign-off command's,
+with its extracted parasitics and 5% OCV.
 
 | Target                                   | Limit              | Measured                 | Run |
 |------------------------------------------|--------------------|--------------------------|-----|
-| TX throughput, sustained workload        | at least 1000 MB/s | 1041 MB/s                | CI d97b386, bench `workload` |
-| RX throughput, sustained workload        | at least 1000 MB/s | 1096 MB/s                | CI d97b386, bench `workload` |
-| Header interval                          | at most 2.0 cycles | 2.00                     | CI d97b386, bench `workload` |
-| First R beat after a response header     | at most 7 cycles   | 7                        | bench `model_cases`, commit 18156e2 |
-| Setup WNS at placement (137 MHz)         | no worse than -0.36 ns | -0.22 ns (TNS -3.06 ns) | CI d97b386, `make place` |
-| Cells as placed                          | about 31,000       | 49,092 (miss)            | CI d97b386, `make place` |
-| Excluded cells, synthesis to placement   | 0                  | 0 at every stage         | CI d97b386, `make check-cells` |
-| Outline / utilization at floorplan       | 3:2 / 52%          | 1.505 / 52.7%            | CI d97b386, `make check-floorplan` |
-| Scan chains                              | 8 (0-6 clk, 7 pclk) | 7 x 1033 on clk, 77 on pclk | CI d97b386, `make check-floorplan` |
-| Line and branch coverage                 | at least 90%       | 99.9% / 99.4%            | `signoff run --only coverage`, commit 8987d9b |
-| Mutants caught                           | 26 of 30, 14 of 20 | passed, 5 survivors      | `runs/mutants.rst` |
-| Scan shift through the eight chains      | no wrong bit       | pass (placed database)   | `make scan-shift`, commit 1d9ff84 |
-| Clock insertion / skew                   | at most 2.7 / 0.6 ns | 2.625 / 0.422 ns before routing | `runs/route_first_pass.rst` (cts 2), commit cd5690e |
-| Hold buffers                             | under 8% of cell area | 1.51% before routing  | `runs/route_first_pass.rst` (cts 2), commit cd5690e |
-| Global routing                           | no overflow        | 862 gcells (miss)        | `runs/route_first_pass.rst` (grt 4) |
-| Static IR drop                           | at most 2% per rail | not run                 | open |
+| TX / RX throughput, sustained workload   | at least 1000 MB/s | 1041 / 1096 MB/s         | release c586357, bench `workload` |
+| Header interval                          | at most 2.0 cycles | 2.00                     | release c586357, bench `workload` |
+| First R beat after a response header     | at most 7 cycles   | 7                        | release c586357, bench `model_cases` |
+| Setup, func, slow corner                 | 0 ns or better     | -0.334 ns, 4 endpoints (miss) | release c586357 |
+| Hold, every mode and corner              | 0 ns or better     | +0.035 ns (fast)         | release c586357 |
+| Clock insertion / register skew (own script, extracted) | at most 2.7 / 0.6 ns | 1.545 / 0.317 ns | release c586357, `final-clock` |
+| Hold buffers                             | under 8% of cell area | 2.30%                 | release c586357, `final-hold-buffers` |
+| Outline / utilization at floorplan       | 3:2 / 52%          | 1.5045 / 52.67%          | release c586357, `final-outline` |
+| Excluded cells, synthesis to final       | 0                  | 0 at every stage         | release c586357, `final-cells` |
+| Scan shift through the eight chains      | no wrong bit       | pass, 3010 bits          | release c586357, `final-scan` |
+| Four-state reset simulation              | no unknown control output | pass              | release c586357, `final-fourstate` |
+| Static IR drop                           | at most 2% per rail | 0.148%                  | release c586357 |
+| DRC / LVS                                | clean              | 0 / 3 opens (miss)       | release c586357 |
+| Cells as placed                          | about 31,000       | 54,417 final (miss)      | release c586357 |
+| Line and branch coverage                 | at least 90%       | 99.9% / 99.4%            | release c586357 |
+| Power, sustained workload                | none               | 69.2 mW                  | release c586357 |
 
-`PENDING_ENTRIES` is 32, the lowest allowed value, and still gives 58% more cells than
-planned (`runs/pending_entries.rst`). The block is flat, so its sign-off timing is the
-flat timing.
+`PENDING_ENTRIES` is 32, the lowest allowed value, and still gives far more cells than
+planned (`runs/pending_entries.rst`).
 
 ## Test command
 
@@ -87,18 +91,10 @@ Debian's packages) for `make model`.
 
 ## Status
 
-Closed: the specification and interface datasheet, the design review table, the Murphi
-models (`make model` passes, with the three faults they found fixed in the rules), the
-Python reference model, the full RTL, the testbench (twelve runs, all passing, with the
-workload goals met), coverage, mutants, the restricted library, the constraints of both
-modes, and the flow through detailed placement with its checks, all in CI.
-
-Open, each with its figure in `signoff/pending`: routing, GDS and every sign-off check
-that needs them. Global routing overflows (862 gcells at best) because the SRAM rows block
-Metal2 to Metal4 across the core and the passages beside them fill, so the macro
-arrangement has to change before the next pass (`runs/route_first_pass.rst`). Of three
-arrangements with the macros stacked at the core edges, `west_stack` overflowed least at
-global placement (585 gcells) and is the one to take next (`runs/macro_arrangement_route.rst`). Also open:
-the placed cell count (49,092 against about 31,000), the reset tree, which synthesis
-merges into one flop and placement buffers with chains of small buffers, and the timing of
-the ordering unit's hold bit (WNS -0.22 ns at placement). No RTL freeze has been declared.
+Open, each in `signoff/pending`: three clock nets that the ECO inserted and never
+routed (routing, LVS, parasitics), setup at -0.334 ns on four endpoints, slew at 24
+SRAM inputs, two hold-buffer loads and the pclk root's fanout, the run record, the
+hand-off views (the target copied the wrong Liberty name) and the cell count. The ECO
+script and the hand-off target were fixed after the release run (commit ec685d7), and a
+`make signoff` of that commit was started but had not finished when this was written, so
+those fixes are not yet measured.
