@@ -13,9 +13,9 @@ macros.
 ![Routed layout](runs/toe_routed.png)
 
 The block is **not signed off**. It is routed and filled, with a GDS, and `make signoff`
-has run to the end with SIGNOFF FAIL: 23 checks pass, among them DRC, antenna, IR drop,
-equivalence, the RTL comparison, crossings, clocks and the gate-level bench; routing,
-LVS, parasitics, slack and electrical fail, each listed with its figure in
+has run to the end with SIGNOFF FAIL: 26 checks pass, among them routing, DRC, LVS, antenna, IR drop,
+equivalence, the RTL comparison, crossings, clocks and the gate-level bench; slack and
+electrical fail, and the run record is open, each listed with its figure in
 `signoff/pending`. The block is flat, so its sign-off timing is the flat timing.
 
 RTL freeze: commit b2cf451. After it an RTL change needs a reason from a report, a
@@ -23,31 +23,32 @@ review finding or a failing test, written in its commit message.
 
 ## Targets and results
 
-"release c586357" is `make signoff` in one checkout: the flow through routing and fill
+"release ec685d7" is `make signoff` in one checkout: the flow through routing and fill
 was built from a clean checkout of commit 3c6bf9c (40 minutes on 8 threads), and the
-timing ECO, the sign-off command and the own checks were then run at commit c586357,
-whose changes since touch only the ECO stage and the sign-off configuration (45
+checkout was then brought to commit ec685d7, whose changes since touch only the ECO
+stage, the hand-off target and the sign-off configuration, so `make signoff` rebuilt the
+ECO, the GDS and the hand-off views and ran the command and every own check (44
 minutes). The run record is `runs/macro_column.rst`. Timing is the sign-off command's,
 with its extracted parasitics and 5% OCV.
 
 | Target                                   | Limit              | Measured                 | Run |
 |------------------------------------------|--------------------|--------------------------|-----|
-| TX / RX throughput, sustained workload   | at least 1000 MB/s | 1041 / 1096 MB/s         | release c586357, bench `workload` |
-| Header interval                          | at most 2.0 cycles | 2.00                     | release c586357, bench `workload` |
-| First R beat after a response header     | at most 7 cycles   | 7                        | release c586357, bench `model_cases` |
-| Setup, func, slow corner                 | 0 ns or better     | -0.334 ns, 4 endpoints (miss) | release c586357 |
-| Hold, every mode and corner              | 0 ns or better     | +0.035 ns (fast)         | release c586357 |
-| Clock insertion / register skew (own script, extracted) | at most 2.7 / 0.6 ns | 1.545 / 0.317 ns | release c586357, `final-clock` |
-| Hold buffers                             | under 8% of cell area | 2.30%                 | release c586357, `final-hold-buffers` |
-| Outline / utilization at floorplan       | 3:2 / 52%          | 1.5045 / 52.67%          | release c586357, `final-outline` |
-| Excluded cells, synthesis to final       | 0                  | 0 at every stage         | release c586357, `final-cells` |
-| Scan shift through the eight chains      | no wrong bit       | pass, 3010 bits          | release c586357, `final-scan` |
-| Four-state reset simulation              | no unknown control output | pass              | release c586357, `final-fourstate` |
-| Static IR drop                           | at most 2% per rail | 0.148%                  | release c586357 |
-| DRC / LVS                                | clean              | 0 / 3 opens (miss)       | release c586357 |
-| Cells as placed                          | about 31,000       | 54,417 final (miss)      | release c586357 |
-| Line and branch coverage                 | at least 90%       | 99.9% / 99.4%            | release c586357 |
-| Power, sustained workload                | none               | 69.2 mW                  | release c586357 |
+| TX / RX throughput, sustained workload   | at least 1000 MB/s | 1041 / 1096 MB/s         | release ec685d7, bench `workload` |
+| Header interval                          | at most 2.0 cycles | 2.00                     | release ec685d7, bench `workload` |
+| First R beat after a response header     | at most 7 cycles   | 7                        | release ec685d7, bench `model_cases` |
+| Setup, func, slow corner                 | 0 ns or better     | -0.414 ns, 13 endpoints (miss) | release ec685d7 |
+| Hold, every mode and corner              | 0 ns or better     | -0.082 ns, 7 SRAM inputs (miss) | release ec685d7 |
+| Clock insertion / register skew (own script, extracted) | at most 2.7 / 0.6 ns | 1.545 / 0.317 ns | release ec685d7, `final-clock` |
+| Hold buffers                             | under 8% of cell area | 2.23%                 | release ec685d7, `final-hold-buffers` |
+| Outline / utilization at floorplan       | 3:2 / 52%          | 1.5045 / 52.67%          | release ec685d7, `final-outline` |
+| Excluded cells, synthesis to final       | 0                  | 0 at every stage         | release ec685d7, `final-cells` |
+| Scan shift through the eight chains      | no wrong bit       | pass, 3010 bits          | release ec685d7, `final-scan` |
+| Four-state reset simulation              | no unknown control output | pass              | release ec685d7, `final-fourstate` |
+| Static IR drop                           | at most 2% per rail | 0.143%                  | release ec685d7 |
+| DRC / LVS                                | clean              | clean / clean            | release ec685d7 |
+| Cells as placed                          | about 31,000       | 54,384 final (miss)      | release ec685d7 |
+| Line and branch coverage                 | at least 90%       | 99.9% / 99.4%            | release ec685d7 |
+| Power, sustained workload                | none               | 69.2 mW                  | release ec685d7 |
 
 `PENDING_ENTRIES` is 32, the lowest allowed value, and still gives far more cells than
 planned (`runs/pending_entries.rst`).
@@ -91,10 +92,11 @@ Debian's packages) for `make model`.
 
 ## Status
 
-Open, each in `signoff/pending`: three clock nets that the ECO inserted and never
-routed (routing, LVS, parasitics), setup at -0.334 ns on four endpoints, slew at 24
-SRAM inputs, two hold-buffer loads and the pclk root's fanout, the run record, the
-hand-off views (the target copied the wrong Liberty name) and the cell count. The ECO
-script and the hand-off target were fixed after the release run (commit ec685d7), and a
-`make signoff` of that commit was started but had not finished when this was written, so
-those fixes are not yet measured.
+Open, each in `signoff/pending` with its figure: setup on the APB read path (-0.414 ns),
+hold at seven table inputs (-0.082 ns at the fast corner), a shift-mode recovery path
+from `rst_n` (-0.031 ns), slew at five SRAM inputs, one hold buffer over its load limit,
+six `scan_in` ports without an input buffer, the run record, and the cell count. The
+ECO repairs on estimates for the nets that it changes, so a second ECO round on fresh
+parasitics is the next step. The hand-off views (GDS, LEF, Liberty for the slow and
+fast corners, netlist, SPEF, SDC for both modes) are written by `make signoff` into
+`build/flow/handoff`.
