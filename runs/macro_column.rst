@@ -126,3 +126,28 @@ On ``colp`` (before the clock-pin buffers were added) the repair read, on those 
     eco: 628 cells added, 1920 nets changed, 1292 wires removed
 
 The ECO took 21 minutes on 4 threads, most of it in detailed routing.
+
+7. make signoff
+===============
+
+``make signoff`` built the flow through fill from a clean checkout of 3c6bf9c in 40
+minutes on 8 threads. Its first ECO stopped because the extraction run failed its own
+check on stale pending rows, which the target now tolerates while it checks the files.
+The checkout was then brought to later commits, which changed only the ECO stage, the
+hand-off target and the sign-off configuration, and ``make signoff`` was run again.
+
+=========================== ================== ==================
+Figure                      c586357            ec685d7
+=========================== ================== ==================
+checks passed               23                 26
+open nets (ECO clock nets)  3                  0
+setup, func, slow (ns)      -0.334 (4)         -0.414 (13)
+hold, worst corner (ns)     +0.035             -0.082 (7)
+SRAM inputs over slew       24                 5
+clock insertion / skew (ns) 1.545 / 0.317      1.545 / 0.317
+hold buffers (% of area)    2.30               2.23
+hand-off views              failed (lib name)  written
+time (minutes)              45                 44
+=========================== ================== ==================
+
+Not done: a second ECO round on fresh parasitics, and a run with ``--record``.

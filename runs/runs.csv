@@ -23,3 +23,4 @@ macro_arrangement_route west_stack stock hook,2026-12-22,d1f75a5+worktree (netli
 macro_arrangement_route west_stack pin side,2026-12-22,d1f75a5+worktree (netlist of b1a2fa8),global placement and global route (GRT-0115),-0.703,-39.644,-0.638,585,,824255,48051
 macro_arrangement_route west_east pin side,2026-12-22,d1f75a5+worktree (netlist of b1a2fa8),global placement and global route (GRT-0115),-0.692,-30.799,-0.614,1644,,817746,47611
 macro_arrangement_route south_west pin side,2026-12-22,d1f75a5+worktree (netlist of b1a2fa8),global placement and global route (GRT-0115),-1.110,-163.009,-0.659,1043,,819339,47775
+release ec685d7,2026-12-22,ec685d7 (flow from clean 3c6bf9c),make signoff (ECO and sign-off),-0.414,-1.599,-0.082,0,0,,54384
