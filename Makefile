@@ -68,8 +68,12 @@ signoff: eco
 handoff-views:
 	$(call own_check,$(MAKE) --no-print-directory handoff)
 
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv, for a
+# release run whose figures are then committed.
+SIGNOFF_FLAGS ?=
+
 signoff-run:
-	$(call own_check,signoff run $(CONFIG) --out build/signoff/full)
+	$(call own_check,signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/full)
 
 final-checks: $(FINAL_CHECKS)
 

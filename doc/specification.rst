@@ -297,6 +297,11 @@ merge them into one flop that drives the reset pins of the whole core. ``phy_tx_
 inverted output of a flop that the core reset clears and that sets in the first cycle
 after the release.
 
+In ``shift`` mode the bypass makes ``rst_n`` reach every register's reset pin directly.
+The test program holds ``rst_n`` released while the chains shift, so its path to the
+reset pins is bounded by one shift period (40 ns) there, and by one core period in
+``func``, where it reaches only the synchronizers.
+
 8.3 APB handshake
 -----------------
 

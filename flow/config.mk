@@ -144,6 +144,13 @@ export ECO_SETUP_MARGIN       = 0.20
 # reads about 17% slower, so sinks over 150 ps there are buffered.
 export ECO_CLOCK_SLEW         = 0.15
 
-# Macro inputs over 0.55 ns of slew at the slow corner, against the SRAM
-# views' limit of 0.595 ns, get a buffer beside the pin.
-export ECO_MACRO_SLEW         = 0.55
+# Macro inputs over 0.45 ns of slew at the slow corner, against the SRAM
+# views' limit of 0.595 ns, get a buffer beside the pin. At 0.55 ns, five
+# inputs still read up to 0.722 ns once extracted.
+export ECO_MACRO_SLEW         = 0.45
+
+# Slew and capacitance are repaired to 20% inside their limits, and hold to
+# 0.08 ns: with 0.05 ns, seven table inputs read -0.082 ns at the fast corner
+# once the changed nets were extracted.
+export ECO_DESIGN_MARGIN      = 20
+export ECO_HOLD_MARGIN        = 0.08

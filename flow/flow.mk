@@ -15,7 +15,7 @@ ORFS            = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                   FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(FLOW_THREADS) $(FLOW_ARGS)
 
 .PHONY: lib flow-sdc synth floorplan place check-cells check-floorplan early \
-        report-func layout-picture cts route finish eco handoff clock-report clock-report-case \
+        report-func layout-picture cts route finish eco1 eco handoff clock-report clock-report-case \
         routed-picture
 
 # =============================================================================
@@ -59,41 +59,61 @@ finish: route
 # =============================================================================
 # Timing ECO on the routed database
 # =============================================================================
-# The sign-off command extracts the routed block of the base variant, and the
-# ECO repairs slew, setup and hold on those parasitics, routes what changed
-# and fills. Its database is the final one of the variant eco.
-ECO_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/toe/eco
-ECO_SPEF    := $(abspath build/signoff/eco_parasitics/parasitics)
-ORFS_ECO     = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-               DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) \
-               FLOW_VARIANT=eco NUM_CORES=$(FLOW_THREADS) $(FLOW_ARGS)
+# Two rounds. In each, the sign-off command extracts the routed block of the
+# round's source variant, and the ECO repairs slew, setup and hold on those
+# parasitics, routes what changed and fills. The nets that a round changes
+# are only estimated, so the second round repairs the first one's changes on
+# their extracted parasitics. The final database is that of the variant eco.
+ECO1_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/toe/eco1
+ECO_RESULTS  := $(FLOW_WORK)/results/ihp-sg13g2/toe/eco
+ORFS_VARIANT  = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+                DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) \
+                FLOW_VARIANT=$(1) NUM_CORES=$(FLOW_THREADS) $(FLOW_ARGS)
+ORFS_ECO      = $(call ORFS_VARIANT,eco)
 
+# $(1) the round's variant, $(2) its source variant, $(3) the source's results.
 # The extraction run judges its check against the pending list, which may
 # fail it while the parasitics are written, so its files are checked instead.
-eco: finish
-	-signoff run $(SIGNOFF_CONFIG) -D variant=$(FLOW_VARIANT) --only parasitics --out build/signoff/eco_parasitics
-	test -s $(ECO_SPEF)/slow_1p08V_125C.spef && test -s $(ECO_SPEF)/fast_1p32V_m40C.spef
-	mkdir -p $(ECO_RESULTS)
-	cp $(FLOW_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
-	$(ORFS_ECO) run RUN_SCRIPT=$(abspath flow/scripts/eco_timing.tcl) RUN_LOG_NAME_STEM=7_eco \
-	  ECO_SOURCE_ODB=$(FLOW_RESULTS)/6_final.odb ECO_SPEF_DIR=$(ECO_SPEF)
-	$(ORFS_ECO) do-6_final.sdc do-6_report
-	$(ORFS_ECO) do-gds
+define eco_round
+	-signoff run $(SIGNOFF_CONFIG) -j $(FLOW_THREADS) -D variant=$(2) --only parasitics --out build/signoff/$(1)_parasitics
+	test -s build/signoff/$(1)_parasitics/parasitics/slow_1p08V_125C.spef && \
+	  test -s build/signoff/$(1)_parasitics/parasitics/fast_1p32V_m40C.spef
+	mkdir -p $(FLOW_WORK)/results/ihp-sg13g2/toe/$(1)
+	cp $(FLOW_RESULTS)/5_route.sdc $(FLOW_WORK)/results/ihp-sg13g2/toe/$(1)/5_route.sdc
+	$(call ORFS_VARIANT,$(1)) run RUN_SCRIPT=$(abspath flow/scripts/eco_timing.tcl) RUN_LOG_NAME_STEM=7_eco \
+	  ECO_SOURCE_ODB=$(3)/6_final.odb ECO_SPEF_DIR=$(abspath build/signoff/$(1)_parasitics/parasitics)
+	$(call ORFS_VARIANT,$(1)) do-6_final.sdc do-6_report
+	$(call ORFS_VARIANT,$(1)) do-gds
+endef
+
+eco1: finish
+	$(call eco_round,eco1,$(FLOW_VARIANT),$(FLOW_RESULTS))
+
+eco: eco1
+	$(call eco_round,eco,eco1,$(ECO1_RESULTS))
 
 # =============================================================================
 # Hand-off views
 # =============================================================================
 # Each timing view is written in a session of its own, because with both
-# corners loaded the fast view takes the slow clock-to-output.
-HANDOFF := $(FLOW_WORK)/handoff
+# corners loaded the fast view takes the slow clock-to-output. The views are
+# written in a variant of their own from the final database, with the
+# constraints' driving cells taken out: write_timing_model would count a
+# port's driving cell into every arc of that port, and the chip's own
+# drivers replace them.
+VIEWS_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/toe/views
+HANDOFF       := $(FLOW_WORK)/handoff
 
 handoff:
-	mkdir -p $(HANDOFF)
+	mkdir -p $(HANDOFF) $(VIEWS_RESULTS)
+	cp $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.spef $(VIEWS_RESULTS)/
+	grep -v '^set_driving_cell' $(ECO_RESULTS)/6_final.sdc > $(VIEWS_RESULTS)/6_final.sdc
+	! grep -q set_driving_cell $(VIEWS_RESULTS)/6_final.sdc
 	for corner in slow fast; do \
-	  $(ORFS_ECO) do-generate_abstract CORNERS=$$corner && \
-	  cp $(ECO_RESULTS)/toe_$$corner.lib $(HANDOFF)/toe_$$corner.lib || exit 1; \
+	  $(call ORFS_VARIANT,views) do-generate_abstract CORNERS=$$corner && \
+	  cp $(VIEWS_RESULTS)/toe_$$corner.lib $(HANDOFF)/toe_$$corner.lib || exit 1; \
 	done
-	cp $(ECO_RESULTS)/toe.lef $(HANDOFF)/toe.lef
+	cp $(VIEWS_RESULTS)/toe.lef $(HANDOFF)/toe.lef
 	cp $(ECO_RESULTS)/6_final.gds $(HANDOFF)/toe.gds
 	cp $(ECO_RESULTS)/6_final.v $(HANDOFF)/toe.v
 	cp $(ECO_RESULTS)/6_final.spef $(HANDOFF)/toe.spef

@@ -146,14 +146,65 @@ foreach inst [$block getInsts] {
 }
 puts "eco: [expr {$::eco_buffers - $before}] macro input buffers inserted"
 
+# Input ports that meet logic with no buffer
+# The scan inputs are joined to their chains after the flow has buffered its
+# ports, so they drive the first flop of each chain directly. Each input
+# port with a load other than a buffer or an antenna diode gets a buffer
+# beside the port, which then drives all of its loads, the diodes that
+# protect them included. The clock ports feed the trees. Stitching marks the
+# scan inputs' nets as scan nets.
+proc toe_port_loads {net} {
+  set loads {}
+  set bare 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set master [[[$iterm getInst] getMaster] getName]
+    if {![string match sg13g2_buf_* $master] && ![string match sg13g2_antenna* $master]} { set bare 1 }
+    lappend loads [get_pins [toe_pattern "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
+  }
+  if {$bare} { return $loads }
+  return {}
+}
+set before $::eco_buffers
+set dbu [$block getDbUnitsPerMicron]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT"} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+  set loads [toe_port_loads $net]
+  if {![llength $loads]} continue
+  set box [$bterm getBBox]
+  set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+                     [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+  puts "eco: buffer for port [$bterm getName] ([llength $loads] loads)"
+  insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $loads -location $location \
+    -buffer_name eco_buffer_$::eco_buffers -net_name eco_net_$::eco_buffers
+  incr ::eco_buffers
+}
+puts "eco: [expr {$::eco_buffers - $before}] port buffers inserted"
+
+# Parasitics again
+# Without this, the repair that follows worked on estimates: the second
+# round began its setup repair at +0.011 ns where the extraction read
+# -0.509 ns, and left the APB read path missing by 0.389 ns. With the files
+# read again after the insertions, a probe of that round began its setup
+# repair at -0.509 ns. The nets added above keep their estimates.
+toe_read_spef
+puts "eco: after insertion"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
 # Repair
 # Hold buffers at the SRAM inputs slow their edges, so slew is repaired
-# again after hold, and hold once more.
-repair_design -verbose
+# again after hold, and hold once more. Slew and capacitance are repaired to
+# a margin, since the nets that change are estimated: a hold buffer that the
+# estimate put at 300 fF read 322 fF once extracted.
+set design_margins [list -slew_margin $::env(ECO_DESIGN_MARGIN) -cap_margin $::env(ECO_DESIGN_MARGIN)]
+repair_design {*}$design_margins -verbose
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
-repair_design -verbose
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+repair_design {*}$design_margins -verbose
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 puts "eco: after repair"
 report_worst_slack -max -digits 3
 report_tns -digits 3
