@@ -1,0 +1,126 @@
+=============================================
+make signoff from a clean checkout
+=============================================
+
+Each run below is ``make signoff THREADS=8`` in a fresh clone of the named commit, with
+an empty ``build/``, started and left alone until it ended. Figures are copied from the
+run's own log, ``build/signoff/full/report.json`` and the own checks' logs.
+
+1. Release 32213de
+==================
+
+Clone of 32213de (the flow, the one-round ECO, the hand-off views, the command and every
+own check), run on 2026-12-22 from 14:38 to 15:59 UTC: 81 minutes wall clock. From the
+files' times: the flow to the base GDS 34 minutes, the extraction, ECO and its GDS 18,
+the hand-off views 1, the command 27 (its DRC alone 27 minutes, with the other checks
+beside it), the own checks 2. The results repeat those of the split run at
+ec685d7 (``runs/macro_column.rst``, section 7) to the last digit.
+
+Verdict: SIGNOFF OPEN toe (not signed off): 26 passed; open: slack, electrical, record;
+not applicable: lock (the clone has no lock to compare), frozen, rebuilt, levels,
+faults. Every own check passed. ``make signoff`` exits 1, because it accepts only
+SIGNOFF PASS.
+
+=============================================== ==========================================
+Figure                                          Release 32213de
+=============================================== ==========================================
+setup, func, slow                               -0.414 ns, 13 endpoints (APB read path)
+hold, func and shift, fast                      -0.082 ns, 7 endpoints (table A_DIN)
+recovery, shift, slow                           -0.031 ns, 2 endpoints from rst_n
+slew, slow                                      5 SRAM inputs, worst 0.722 ns (0.595)
+capacitance, slow                               hold23769/X 322.3 fF (300)
+port buffers                                    scan_in[0], [2] to [6] unbuffered
+cells as placed / cell area                     54,384 / 935,120 um2
+utilization as placed                           58.8%
+wire length / vias                              3,451 mm / 393,740
+power, sustained workload                       69.2 mW (33.7 mW clock)
+static IR drop                                  0.143% (1.72 mV)
+DRC / LVS / antenna / router violations         clean / clean / clean / 0
+clock insertion / register skew (own, extracted) 1.545 / 0.317 ns
+hold buffers                                    2.23% of cell area
+outline / floorplan utilization                 1.5045 / 52.67%
+scan shift                                      8 chains, 3010 bits, 0 errors
+four-state                                      no unknown control output in 192 cycles
+=============================================== ==========================================
+
+Read from the reports. The setup miss is the APB register read: ``u_apb.reg_address``
+through the register read multiplexer to ``u_apb.held_read_data``. A probe of the ECO
+(the same script with the worst slack printed after each step) showed that its repair
+began from estimates, not from the extracted parasitics, so that the path it had
+"repaired" by 0.2 ns of margin came back 0.41 ns short. The table inputs' hold miss,
+the slews and the capacitance are nets that the ECO itself added or changed, which it
+knows only by estimate. The recovery miss is ``rst_n`` in shift, through the reset
+bypass to every register, against a bound of one core period where the shift period
+is 40 ns. The scan inputs are joined to their chains after the flow buffers its ports.
+
+2. ECO in two rounds (work runs at 25c8566)
+===========================================
+
+The ECO of section 1 repaired setup to a margin of 0.2 ns, and sign-off then read the
+APB read path 0.41 ns short. A probe (the ECO script to the start of its repair on the
+first-round result, with the worst slack printed after each step) read -0.509 ns at
+every step while the work run's setup repair had begun at +0.011 ns. The only difference
+was that the probe read the extracted parasitics once more after the insertions; with
+that, its repair began at -0.509 ns. The ECO now reads them again at that point, runs
+in two rounds (the second on the command's extraction of the first), buffers input ports
+whose loads include logic, repairs slew and capacitance 20% inside their limits and
+hold to 0.08 ns, and buffers SRAM inputs over 0.45 ns.
+
+Work run: the base variant of section 1 copied into a work checkout at 25c8566, then
+``make -o finish eco THREADS=6`` (45 minutes), and ``signoff run --only
+slack,electrical`` on its result. Six threads, not the release's eight, so the release
+run need not repeat these figures to the digit.
+
+======================================= ============ ============ ============
+Figure (extracted by the command)       base         after eco1   after eco
+======================================= ============ ============ ============
+setup, func, slow (ns)                  -1.327       -0.200       +0.045
+hold, worst corner (ns)                 -0.220       -0.062       +0.075
+cells added by the round                             950          64
+slack and electrical checks                                       pass
+======================================= ============ ============ ============
+
+The base and eco1 figures are the ECO's own report of the extraction it read; the last
+column is the command's. Both checks failed only on the pending rows that no longer
+had anything under them.
+
+3. Release 25c8566
+==================
+
+``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` in a fresh clone of 25c8566 (the
+two-round ECO of section 2), on 2026-12-22 from 16:19 to 18:06 UTC: 107 minutes wall
+clock, slower than section 1 because the work run of section 2 and a local CI run shared
+the machine. From the files' times: the flow to the base GDS 40 minutes, the first ECO
+round with its extraction and GDS 20, the second 19, the hand-off views 1, the command
+25, the own checks 2.
+
+The figures repeat those of the six-thread work run of section 2 to the digit (setup
++0.044992 ns, hold +0.074779 ns). Verdict: SIGNOFF FAIL toe (not signed off): 26 passed;
+failed: slack, electrical, record; not applicable: lock (the clone has no lock to
+compare), frozen, rebuilt, levels, faults. Each of the three failed only on its pending
+row, which had nothing left under it ("remove the row"); every item of slack and
+electrical passed, and the record was written. Every own check passed.
+
+=============================================== ==========================================
+Figure                                          Release 25c8566
+=============================================== ==========================================
+setup, func, slow                               +0.045 ns (u_apb.reg_address[5] to held_read_data[1])
+hold, worst mode and corner                     +0.075 ns
+recovery, shift, slow                           +32.994 ns from rst_n (bound 40 ns)
+slew / capacitance / fanout / port buffers      pass / pass / pass / pass
+cells as placed / cell area                     54,919 / 939,435 um2
+utilization as placed                           59.0%
+wire length / vias                              3,460 mm / 396,352
+power, sustained workload                       69.3 mW (33.7 mW clock)
+static IR drop                                  0.143% (1.71 mV)
+DRC / LVS / antenna / router violations         clean / clean / clean / 0
+clock insertion / register skew (own, extracted) 1.545 / 0.317 ns
+hold buffers                                    2.59% of cell area
+outline / floorplan utilization                 1.5045 / 52.67%
+scan shift                                      8 chains, 3010 bits, 0 errors
+four-state                                      no unknown control output in 192 cycles
+=============================================== ==========================================
+
+After this run the three rows were removed from ``signoff/pending`` and its record
+``runs/signoff.csv`` was committed as written. The routed picture ``runs/toe_routed.png``
+is ``make routed-picture`` on this run's final database.

@@ -12,43 +12,45 @@ macros.
 
 ![Routed layout](runs/toe_routed.png)
 
-The block is **not signed off**. It is routed and filled, with a GDS, and `make signoff`
-has run to the end with SIGNOFF FAIL: 26 checks pass, among them routing, DRC, LVS, antenna, IR drop,
-equivalence, the RTL comparison, crossings, clocks and the gate-level bench; slack and
-electrical fail, and the run record is open, each listed with its figure in
-`signoff/pending`. The block is flat, so its sign-off timing is the flat timing.
+The block is routed and filled, with a GDS. `make signoff` at commit 25c8566, run from a
+clean clone, passed every check of the sign-off command except three pending rows that no
+longer had a miss under them (slack, electrical, record), and every own check; those rows
+are now removed, so it is **not yet signed off**: only a SIGNOFF PASS from one
+`make signoff` of the commit that holds this list signs it off. The block is flat, so its
+sign-off timing is the flat timing. The one item left in `signoff/pending` is the cell
+count against the plan.
 
 RTL freeze: commit b2cf451. After it an RTL change needs a reason from a report, a
 review finding or a failing test, written in its commit message.
 
 ## Targets and results
 
-"release ec685d7" is `make signoff` in one checkout: the flow through routing and fill
-was built from a clean checkout of commit 3c6bf9c (40 minutes on 8 threads), and the
-checkout was then brought to commit ec685d7, whose changes since touch only the ECO
-stage, the hand-off target and the sign-off configuration, so `make signoff` rebuilt the
-ECO, the GDS and the hand-off views and ran the command and every own check (44
-minutes). The run record is `runs/macro_column.rst`. Timing is the sign-off command's,
-with its extracted parasitics and 5% OCV.
+"release 25c8566" is `make signoff THREADS=8 SIGNOFF_FLAGS=--record` in a fresh clone of
+commit 25c8566 with an empty `build/` (107 minutes, beside other runs on the same
+machine). It wrote `runs/signoff.csv`, the record that later runs are compared with.
+"release 32213de" is the same target at the commit before the two-round ECO (81
+minutes). Both run records are in `runs/make_signoff.rst`. Timing is the sign-off
+command's, with its extracted parasitics and 5% OCV.
 
 | Target                                   | Limit              | Measured                 | Run |
 |------------------------------------------|--------------------|--------------------------|-----|
-| TX / RX throughput, sustained workload   | at least 1000 MB/s | 1041 / 1096 MB/s         | release ec685d7, bench `workload` |
-| Header interval                          | at most 2.0 cycles | 2.00                     | release ec685d7, bench `workload` |
-| First R beat after a response header     | at most 7 cycles   | 7                        | release ec685d7, bench `model_cases` |
-| Setup, func, slow corner                 | 0 ns or better     | -0.414 ns, 13 endpoints (miss) | release ec685d7 |
-| Hold, every mode and corner              | 0 ns or better     | -0.082 ns, 7 SRAM inputs (miss) | release ec685d7 |
-| Clock insertion / register skew (own script, extracted) | at most 2.7 / 0.6 ns | 1.545 / 0.317 ns | release ec685d7, `final-clock` |
-| Hold buffers                             | under 8% of cell area | 2.23%                 | release ec685d7, `final-hold-buffers` |
-| Outline / utilization at floorplan       | 3:2 / 52%          | 1.5045 / 52.67%          | release ec685d7, `final-outline` |
-| Excluded cells, synthesis to final       | 0                  | 0 at every stage         | release ec685d7, `final-cells` |
-| Scan shift through the eight chains      | no wrong bit       | pass, 3010 bits          | release ec685d7, `final-scan` |
-| Four-state reset simulation              | no unknown control output | pass              | release ec685d7, `final-fourstate` |
-| Static IR drop                           | at most 2% per rail | 0.143%                  | release ec685d7 |
-| DRC / LVS                                | clean              | clean / clean            | release ec685d7 |
-| Cells as placed                          | about 31,000       | 54,384 final (miss)      | release ec685d7 |
-| Line and branch coverage                 | at least 90%       | 99.9% / 99.4%            | release ec685d7 |
-| Power, sustained workload                | none               | 69.2 mW                  | release ec685d7 |
+| TX / RX throughput, sustained workload   | at least 1000 MB/s | 1041 / 1096 MB/s         | release 25c8566, bench `workload` |
+| Header interval                          | at most 2.0 cycles | 2.00                     | release 25c8566, bench `workload` |
+| First R beat after a response header     | at most 7 cycles   | 7                        | release 25c8566, bench `model_cases` |
+| Setup, every mode, slow corner           | 0 ns or better     | +0.045 ns (func)         | release 25c8566 |
+| Hold, every mode and corner              | 0 ns or better     | +0.075 ns                | release 25c8566 |
+| Slew, capacitance, fanout, port buffers  | within limits      | pass                     | release 25c8566 |
+| Clock insertion / register skew (own script, extracted) | at most 2.7 / 0.6 ns | 1.545 / 0.317 ns | release 25c8566, `final-clock` |
+| Hold buffers                             | under 8% of cell area | 2.59%                 | release 25c8566, `final-hold-buffers` |
+| Outline / utilization at floorplan       | 3:2 / 52%          | 1.5045 / 52.67%          | release 25c8566, `final-outline` |
+| Excluded cells, synthesis to final       | 0                  | 0 at every stage         | release 25c8566, `final-cells` |
+| Scan shift through the eight chains      | no wrong bit       | pass, 3010 bits          | release 25c8566, `final-scan` |
+| Four-state reset simulation              | no unknown control output | pass              | release 25c8566, `final-fourstate` |
+| Static IR drop                           | at most 2% per rail | 0.143%                  | release 25c8566 |
+| DRC / LVS                                | clean              | clean / clean            | release 25c8566 |
+| Cells as placed                          | about 31,000       | 54,919 final (miss)      | release 25c8566 |
+| Line and branch coverage                 | at least 90%       | 99.9% / 99.4%            | release 25c8566 |
+| Power, sustained workload                | none               | 69.3 mW                  | release 25c8566 |
 
 `PENDING_ENTRIES` is 32, the lowest allowed value, and still gives far more cells than
 planned (`runs/pending_entries.rst`).
@@ -66,7 +68,10 @@ unconnected supplies), the excluded-cell count, the floorplan and scan check,
 `signoff run --early` on the placed database, and the four-state simulation.
 
 Other targets: `make model` runs the Murphi protocol models (outside CI), `make mutants`
-the mutant check, `make signoff` the full sign-off.
+the mutant check, `make signoff` the full sign-off (from a clean checkout, about 80 to
+110 minutes on 8 threads). `make signoff SIGNOFF_FLAGS=--record` also writes the run's
+figures to `runs/signoff.csv`, which the command's `record` check compares later runs with;
+the file is generated by that run and committed as written.
 
 ## Tools
 
@@ -92,11 +97,10 @@ Debian's packages) for `make model`.
 
 ## Status
 
-Open, each in `signoff/pending` with its figure: setup on the APB read path (-0.414 ns),
-hold at seven table inputs (-0.082 ns at the fast corner), a shift-mode recovery path
-from `rst_n` (-0.031 ns), slew at five SRAM inputs, one hold buffer over its load limit,
-six `scan_in` ports without an input buffer, the run record, and the cell count. The
-ECO repairs on estimates for the nets that it changes, so a second ECO round on fresh
-parasitics is the next step. The hand-off views (GDS, LEF, Liberty for the slow and
-fast corners, netlist, SPEF, SDC for both modes) are written by `make signoff` into
-`build/flow/handoff`.
+Open in `signoff/pending`: the cell count (54,919 against about 31,000 planned, with
+`PENDING_ENTRIES` at its lowest value). The ECO runs in two rounds on the sign-off
+command's extraction (`flow/scripts/eco_timing.tcl`); its last setup slack is 0.045 ns,
+so a change anywhere upstream can bring the APB read path back below zero. The
+hand-off views (GDS, LEF, Liberty for the slow and fast corners, each written in a
+session of its own and without the constraints' driving cells, netlist, SPEF, SDC for
+both modes) are written by `make signoff` into `build/flow/handoff`.
