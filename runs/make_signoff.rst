@@ -124,3 +124,23 @@ four-state                                      no unknown control output in 192
 After this run the three rows were removed from ``signoff/pending`` and its record
 ``runs/signoff.csv`` was committed as written. The routed picture ``runs/toe_routed.png``
 is ``make routed-picture`` on this run's final database.
+
+4. Release ae502e9
+==================
+
+``make signoff THREADS=8`` in a fresh clone of ae502e9 (section 3's pending list and
+record committed), alone on the machine, on 2026-12-22 from 18:21 to 20:06 UTC: 104
+minutes wall clock (the flow to the base GDS 37 minutes, the two ECO rounds 38, the
+hand-off views 2, the command 25, the own checks 2).
+
+Verdict: SIGNOFF PASS toe: 29 passed; not applicable: lock (the clone has no lock to
+compare), frozen, rebuilt, levels, faults. The record check found 22 of 22 figures
+within 2% of ``runs/signoff.csv``. Every own check passed, with the figures of section 3
+(setup +0.045 ns, hold +0.075 ns, 54,919 cells, hold buffers 2.59%, clock 1.545 / 0.317
+ns, scan 3010 bits, four-state pass).
+
+``make`` still exited 1. The summary script compared the whole verdict line, which goes
+on after "SIGNOFF PASS" with the counts, with "SIGNOFF PASS" alone, and so failed. It now
+accepts the line that begins "SIGNOFF PASS " and nothing else; run again alone on this
+run's folder it exits 0, and on section 1's folder (SIGNOFF OPEN) it exits 1.
+``make signoff`` has not been run end to end after that fix.

@@ -26,3 +26,4 @@ macro_arrangement_route south_west pin side,2026-12-22,d1f75a5+worktree (netlist
 release ec685d7,2026-12-22,ec685d7 (flow from clean 3c6bf9c),make signoff (ECO and sign-off),-0.414,-1.599,-0.082,0,0,,54384
 release 32213de,2026-12-22,32213de (clean clone),make signoff (flow to sign-off),-0.414,-1.599,-0.082,0,0,935120,54384
 release 25c8566,2026-12-22,25c8566 (clean clone),make signoff (flow to sign-off),0.045,0.000,0.075,0,0,939435,54919
+release ae502e9,2026-12-22,ae502e9 (clean clone),make signoff (flow to sign-off; SIGNOFF PASS),0.045,0.000,0.075,0,0,939435,54919

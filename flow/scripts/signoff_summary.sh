@@ -27,5 +27,9 @@ done
 # The command's verdict is its last line
 verdict=$(grep -E "^SIGNOFF (PASS|OPEN|FAIL|PARTIAL|ERROR)" "$folder/signoff-run.log" 2>/dev/null | tail -n 1)
 printf "%-20s %s\n" "verdict" "${verdict:-none}"
-[ "$verdict" = "SIGNOFF PASS" ] || failed=1
+# The verdict line goes on after the word PASS ("SIGNOFF PASS toe: 29 passed; ...")
+case "$verdict" in
+  "SIGNOFF PASS"|"SIGNOFF PASS "*) ;;
+  *) failed=1 ;;
+esac
 exit $failed
