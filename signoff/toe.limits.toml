@@ -2,7 +2,7 @@
 
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 62000                  # twice the planned 31,000 cells as placed
+cells = 62000                  # ceiling; twice the first estimate of 31,000 cells as placed
 
 [limits]
 ir_drop_pct = 2                # static drop on each rail
@@ -75,3 +75,9 @@ min = 1000
 [[goal]]
 figure = "bench_header_interval_cycles"
 max = 2.0
+
+# outline at RTL freeze: 3:2 core at the starting utilization of 52%
+# (1.484 mm2 of cells and macros at floorplan), with the 10 um core margin
+[[goal]]
+figure = "die_area_um2"
+max = 2925000
