@@ -142,6 +142,25 @@ apb_pready      out    1
 apb_pslverr     out    1
 ==============  =====  ======  ==========================================================
 
+Every access has wait states, because it crosses into ``clk`` and back. Table 2-4 gives
+the parts of an access from the first access cycle, in which the request is launched.
+The synchronizers take two or three cycles of the receiving clock, depending on the
+phase of the two clocks.
+
+==================================================  ==========================
+Part of the access                                  Duration
+==================================================  ==========================
+Request toggle through its synchronizer             2 to 3 ``clk`` cycles
+Access and read registers (``reg_access``)          1 ``clk`` cycle
+Group select and hold (``read_stage``)              1 ``clk`` cycle
+Acknowledge toggle through its synchronizer         3 to 4 ``pclk`` cycles
+``apb_pready`` registered                           1 ``pclk`` cycle
+==================================================  ==========================
+
+At 137 MHz and 50 MHz this gives 5 or 6 wait states for a read or a write alike. A write
+takes effect in ``reg_access``, before the access completes. A read returns the register
+as it stood in ``reg_access``.
+
 3. Function
 ===========
 

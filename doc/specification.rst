@@ -314,8 +314,11 @@ data are held in registers without reset, stable while the toggles cross.
   acknowledge equals the request toggle, with the held read data and error. If the bridge
   becomes not ready while the access waits, it completes with PSLVERR.
 * Core side: when the synchronized request differs from the last seen toggle, the access
-  is executed on ``toe_regs`` in one cycle, the read data and error are held, and then the
-  acknowledge toggle is set equal to the request.
+  is executed on ``toe_regs`` in one cycle (``reg_access``). A write takes effect at the
+  end of that cycle. The read is registered by group at the end of the same cycle, the
+  group is selected in the next cycle (``read_stage``), and at its end the read data and
+  error are held and the acknowledge toggle is set equal to the request. No new request
+  is taken while ``reg_access`` or ``read_stage`` is high.
 * Bridge ready: the core side clears its ready flag while the core reset or its copy of
   ``presetn`` is asserted. After both have ended it waits until the APB side has
   reported, through a synchronized echo, that it has seen the flag low and refuses
@@ -545,8 +548,12 @@ payload_read_data          M>S    64    From the wrappers' capture flops, two cy
 ``timeout_info_valid`` with ``timeout_info_tid`` (8), ``timeout_info_id`` (4),
 ``timeout_info_write`` and ``timeout_info_address`` (32), and ``timeout_valid`` from
 ``toe_order``. Its access port is ``reg_access``, ``reg_write``, ``reg_address`` (12),
-``reg_write_data`` (32), with ``reg_read_data`` (32) and ``reg_error`` given in the same
-cycle.
+``reg_write_data`` (32), with ``reg_read_data`` (32) and ``reg_error`` valid in the cycle
+after ``reg_access`` while the address is held. The read passes through three group
+registers without reset, loaded in every access cycle: control (``ID`` to
+``IRQ_ENABLE``), counters and status (``TIMEOUT_COUNT`` to ``LATENCY_MAX``) and the
+window selected by the address. A counter is therefore read as it stood at the end of
+the access cycle, all 32 bits from the same cycle.
 
 12. Sizing
 ==========

@@ -132,6 +132,7 @@ module toe_apb
   logic refusing_sync;
   logic last_seen;
   logic capture;
+  logic read_stage;
 
   // either reset restarts the core side
   assign handshake_rst_n = rst_n & core_presetn;
@@ -150,18 +151,21 @@ module toe_apb
     .data_out (refusing_sync)
   );
 
-  assign capture = bridge_ready & ~reg_access & (request_sync != last_seen);
+  assign capture = bridge_ready & ~reg_access & ~read_stage & (request_sync != last_seen);
 
   // The bridge becomes ready only once the APB side has reported that it
   // refuses accesses, and then takes the request toggle as already served.
+  // The read data of toe_regs is valid one cycle after the access cycle.
   always_ff @(posedge clk or negedge handshake_rst_n) begin
     if (!handshake_rst_n) begin
       bridge_ready       <= 1'b0;
       last_seen          <= 1'b0;
       acknowledge_toggle <= 1'b0;
       reg_access         <= 1'b0;
+      read_stage         <= 1'b0;
     end else begin
       reg_access <= capture;
+      read_stage <= reg_access;
 
       if (!bridge_ready && refusing_sync) begin
         bridge_ready       <= 1'b1;
@@ -169,7 +173,7 @@ module toe_apb
         acknowledge_toggle <= request_sync;
       end else if (capture) begin
         last_seen <= request_sync;
-      end else if (reg_access) begin
+      end else if (read_stage) begin
         acknowledge_toggle <= last_seen;
       end
     end
@@ -190,7 +194,7 @@ module toe_apb
 
   // held response, no reset
   always_ff @(posedge clk) begin
-    if (reg_access) begin
+    if (read_stage) begin
       held_read_data <= reg_read_data;
       held_error     <= reg_error;
     end

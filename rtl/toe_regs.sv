@@ -294,33 +294,78 @@ module toe_regs
   // Read
   // ==========================================================================
 
+  // The read is registered by group in the access cycle, and the group is
+  // selected in the next one, because a single multiplexer over every
+  // register did not close in one core cycle. The address stays stable until
+  // the access is acknowledged.
+  typedef enum logic [1:0] {GROUP_CONTROL, GROUP_COUNTER, GROUP_WINDOW, GROUP_NONE} read_group_t;
+
+  read_group_t read_group;
+  logic [31:0] control_read;
+  logic [31:0] counter_read;
+  logic [21:0] window_read;
+  logic [31:0] control_held;
+  logic [31:0] counter_held;
+  logic [21:0] window_held;
+
   always_comb begin
-    reg_read_data = '0;
-    reg_error     = 1'b0;
+    read_group = GROUP_NONE;
     if (window_hit) begin
-      reg_read_data = {10'd0, window_high[6*window_index+:6], window_destination[8*window_index+:8], 7'd0, window_enable[window_index]};
-    end else begin
-      case (word)
-        WORD_ID:                   reg_read_data = ID_VALUE;
-        WORD_CONFIG:               reg_read_data = {18'd0, 6'(PAYLOAD_SLOTS), 1'b0, 7'(PENDING_ENTRIES)};
-        WORD_SOURCE_ID:            reg_read_data = {24'd0, source_id};
-        WORD_TIMEOUT:              reg_read_data = {12'd0, prescale};
-        WORD_WATERMARK:            reg_read_data = {16'd0, watermark};
-        WORD_STATUS:               reg_read_data = {10'd0, slots_free, 1'b0, tags_allocated, 3'd0, ~accept_enable, credits};
-        WORD_IRQ_STATUS:           reg_read_data = {29'd0, irq_status};
-        WORD_IRQ_ENABLE:           reg_read_data = {29'd0, irq_enable};
-        WORD_TIMEOUT_COUNT:        reg_read_data = timeout_count;
-        WORD_UNEXPECTED_COUNT:     reg_read_data = unexpected_count;
-        WORD_ERROR_COUNT:          reg_read_data = error_count;
-        WORD_REQUEST_COUNT:        reg_read_data = request_count;
-        WORD_RESPONSE_COUNT:       reg_read_data = response_count;
-        WORD_LAST_TIMEOUT:         reg_read_data = {15'd0, last_timeout};
-        WORD_LAST_TIMEOUT_ADDRESS: reg_read_data = last_timeout_address;
-        WORD_LATENCY_LAST:         reg_read_data = {18'd0, latency_last};
-        WORD_LATENCY_MAX:          reg_read_data = {18'd0, latency_max};
-        default:                   reg_error     = 1'b1;
-      endcase
+      read_group = GROUP_WINDOW;
+    end else if (word <= WORD_IRQ_ENABLE) begin
+      read_group = GROUP_CONTROL;
+    end else if (word <= WORD_LATENCY_MAX) begin
+      read_group = GROUP_COUNTER;
     end
   end
+
+  assign window_read = {window_high[6*window_index+:6], window_destination[8*window_index+:8], 7'd0, window_enable[window_index]};
+
+  always_comb begin
+    case (word[2:0])
+      3'(WORD_ID):         control_read = ID_VALUE;
+      3'(WORD_CONFIG):     control_read = {18'd0, 6'(PAYLOAD_SLOTS), 1'b0, 7'(PENDING_ENTRIES)};
+      3'(WORD_SOURCE_ID):  control_read = {24'd0, source_id};
+      3'(WORD_TIMEOUT):    control_read = {12'd0, prescale};
+      3'(WORD_WATERMARK):  control_read = {16'd0, watermark};
+      3'(WORD_STATUS):     control_read = {10'd0, slots_free, 1'b0, tags_allocated, 3'd0, ~accept_enable, credits};
+      3'(WORD_IRQ_STATUS): control_read = {29'd0, irq_status};
+      default:             control_read = {29'd0, irq_enable};
+    endcase
+  end
+
+  always_comb begin
+    case (word)
+      WORD_TIMEOUT_COUNT:        counter_read = timeout_count;
+      WORD_UNEXPECTED_COUNT:     counter_read = unexpected_count;
+      WORD_ERROR_COUNT:          counter_read = error_count;
+      WORD_REQUEST_COUNT:        counter_read = request_count;
+      WORD_RESPONSE_COUNT:       counter_read = response_count;
+      WORD_LAST_TIMEOUT:         counter_read = {15'd0, last_timeout};
+      WORD_LAST_TIMEOUT_ADDRESS: counter_read = last_timeout_address;
+      WORD_LATENCY_LAST:         counter_read = {18'd0, latency_last};
+      default:                   counter_read = {18'd0, latency_max};
+    endcase
+  end
+
+  // group registers, no reset
+  always_ff @(posedge clk) begin
+    if (reg_access) begin
+      control_held <= control_read;
+      counter_held <= counter_read;
+      window_held  <= window_read;
+    end
+  end
+
+  always_comb begin
+    case (read_group)
+      GROUP_CONTROL: reg_read_data = control_held;
+      GROUP_COUNTER: reg_read_data = counter_held;
+      GROUP_WINDOW:  reg_read_data = {10'd0, window_held};
+      default:       reg_read_data = '0;
+    endcase
+  end
+
+  assign reg_error = read_group == GROUP_NONE;
 
 endmodule
