@@ -142,24 +142,30 @@ apb_pready      out    1
 apb_pslverr     out    1
 ==============  =====  ======  ==========================================================
 
-Every access has wait states, because it crosses into ``clk`` and back. Table 2-4 gives
-the parts of an access from the first access cycle, in which the request is launched.
-The synchronizers take two or three cycles of the receiving clock, depending on the
-phase of the two clocks.
+Every access has wait states, because it crosses into ``clk`` and back. The request is
+launched at the ``pclk`` edge that ends the setup phase. Table 2-4 gives the parts
+of an access from that edge. Each synchronizer output changes at the second edge of the
+receiving clock after its input changed.
 
-==================================================  ==========================
+==================================================  ============================
 Part of the access                                  Duration
-==================================================  ==========================
-Request toggle through its synchronizer             2 to 3 ``clk`` cycles
-Access and read registers (``reg_access``)          1 ``clk`` cycle
-Group select and hold (``read_stage``)              1 ``clk`` cycle
-Acknowledge toggle through its synchronizer         3 to 4 ``pclk`` cycles
-``apb_pready`` registered                           1 ``pclk`` cycle
-==================================================  ==========================
+==================================================  ============================
+Request toggle to its synchronized copy             1 to 2 ``clk`` cycles
+Request taken, access cycle (``reg_access``)        2 ``clk`` cycles
+Group select, data held, acknowledge toggled        1 ``clk`` cycle
+Acknowledge toggle to its synchronized copy         1 to 2 ``pclk`` cycles
+Completion seen and ``apb_pready`` registered       2 ``pclk`` cycles
+==================================================  ============================
 
-At 137 MHz and 50 MHz this gives 5 or 6 wait states for a read or a write alike. A write
-takes effect in ``reg_access``, before the access completes. A read returns the register
-as it stood in ``reg_access``.
+At 137 MHz and 50 MHz the acknowledge toggles 29.2 to 36.5 ns after the launch, between
+the first and the second ``pclk`` edge after it, so ``apb_pready`` is high in the sixth
+access cycle, and every access, read or write, has 5 wait states.
+A sixth can occur only when the delays of the two crossings add up to more than about
+3 ns, or with ``clk`` below about 125 MHz. A write takes effect at the end of its access
+cycle, before the access completes. A read returns the value that the register held
+during the access cycle. An event in that same cycle is seen by the next read.
+``apb_prdata`` is 0 in a completion with PSLVERR and carries no defined value in the
+completion of a write.
 
 3. Function
 ===========
@@ -493,8 +499,8 @@ in ``clk`` and restarts from the request toggle without executing anything.
 
 The APB bridge is ready when neither domain is in reset and the two sides of the
 handshake agree. While it is not ready, an access completes in its first access cycle
-with PSLVERR and no effect. After an APB reset ends the bridge is ready within
-12 ``pclk`` cycles, and after a core reset ends within 12 ``pclk`` cycles. An access in the
+with PSLVERR and no effect. The bridge is ready within 12 ``pclk`` cycles after the later of the
+two resets ends. An access in the
 first cycle after ``presetn`` rises waits with ``apb_pready`` low until the APB side
 leaves reset and then completes with PSLVERR. Polling ``ID`` until it reads without
 PSLVERR is the way to find that the bridge is ready.
@@ -509,7 +515,9 @@ PSLVERR or the value of the register it addressed.
 Registers are 32 bits wide at word addresses. An access to an address that is not listed
 completes with PSLVERR, reads 0 and has no effect. A write to a read-only register is
 ignored without PSLVERR. Counters are 32 bits, wrap, and are
-cleared by any write. Reserved bits read 0.
+cleared by any write. A clearing write takes precedence over an event in the same cycle,
+which is then not counted. In ``IRQ_STATUS`` an event in the cycle of a clearing write
+stays set. Reserved bits read 0.
 
 =========  ======================  ======  ============  ===========================================
 Address    Name                    Access  Reset         Fields

@@ -310,21 +310,46 @@ each through a two-flop synchronizer. The address, write data, direction and the
 data are held in registers without reset, stable while the toggles cross.
 
 * APB side: in an access with the bridge ready and no access in flight, the held registers
-  are loaded and the request toggle flips. The access completes when the synchronized
-  acknowledge equals the request toggle, with the held read data and error. If the bridge
-  becomes not ready while the access waits, it completes with PSLVERR.
-* Core side: when the synchronized request differs from the last seen toggle, the access
-  is executed on ``toe_regs`` in one cycle (``reg_access``). A write takes effect at the
-  end of that cycle. The read is registered by group at the end of the same cycle, the
-  group is selected in the next cycle (``read_stage``), and at its end the read data and
-  error are held and the acknowledge toggle is set equal to the request. No new request
-  is taken while ``reg_access`` or ``read_stage`` is high.
+  are loaded and the request toggle flips at the ``pclk`` edge that ends the setup phase. The access completes when the synchronized acknowledge equals the request toggle,
+  with the held read data and error. If the bridge becomes not ready while the access
+  waits, it completes with PSLVERR, which takes precedence over an acknowledge seen in the
+  same cycle. ``presetn`` resets the request toggle.
+* Core side: a request is taken only while the ready flag is set, when the synchronized
+  request differs from the last seen toggle. The access is then executed on ``toe_regs``
+  in one cycle (``reg_access``). A write takes effect at the end of that cycle. The read
+  is registered by group at the end of the same cycle, the group is selected in the next
+  cycle (``read_stage``), and at its end the read data and error are held and the
+  acknowledge toggle is set equal to the request. No new request is taken while
+  ``reg_access`` or ``read_stage`` is high.
 * Bridge ready: the core side clears its ready flag while the core reset or its copy of
   ``presetn`` is asserted. After both have ended it waits until the APB side has
   reported, through a synchronized echo, that it has seen the flag low and refuses
   accesses. It then loads the last seen and acknowledge toggles from the synchronized
   request toggle, without executing anything, and sets the flag. The APB side accepts
   accesses only while its synchronized copy of the flag is set.
+
+Table 8-2 gives the reset of each part of the core side. An access that has reached
+``reg_access`` runs to its end through an APB reset, because the asynchronous assertion
+of the copy of ``presetn`` could otherwise cut a write short in the middle of a cycle.
+The core reset stops it, and resets ``toe_regs`` at the same time.
+
+.. list-table:: Table 8-2
+   :header-rows: 1
+   :widths: 40 30
+
+   * - Core-side registers of the handshake
+     - Reset by
+   * - Ready flag, last seen toggle, acknowledge toggle, request synchronizer
+     - core reset or copy of ``presetn``
+   * - ``reg_access``, ``read_stage``, copy of the address, direction and write data
+     - core reset
+   * - Group read registers, held read data and error
+     - none (loaded in every access)
+
+The APB side sees the flag low one ``pclk`` cycle before it can see the acknowledge
+toggle that a core reset clears, so an access in flight during a core reset completes
+with PSLVERR, or with the data of its own register when its acknowledge was launched
+before the reset.
 
 So neither a core reset nor an APB reset alone can repeat or invent an access, whatever
 the number of accesses before it.
@@ -552,8 +577,9 @@ payload_read_data          M>S    64    From the wrappers' capture flops, two cy
 after ``reg_access`` while the address is held. The read passes through three group
 registers without reset, loaded in every access cycle: control (``ID`` to
 ``IRQ_ENABLE``), counters and status (``TIMEOUT_COUNT`` to ``LATENCY_MAX``) and the
-window selected by the address. A counter is therefore read as it stood at the end of
-the access cycle, all 32 bits from the same cycle.
+window selected by the address. A counter is therefore read with the value that it held
+during the access cycle, all 32 bits from the same cycle. An event in that cycle is not
+included.
 
 12. Sizing
 ==========

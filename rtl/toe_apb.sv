@@ -153,6 +153,19 @@ module toe_apb
 
   assign capture = bridge_ready & ~reg_access & ~read_stage & (request_sync != last_seen);
 
+  // An access that has started runs to its end through an APB reset, so
+  // that the reset's asynchronous assertion cannot cut a write short. Only
+  // the core reset, which also resets toe_regs, stops it.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reg_access <= 1'b0;
+      read_stage <= 1'b0;
+    end else begin
+      reg_access <= capture;
+      read_stage <= reg_access;
+    end
+  end
+
   // The bridge becomes ready only once the APB side has reported that it
   // refuses accesses, and then takes the request toggle as already served.
   // The read data of toe_regs is valid one cycle after the access cycle.
@@ -161,12 +174,7 @@ module toe_apb
       bridge_ready       <= 1'b0;
       last_seen          <= 1'b0;
       acknowledge_toggle <= 1'b0;
-      reg_access         <= 1'b0;
-      read_stage         <= 1'b0;
     end else begin
-      reg_access <= capture;
-      read_stage <= reg_access;
-
       if (!bridge_ready && refusing_sync) begin
         bridge_ready       <= 1'b1;
         last_seen          <= request_sync;
@@ -180,8 +188,8 @@ module toe_apb
   end
 
   // core copy of the request
-  always_ff @(posedge clk or negedge handshake_rst_n) begin
-    if (!handshake_rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       reg_write      <= 1'b0;
       reg_address    <= '0;
       reg_write_data <= '0;
