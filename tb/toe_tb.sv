@@ -248,7 +248,7 @@ module toe_tb;
   );
 
   toe_tb_apb u_apb (
-    .pclk(pclk), .presetn(presetn), .psel(psel), .penable(penable), .pwrite(pwrite),
+    .pclk(pclk), .presetn(presetn), .rst_n(rst_n), .psel(psel), .penable(penable), .pwrite(pwrite),
     .paddr(paddr), .pwdata(pwdata), .prdata(prdata), .pready(pready), .pslverr(pslverr)
   );
 
@@ -1305,13 +1305,25 @@ module toe_tb;
       shadow[REG_WINDOW + 12'(4 * w)] = 0;
   endfunction
 
-  // one access with a reset of either domain at a given delay
-  task automatic crossing(bit core, bit write, real delay, logic [11:0] address, logic [31:0] value);
+  // UNEXPECTED_COUNT as the bench last set it, for reads of the counter group
+  logic [31:0] unexpected_count = 0;
+
+  function automatic logic [31:0] expected_value(logic [11:0] address);
+    return address == REG_UNEXPECTED_COUNT ? unexpected_count : shadow[address];
+  endfunction
+
+  bit crossing_error = 0;
+
+  // One access with a reset of either domain. With edges below 0 the reset
+  // falls at the delay after the call, else at the delay after that many clk
+  // edges from the launch edge of the access.
+  task automatic crossing(bit core, bit write, real delay, logic [11:0] address, logic [31:0] value,
+                          int edges = -1);
     logic [31:0] old;
     logic [31:0] seen;
     bit          error;
     bit          aborted;
-    old = shadow[address];
+    old = expected_value(address);
     fork
       begin
         u_apb.access(write, address, value);
@@ -1320,6 +1332,11 @@ module toe_tb;
         seen = u_apb.read_data;
       end
       begin
+        if (edges >= 0) begin
+          wait (psel && !penable);
+          @(posedge pclk);
+          repeat (edges) @(posedge clk);
+        end
         #(delay);
         if (core) begin
           rst_n = 1'b0;
@@ -1333,18 +1350,177 @@ module toe_tb;
         end
       end
     join
+    crossing_error = error || aborted;
     if (!write && !error && !aborted && seen != old && !(core && seen == rw_reset(address)))
       fail($sformatf("read of 0x%03h across a %s reset returned 0x%08h, the register held 0x%08h",
                      address, core ? "core" : "APB", seen, old));
-    if (core)
+    if (core) begin
       reset_shadow();
+      unexpected_count = 0;
+    end
     wait_bridge();
     u_apb.read(address);
-    if (u_apb.read_data != shadow[address] && !(write && u_apb.read_data == (value & rw_mask(address))))
+    if (u_apb.read_data != expected_value(address) && !(write && u_apb.read_data == (value & rw_mask(address))))
       fail($sformatf("0x%03h reads 0x%08h after a %s reset during an access, expected 0x%08h%s",
-                     address, u_apb.read_data, core ? "core" : "APB", shadow[address],
+                     address, u_apb.read_data, core ? "core" : "APB", expected_value(address),
                      write ? $sformatf(" or 0x%08h", value & rw_mask(address)) : ""));
-    shadow[address] = u_apb.read_data;
+    if (address != REG_UNEXPECTED_COUNT)
+      shadow[address] = u_apb.read_data;
+  endtask
+
+  // Resets at each clk edge from the launch edge of an access, early and late
+  // in the cycle. The request takes two or three clk cycles to cross, so
+  // reg_access and read_stage lie within edges 2 to 5 at any clock phase.
+  task automatic phase_sweep(bit core);
+    logic [11:0] address;
+    string       outcome;
+    for (int group = 0; group < 3; group++)
+      for (int write = 0; write < 2; write++) begin
+        if (write && group == 2)
+          continue;
+        address = group == 0 ? REG_SOURCE_ID : group == 1 ? REG_WINDOW + 12'h24 : REG_UNEXPECTED_COUNT;
+        outcome = "";
+        for (int edges = 0; edges < 18; edges++)
+          for (int late = 0; late < 2; late++) begin
+            if (core && group == 2) begin
+              u_phy.junk(0);
+              wait_cycles(40);
+              unexpected_count++;
+            end
+            crossing(core, write, period_ns * (0.2 + 0.55 * late), address, draw64(), edges);
+            outcome = {outcome, crossing_error ? "E" : write ? "W" : "R"};
+            if (write && late == 1 && edges % 3 == 2)
+              check_rw_registers("writes across resets");
+          end
+        note($sformatf("%s reset in a %s of 0x%03h at clk edges 0 to 17 from the launch: %s",
+                       core ? string'("core") : string'("APB"), write ? string'("write") : string'("read"),
+                       address, outcome));
+      end
+  endtask
+
+  // A read of each group in the first pclk cycle in which the master can set
+  // up an access after a reset ends, and in each of the next 13. It is refused
+  // until the bridge is ready, and then returns the register.
+  task automatic first_reads(bit core, bit apb);
+    logic [11:0] address;
+    logic [31:0] expected;
+    string       name;
+    string       outcome;
+    int          ready_delay;
+    name = core && apb ? string'("both resets") : core ? string'("a core reset") : string'("an APB reset");
+    outcome = "";
+    ready_delay = -1;
+    for (int delay = 0; delay < 14; delay++) begin
+      address = delay % 3 == 0 ? REG_SOURCE_ID : delay % 3 == 1 ? REG_WINDOW + 12'h14 : REG_UNEXPECTED_COUNT;
+      reg_write(REG_SOURCE_ID, 32'h40 + delay);
+      shadow[REG_SOURCE_ID] = 32'h40 + delay;
+      reg_write(REG_WINDOW + 12'h14, window_value(delay, 1));
+      shadow[REG_WINDOW + 12'h14] = window_value(delay, 1);
+
+      // The last access before the reset clears a counter that then counts
+      // again, so that a repeat of that access after the reset shows.
+      reg_write(REG_UNEXPECTED_COUNT, 0);
+      u_phy.junk(0);
+      wait_cycles(40);
+      unexpected_count = 1;
+
+      @(posedge pclk);
+      #3.1;
+      if (core)
+        rst_n = 1'b0;
+      if (apb)
+        presetn = 1'b0;
+      repeat (3) @(posedge pclk);
+      #(5.3 + 0.9 * delay);
+      rst_n = 1'b1;
+      presetn = 1'b1;
+      if (core) begin
+        reset_shadow();
+        unexpected_count = 0;
+      end
+      expected = expected_value(address);
+      repeat (delay) @(posedge pclk);
+      if (delay > 0)
+        #1;
+      u_apb.read(address);
+      if (u_apb.error || u_apb.aborted) begin
+        outcome = {outcome, "E"};
+        if (delay >= 12 || ready_delay >= 0)
+          fail($sformatf("read of 0x%03h set up %0d pclk cycles after %s ended gave PSLVERR%s", address, delay + 1,
+                         name, ready_delay >= 0 ? $sformatf(", after a read set up at cycle %0d had not", ready_delay + 1) : ""));
+      end else begin
+        outcome = {outcome, "R"};
+        if (ready_delay < 0)
+          ready_delay = delay;
+        if (u_apb.read_data !== expected)
+          fail($sformatf("read of 0x%03h set up %0d pclk cycles after %s ended returned 0x%08h, expected 0x%08h",
+                         address, delay + 1, name, u_apb.read_data, expected));
+      end
+      if (apb && delay == 0 && !(u_apb.error && u_apb.wait_cycles >= 1))
+        fail($sformatf("read in the first cycle after presetn rose: PSLVERR %0d after %0d wait states, expected PSLVERR with pready low first",
+                       u_apb.error, u_apb.wait_cycles));
+      wait_bridge();
+      reg_expect(address, expected, {"register once the bridge is ready after ", name});
+    end
+    note($sformatf("reads set up 1 to 14 pclk cycles after %s ended: %s", name, outcome));
+    if (ready_delay < 0)
+      fail($sformatf("no read within 14 pclk cycles after %s was taken", name));
+  endtask
+
+  // back-to-back accesses, with no idle cycle between them
+  task automatic back_to_back();
+    logic [11:0] address [$];
+    logic [31:0] expected [$];
+    logic [31:0] value;
+    int          index;
+
+    // a read right after a write of the same register
+    value = draw64();
+    u_apb.chain_add(1, REG_SOURCE_ID, value);
+    u_apb.chain_add(0, REG_SOURCE_ID);
+    u_apb.chain_add(1, REG_WINDOW + 12'h18, value);
+    u_apb.chain_add(0, REG_WINDOW + 12'h18);
+    u_apb.chain_add(1, REG_WATERMARK, ~value);
+    u_apb.chain_add(0, REG_WATERMARK);
+    u_apb.chain_add(0, REG_WINDOW + 12'h18);
+    u_apb.run_chain();
+    shadow[REG_SOURCE_ID] = value & rw_mask(REG_SOURCE_ID);
+    shadow[REG_WINDOW + 12'h18] = value & rw_mask(REG_WINDOW + 12'h18);
+    shadow[REG_WATERMARK] = ~value & rw_mask(REG_WATERMARK);
+    expected = '{0, shadow[REG_SOURCE_ID], 0, shadow[REG_WINDOW + 12'h18], 0, shadow[REG_WATERMARK],
+                 shadow[REG_WINDOW + 12'h18]};
+    if (u_apb.chain_error.size() != 7)
+      fail($sformatf("back-to-back writes and reads: %0d of 7 completed", u_apb.chain_error.size()));
+    else
+      for (int i = 0; i < 7; i++)
+        if (u_apb.chain_error[i] || (i % 2 == 1 || i == 6) && u_apb.chain_read_data[i] !== expected[i])
+          fail($sformatf("back-to-back access %0d of a write and read chain: PSLVERR %0d, data 0x%08h, expected 0x%08h",
+                         i, u_apb.chain_error[i], u_apb.chain_read_data[i], expected[i]));
+
+    // reads alternating over the control, counter and window groups
+    for (int i = 0; i < 24; i++) begin
+      index = draw(7);
+      case (i % 3 == 0 ? index % 3 : i % 3)
+        0: address.push_back(index < 3 ? REG_ID : index < 5 ? REG_SOURCE_ID : REG_WATERMARK);
+        1: address.push_back(index < 4 ? REG_UNEXPECTED_COUNT : REG_LATENCY_MAX);
+        default: address.push_back(REG_WINDOW + 12'(4 * (index % 2 ? 6 : 4)));
+      endcase
+      case (address[i])
+        REG_ID:               expected.push_back(32'h544F_0100);
+        REG_LATENCY_MAX:      expected.push_back(0);
+        default:              expected.push_back(expected_value(address[i]));
+      endcase
+      u_apb.chain_add(0, address[i]);
+    end
+    u_apb.run_chain();
+    if (u_apb.chain_error.size() != 24)
+      fail($sformatf("back-to-back reads: %0d of 24 completed", u_apb.chain_error.size()));
+    else
+      for (int i = 0; i < 24; i++)
+        if (u_apb.chain_error[i] || u_apb.chain_read_data[i] !== expected[i + 7])
+          fail($sformatf("back-to-back read %0d of 0x%03h after 0x%03h: PSLVERR %0d, data 0x%08h, expected 0x%08h",
+                         i, address[i], i > 0 ? address[i - 1] : 12'h0, u_apb.chain_error[i],
+                         u_apb.chain_read_data[i], expected[i + 7]));
   endtask
 
   function automatic logic [31:0] rw_reset(logic [11:0] address);
@@ -1437,6 +1613,16 @@ module toe_tb;
       end
     end
 
+    // each reset at every clk edge of an access, with a live counter group
+    unexpected_count = 0;
+    u_phy.junk(0);
+    u_phy.junk(0);
+    wait_cycles(40);
+    unexpected_count = 2;
+    phase_sweep(0);
+    phase_sweep(1);
+    check_rw_registers("resets at every clk edge of an access");
+
     // odd and even numbers of accesses, then each reset alone
     for (int parity = 0; parity < 2; parity++) begin
       for (int i = 0; i < 4 + parity; i++)
@@ -1460,6 +1646,13 @@ module toe_tb;
       reg_expect(REG_UNEXPECTED_COUNT, 3, "UNEXPECTED_COUNT after an APB reset alone");
       check_rw_registers("an APB reset alone");
     end
+    unexpected_count = 3;
+    back_to_back();
+
+    // reads from the first cycle after each reset
+    first_reads(1, 0);
+    first_reads(0, 1);
+    first_reads(1, 1);
 
     // an access in the first cycle after each reset
     presetn = 1'b0;
@@ -1508,6 +1701,60 @@ module toe_tb;
   // Run: random
   // ==========================================================================
 
+  // Scoreboard counts of the last 64 clk cycles, sampled between edges. A
+  // live counter is read against the counts from LIVE_SLACK cycles before
+  // the access to LIVE_SLACK cycles after it, to allow for the cycles between
+  // a packet at the port and its count.
+  localparam int LIVE_SLACK = 16;
+
+  int unsigned request_history [64];
+  int unsigned response_history [64];
+
+  always @(negedge clk) begin
+    request_history[cycle % 64] = u_score.count_request;
+    response_history[cycle % 64] = u_score.count_response;
+  end
+
+  bit live_stop = 0;
+
+  // REQUEST_COUNT and RESPONSE_COUNT read in turn while traffic runs
+  task automatic read_live_counters();
+    string           name;
+    logic [31:0]     value;
+    logic [31:0]     last [2];
+    int unsigned     low;
+    int unsigned     high;
+    int unsigned     reads;
+    int unsigned     moved;
+    longint unsigned start_cycle;
+    bit              response;
+    reads = 0;
+    moved = 0;
+    last = '{0, 0};
+    while (!live_stop) begin
+      response = reads % 2;
+      name = response ? string'("RESPONSE_COUNT") : string'("REQUEST_COUNT");
+      start_cycle = cycle;
+      low = response ? response_history[(start_cycle - LIVE_SLACK) % 64] : request_history[(start_cycle - LIVE_SLACK) % 64];
+      reg_read(response ? REG_RESPONSE_COUNT : REG_REQUEST_COUNT, value);
+      wait_cycles(LIVE_SLACK);
+      high = response ? u_score.count_response : u_score.count_request;
+      if (value < low || value > high)
+        fail($sformatf("%s read 0x%08h during traffic, the counter went from 0x%08h to 0x%08h around the access",
+                       name, value, low, high));
+      if (value - last[response] >= 32'h8000_0000)
+        fail($sformatf("%s read 0x%08h after 0x%08h", name, value, last[response]));
+      if (low != high)
+        moved++;
+      last[response] = value;
+      reads++;
+    end
+    note($sformatf("%0d reads of REQUEST_COUNT and RESPONSE_COUNT during traffic, %0d while the counter moved",
+                   reads, moved));
+    if (moved == 0)
+      fail("no read of a live counter was taken while it moved");
+  endtask
+
   task automatic run_random();
     int prescale;
     int windows;
@@ -1534,11 +1781,18 @@ module toe_tb;
     windows = 6;
     note($sformatf("random run: latency %0d, jitter %0d, passing %0d, prescale %0d", u_phy.latency,
                    u_phy.jitter, u_phy.pass_enable, prescale));
-    for (int i = 0; i < 500; i++) begin
-      throttle(4 + draw(24));
-      random_burst(draw(2), draw(windows), draw(2), 256 << draw(5));
-    end
-    wait_quiet();
+    live_stop = 0;
+    fork
+      read_live_counters();
+      begin
+        for (int i = 0; i < 500; i++) begin
+          throttle(4 + draw(24));
+          random_burst(draw(2), draw(windows), draw(2), 256 << draw(5));
+        end
+        wait_quiet();
+        live_stop = 1;
+      end
+    join
     u_phy.clear_faults();
     u_axi.rready_low_permille = 0;
     u_axi.bready_low_permille = 0;
@@ -1682,6 +1936,7 @@ module toe_tb;
       default:      fail({"unknown run ", test});
     endcase
     wait_cycles(20);
+    u_apb.report();
     $display("FIGURE cycles %0d", cycle);
     if (error_count == 0)
       $display("BENCH PASS");
