@@ -184,3 +184,114 @@ Liberty and LEF views, because no flow step was run for it. Table 2-1 lists the 
      - Wording. The 150 um is the diameter of each cluster of up to four pins, which
        gives five clusters (three channel pairs, the table and the header).
      - Specification 9
+
+3. Register read change
+=======================
+
+The register read was registered by group after RTL freeze, which adds one ``clk`` cycle
+to the core side of the APB handshake (specification 8.3, interface datasheet 2.4). The
+changed specification was read by a reader who had only the requirements and the changed
+sections, and who worked cases through it cycle by cycle. Table 3-1 lists the cases, the
+fix and the test. R-1 and R-2 concern a reset asserted inside the setup window of a
+register, which a zero-delay simulation cannot show. They are settled by the reset
+structure of specification table 8-2, and no gate-level simulation with timing was run.
+
+.. list-table:: Table 3-1
+   :header-rows: 1
+   :widths: 6 30 8 34 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R-1
+     - An APB reset asserted near the end of ``reg_access`` clears it while the
+       registers capture, so a write can land in part (TIMEOUT ending as 0x0000_0F0F).
+     - high
+     - ``reg_access``, ``read_stage`` and the core copy of the request are reset only by
+       the core reset, which resets ``toe_regs`` too (table 8-2).
+     - Bench run ``apb``: APB reset at ``clk`` edges 0 to 17 after the launch, early and
+       late in the cycle, each write whole or absent
+   * - R-2
+     - A core reset during ``reg_access`` or ``read_stage`` could complete with OKAY and a
+       mixed snapshot, or with the previous access's held data.
+     - high
+     - Table 8-2 gives the reset of every core-side register. The APB side sees the ready
+       flag low one ``pclk`` cycle before the cleared acknowledge, so such an access
+       completes with PSLVERR or the data of its own register.
+     - Bench run ``apb``: core reset at ``clk`` edges 0 to 17 after the launch (PSLVERR up
+       to edge 8, the register's value after)
+   * - R-3
+     - The ready time was given after each reset, not after the later of two.
+     - low
+     - Datasheet 6.3: within 12 ``pclk`` cycles after the later reset ends.
+     - Bench run ``apb``: reads in each of the first 14 ``pclk`` cycles after each reset and
+       after both
+   * - R-4
+     - Taking a request only while the flag is set, the reset of the request toggle and
+       the precedence of not-ready over an acknowledge were implied, not stated.
+     - medium
+     - Specification 8.3 states all three.
+     - Bench run ``apb`` (reset sweeps and first reads)
+   * - R-5 to R-7
+     - Read after a write to the same register, reads of the three groups in a row, and a
+       write while a group register holds an older read.
+     - none
+     - None needed. Datasheet 2.4 states that ``apb_prdata`` carries no defined value in
+       a write's completion.
+     - Bench run ``apb``: back-to-back writes and reads over the control, counter and
+       window groups
+   * - R-8
+     - The datasheet and the specification gave different cycles for the counter value
+       that a read returns (41 or 42).
+     - medium
+     - Both state the value held during the access cycle, without an event of that cycle.
+     - Bench runs ``random`` (seeds 1 to 3): live reads of ``REQUEST_COUNT`` and
+       ``RESPONSE_COUNT``, within the scoreboard's counts and monotonic
+   * - R-9
+     - The snapshot cycle and each counter's delay from its port event are not given in
+       port terms, so a test cannot predict the exact value.
+     - medium
+     - Open. The bench bounds a live read to the counts within 16 ``clk`` cycles of the
+       access.
+     - Bench runs ``random`` (bound only)
+   * - R-10, R-11
+     - A clearing write in the cycle of an event (``IRQ_STATUS``, counters,
+       ``LATENCY_MAX``) had no stated outcome.
+     - medium
+     - Datasheet 7: the clear wins in a counter, the event wins in ``IRQ_STATUS``.
+     - Not tested at the exact cycle. Open.
+   * - R-12
+     - Table 2-4 did not add up and named no launch edge.
+     - medium
+     - Table 2-4 counts from the launch edge: 5 wait states at 137 and 50 MHz, a sixth only
+       with more than about 3 ns of crossing delay or ``clk`` below about 125 MHz.
+     - Wait-state check in every bench run (5 in all twelve), and the failing case
+       ``toe_apb_slow_ack.sv`` (7 wait states)
+   * - R-13
+     - The APB outputs' value during and after an APB reset was not given.
+     - low
+     - Datasheet 6.2: all three are 0 from the start of the APB reset.
+     - Bench run ``apb`` (first reads) and the four-state reset simulation
+   * - R-14
+     - The 96 group flops are not in the sizing of specification 12.
+     - low
+     - The final size table by unit and class replaces the estimate.
+     - Size table from the final database; scan shift simulation through the eight
+       chains
+   * - R-15
+     - ``STATUS`` read across the end of the quarantine.
+     - none
+     - None needed.
+     - Not tested at the end of the quarantine.
+   * - R-16
+     - The one-cycle lag of ``irq`` behind ``IRQ_STATUS`` was not stated.
+     - low
+     - Datasheet 7 states it.
+     - Not tested separately.
+   * - R-17
+     - Polling ``ID`` through each reset.
+     - none
+     - Settled by R-2.
+     - Bench run ``apb`` (first reads poll ``ID`` after each reset)

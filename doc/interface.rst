@@ -493,6 +493,7 @@ While ``presetn`` is low, and until its synchronizer in ``pclk`` releases, ``apb
 is low and no access completes. The core keeps running and its registers keep their
 values. The core side of the APB handshake sees ``presetn`` through its own synchronizer
 in ``clk`` and restarts from the request toggle without executing anything.
+``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` are 0 from the start of the APB reset.
 
 6.3 APB accesses around resets
 ------------------------------
@@ -500,7 +501,8 @@ in ``clk`` and restarts from the request toggle without executing anything.
 The APB bridge is ready when neither domain is in reset and the two sides of the
 handshake agree. While it is not ready, an access completes in its first access cycle
 with PSLVERR and no effect. The bridge is ready within 12 ``pclk`` cycles after the later of the
-two resets ends. An access in the
+two resets ends, so an access whose setup phase starts 12 or more cycles after that is
+taken. An access in the
 first cycle after ``presetn`` rises waits with ``apb_pready`` low until the APB side
 leaves reset and then completes with PSLVERR. Polling ``ID`` until it reads without
 PSLVERR is the way to find that the bridge is ready.
@@ -543,6 +545,7 @@ Address    Name                    Access  Reset         Fields
 =========  ======================  ======  ============  ===========================================
 
 ``irq`` is high while any bit of ``IRQ_STATUS`` is set whose bit in ``IRQ_ENABLE`` is set.
+It follows both registers one ``clk`` cycle later.
 ``WATERMARK`` gives, for each queue, the number of link buffers that must remain after a
 packet of that queue is started: a packet of queue *q* starts only while the credit count
 exceeds watermark *q*. The credit count saturates at 15. The latency registers wrap at
