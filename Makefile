@@ -31,6 +31,7 @@ fourstate: synth
 
 # Physical flow, restricted library and floorplan checks
 include flow/flow.mk
+include flow/reports.mk
 
 # Scan shift, hold buffers and outline
 include tests/scan/scan.mk
@@ -48,11 +49,13 @@ print-test-targets:
 	@echo $(TEST_TARGETS)
 
 # Full sign-off
-# The command runs every check on the routed block, and the own checks then
-# run on its final database and netlist. Each records its exit status, so
-# that every check runs, and the summary fails if any missed.
+# The command runs every check on the routed block. The hand-off views are
+# written after it, from its extracted parasitics, and the own checks then
+# run on the final database, its netlist and the views. Each records its exit
+# status, so that every check runs, and the summary fails if any missed.
 FINAL_ODB    = $(ECO_RESULTS)/6_final.odb
-FINAL_CHECKS = final-cells final-hold-buffers final-outline final-clock final-scan final-fourstate
+FINAL_CHECKS = final-cells final-hold-buffers final-outline final-clock final-scan final-fourstate \
+               final-lef final-abstract
 
 .PHONY: signoff handoff-views signoff-run final-checks $(FINAL_CHECKS)
 
@@ -62,8 +65,8 @@ define own_check
 endef
 
 signoff: eco
-	$(MAKE) --no-print-directory handoff-views signoff-run final-checks
-	bash flow/scripts/signoff_summary.sh build/signoff handoff-views signoff-run $(FINAL_CHECKS)
+	$(MAKE) --no-print-directory signoff-run handoff-views final-checks
+	bash flow/scripts/signoff_summary.sh build/signoff signoff-run handoff-views $(FINAL_CHECKS)
 
 handoff-views:
 	$(call own_check,$(MAKE) --no-print-directory handoff)
@@ -77,10 +80,11 @@ signoff-run:
 
 final-checks: $(FINAL_CHECKS)
 
-# Every stage of the base variant, then the final database of the ECO
+# Every stage of the base variant, then each ECO round, the last of which
+# holds the final database
 final-cells:
-	$(call own_check,$(FLOW_PYTHON) flow/scripts/count_excluded.py --results $(FLOW_RESULTS) && \
-	  $(FLOW_PYTHON) flow/scripts/count_excluded.py --results $(ECO_RESULTS) --stages final)
+	$(call own_check,$(FLOW_PYTHON) flow/scripts/count_excluded.py --results $(FLOW_RESULTS) \
+	  --rounds eco1=$(ECO1_RESULTS) eco=$(ECO_RESULTS))
 
 final-hold-buffers:
 	$(call own_check,$(MAKE) --no-print-directory hold-buffers ODB=$(FINAL_ODB))
@@ -88,14 +92,25 @@ final-hold-buffers:
 final-outline:
 	$(call own_check,$(MAKE) --no-print-directory outline ODB=$(FINAL_ODB) FLOORPLAN_ODB=$(FLOW_RESULTS)/2_floorplan.odb)
 
+# Both corners run, each on its own extraction, and either may fail the check
+FINAL_SPEF = $(abspath build/signoff/full/parasitics)
+FINAL_CLOCK = $(MAKE) --no-print-directory clock-report FLOW_VARIANT=eco REPORT_ODB=6_final.odb CLOCK_PARASITICS=spef
+
 final-clock:
-	$(call own_check,$(MAKE) --no-print-directory clock-report FLOW_VARIANT=eco REPORT_ODB=6_final.odb CLOCK_PARASITICS=extracted)
+	$(call own_check,$(FINAL_CLOCK) CLOCK_CORNER=slow CLOCK_SPEF=$(FINAL_SPEF)/slow_1p08V_125C.spef; slow=$$?; \
+	  $(FINAL_CLOCK) CLOCK_CORNER=fast CLOCK_SPEF=$(FINAL_SPEF)/fast_1p32V_m40C.spef && test $$slow -eq 0)
 
 final-scan:
 	$(call own_check,$(MAKE) --no-print-directory scan-shift ODB=$(FINAL_ODB))
 
 final-fourstate:
 	$(call own_check,bash tests/fourstate/run.sh $(ECO_RESULTS)/6_final.v build/fourstate/final)
+
+final-lef:
+	$(call own_check,$(MAKE) --no-print-directory handoff-lef-check)
+
+final-abstract:
+	$(call own_check,$(MAKE) --no-print-directory handoff-abstract-check)
 
 clean:
 	rm -rf build/*

@@ -51,6 +51,9 @@ export CORNERS        = slow fast
 # The pad views that the platform adds with a footprint script are not used
 export LOAD_ADDITIONAL_FILES = 0
 
+# Wire and via RC fitted to the sign-off extraction, in place of the platform's
+export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/set_rc.tcl
+
 # =============================================================================
 # Synthesis
 # =============================================================================

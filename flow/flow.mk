@@ -15,7 +15,7 @@ ORFS            = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                   FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(FLOW_THREADS) $(FLOW_ARGS)
 
 .PHONY: lib flow-sdc synth floorplan place check-cells check-floorplan early \
-        report-func layout-picture cts route finish eco1 eco handoff clock-report clock-report-case \
+        report-func layout-picture cts route finish eco1 eco handoff clock-report clock-stats clock-report-case \
         routed-picture
 
 # =============================================================================
@@ -71,7 +71,8 @@ ORFS_VARIANT  = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                 FLOW_VARIANT=$(1) NUM_CORES=$(FLOW_THREADS) $(FLOW_ARGS)
 ORFS_ECO      = $(call ORFS_VARIANT,eco)
 
-# $(1) the round's variant, $(2) its source variant, $(3) the source's results.
+# $(1) the round's variant, $(2) its source variant, $(3) the source's results,
+# $(4) 1 in the last round, which adds the metal density fill.
 # The extraction run judges its check against the pending list, which may
 # fail it while the parasitics are written, so its files are checked instead.
 define eco_round
@@ -81,7 +82,8 @@ define eco_round
 	mkdir -p $(FLOW_WORK)/results/ihp-sg13g2/toe/$(1)
 	cp $(FLOW_RESULTS)/5_route.sdc $(FLOW_WORK)/results/ihp-sg13g2/toe/$(1)/5_route.sdc
 	$(call ORFS_VARIANT,$(1)) run RUN_SCRIPT=$(abspath flow/scripts/eco_timing.tcl) RUN_LOG_NAME_STEM=7_eco \
-	  ECO_SOURCE_ODB=$(3)/6_final.odb ECO_SPEF_DIR=$(abspath build/signoff/$(1)_parasitics/parasitics)
+	  ECO_SOURCE_ODB=$(3)/6_final.odb ECO_SPEF_DIR=$(abspath build/signoff/$(1)_parasitics/parasitics) \
+	  ECO_DENSITY_FILL=$(or $(4),0)
 	$(call ORFS_VARIANT,$(1)) do-6_final.sdc do-6_report
 	$(call ORFS_VARIANT,$(1)) do-gds
 endef
@@ -90,36 +92,110 @@ eco1: finish
 	$(call eco_round,eco1,$(FLOW_VARIANT),$(FLOW_RESULTS))
 
 eco: eco1
-	$(call eco_round,eco,eco1,$(ECO1_RESULTS))
+	$(call eco_round,eco,eco1,$(ECO1_RESULTS),1)
 
 # =============================================================================
 # Hand-off views
 # =============================================================================
-# Each timing view is written in a session of its own, because with both
-# corners loaded the fast view takes the slow clock-to-output. The views are
-# written in a variant of their own from the final database, with the
-# constraints' driving cells taken out: write_timing_model would count a
-# port's driving cell into every arc of that port, and the chip's own
-# drivers replace them.
-VIEWS_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/toe/views
-HANDOFF       := $(FLOW_WORK)/handoff
+# The views come from the final database after the sign-off command's run,
+# whose extraction gives the SPEF of each corner. Each timing view is written
+# in a session of its own, with that corner's parasitics, because with
+# several corners loaded the fast view takes the slow clock-to-output. The
+# views are written in a variant of their own from the func constraints, each
+# driving cell replaced by the transition it gives at its port in that
+# corner: write_timing_model would count a driving cell into every arc of its
+# port. It also ignores set_timing_derate, so the block's derating is added
+# to the input checks afterwards.
+VIEWS_RESULTS  := $(FLOW_WORK)/results/ihp-sg13g2/toe/views
+HANDOFF        := $(FLOW_WORK)/handoff
+HANDOFF_SPEF   ?= $(abspath build/signoff/full/parasitics)
+HANDOFF_CHECKS := build/ownchecks/handoff
+SRAM_LEFS       = $(foreach m,RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist, \
+                    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(m).lef)
+HANDOFF_CORNERS = slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
+ORFS_LIBS       = $$($(call ORFS_VARIANT,views) print-$(1)_LIB_FILES | sed -n 's/^$(1)_LIB_FILES: //p')
+
+.PHONY: handoff-lef-check handoff-lef-case handoff-abstract-check handoff-abstract-case
 
 handoff:
-	mkdir -p $(HANDOFF) $(VIEWS_RESULTS)
-	cp $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.spef $(VIEWS_RESULTS)/
-	grep -v '^set_driving_cell' $(ECO_RESULTS)/6_final.sdc > $(VIEWS_RESULTS)/6_final.sdc
-	! grep -q set_driving_cell $(VIEWS_RESULTS)/6_final.sdc
-	for corner in slow fast; do \
-	  $(call ORFS_VARIANT,views) do-generate_abstract CORNERS=$$corner && \
-	  cp $(VIEWS_RESULTS)/toe_$$corner.lib $(HANDOFF)/toe_$$corner.lib || exit 1; \
+	for pair in $(HANDOFF_CORNERS); do \
+	  test -s $(HANDOFF_SPEF)/$${pair#*:}.spef || { echo "HANDOFF $${pair#*:}.spef missing in $(HANDOFF_SPEF): run the sign-off command first"; exit 1; }; \
 	done
-	cp $(VIEWS_RESULTS)/toe.lef $(HANDOFF)/toe.lef
-	cp $(ECO_RESULTS)/6_final.gds $(HANDOFF)/toe.gds
+	rm -rf $(HANDOFF) $(VIEWS_RESULTS)
+	mkdir -p $(HANDOFF) $(VIEWS_RESULTS)
+
+	# SDC of each mode
+	for mode in func shift; do \
+	  $(call ORFS_VARIANT,eco) run RUN_SCRIPT=$(abspath flow/scripts/write_handoff_sdc.tcl) RUN_LOG_NAME_STEM=handoff_sdc_$$mode \
+	    CORNERS="slow typ fast" HANDOFF_ODB=$(ECO_RESULTS)/6_final.odb HANDOFF_SPEF_DIR=$(HANDOFF_SPEF) \
+	    HANDOFF_MODE_LIST=$(abspath constraints/$$mode.list) HANDOFF_SDC=$(HANDOFF)/toe_$$mode.sdc || exit 1; \
+	done
+
+	# Timing abstract of each corner
+	cp $(ECO_RESULTS)/6_final.odb $(VIEWS_RESULTS)/
+	for pair in $(HANDOFF_CORNERS); do \
+	  corner=$${pair%%:*}; spef=$(HANDOFF_SPEF)/$${pair#*:}.spef; \
+	  cp $$spef $(VIEWS_RESULTS)/6_final.spef && cp $$spef $(HANDOFF)/toe_$$corner.spef && \
+	  $(call ORFS_VARIANT,views) run RUN_SCRIPT=$(abspath flow/scripts/write_views_sdc.tcl) RUN_LOG_NAME_STEM=views_sdc_$$corner \
+	    CORNERS=$$corner HANDOFF_ODB=$(ECO_RESULTS)/6_final.odb HANDOFF_SPEF=$$spef \
+	    HANDOFF_SDC=$(HANDOFF)/toe_func.sdc VIEWS_SDC=$(VIEWS_RESULTS)/6_final.sdc && \
+	  ! grep -q '^set_driving_cell' $(VIEWS_RESULTS)/6_final.sdc && \
+	  $(call ORFS_VARIANT,views) do-generate_abstract CORNERS=$$corner && \
+	  $(call ORFS_VARIANT,views) run RUN_SCRIPT=$(abspath flow/scripts/abstract_ocv.tcl) RUN_LOG_NAME_STEM=abstract_ocv_$$corner \
+	    CORNERS=$$corner OCV_ODB=$(ECO_RESULTS)/6_final.odb OCV_SPEF=$$spef OCV_SDC=$(VIEWS_RESULTS)/6_final.sdc \
+	    OCV_LIB_IN=$(VIEWS_RESULTS)/toe_$$corner.lib OCV_LIB_OUT=$(HANDOFF)/toe_$$corner.lib || exit 1; \
+	done
+
+	# Netlists, layout and the abstract with antenna areas
+	env HANDOFF_ODB=$(ECO_RESULTS)/6_final.odb HANDOFF_PWR_NETLIST=$(HANDOFF)/toe_pwr.v \
+	  HANDOFF_PORT_PINS=$(VIEWS_RESULTS)/port_pins.txt openroad -no_init -no_splash -threads 1 -exit \
+	  flow/scripts/write_handoff_netlist.tcl
+	$(FLOW_PYTHON) flow/scripts/lef_antenna.py --lef $(VIEWS_RESULTS)/toe.lef --port-pins $(VIEWS_RESULTS)/port_pins.txt \
+	  --cells build/lib/sg13g2_stdcell.lef $(SRAM_LEFS) --out $(HANDOFF)/toe.lef
 	cp $(ECO_RESULTS)/6_final.v $(HANDOFF)/toe.v
-	cp $(ECO_RESULTS)/6_final.spef $(HANDOFF)/toe.spef
-	cat $(shell cat constraints/func.list) > $(HANDOFF)/toe_func.sdc
-	cat $(shell cat constraints/shift.list) > $(HANDOFF)/toe_shift.sdc
+	cp $(ECO_RESULTS)/6_final.gds $(HANDOFF)/toe.gds
+
+	# Cell list of every stage
+	$(FLOW_PYTHON) flow/scripts/count_excluded.py --results $(FLOW_RESULTS) \
+	  --rounds eco1=$(ECO1_RESULTS) eco=$(ECO_RESULTS) --files $(HANDOFF)/toe.v $(HANDOFF)/toe_pwr.v \
+	  --report $(HANDOFF)/toe_cells.rpt
 	ls -l $(HANDOFF)
+
+# The abstract against the final database
+handoff-lef-check:
+	env LEF_ODB=$(ECO_RESULTS)/6_final.odb LEF_FILE=$(HANDOFF)/toe.lef openroad -no_init -no_splash -threads 1 -exit \
+	  flow/scripts/check_lef.tcl
+
+# A pin moved, a supply pin on TopMetal2 and a smaller die must each fail.
+handoff-lef-case:
+	mkdir -p $(HANDOFF_CHECKS)
+	$(FLOW_PYTHON) tests/cases/handoff/bad_lef.py $(HANDOFF)/toe.lef $(HANDOFF_CHECKS)/bad.lef
+	env LEF_ODB=$(ECO_RESULTS)/6_final.odb LEF_FILE=$(HANDOFF_CHECKS)/bad.lef openroad -no_init -no_splash -threads 1 -exit \
+	  flow/scripts/check_lef.tcl > $(HANDOFF_CHECKS)/bad_lef.log 2>&1; \
+	  status=$$?; cat $(HANDOFF_CHECKS)/bad_lef.log; [ $$status -ne 0 ]
+	grep -q "^LEF miss: size" $(HANDOFF_CHECKS)/bad_lef.log
+	grep -q "^LEF miss: pin axi_awid\[0\] position" $(HANDOFF_CHECKS)/bad_lef.log
+	grep -q "^LEF miss: VDD on TopMetal2" $(HANDOFF_CHECKS)/bad_lef.log
+	@echo "LEF moved pin, smaller die and TopMetal2 supply rejected as expected"
+
+# The Liberty abstracts against flat timing at every corner
+ABSTRACT_CHECK = $(FLOW_PYTHON) flow/scripts/check_abstract.py --spef-dir $(HANDOFF_SPEF) \
+                 --libs-slow $(call ORFS_LIBS,SLOW) --libs-typ $(call ORFS_LIBS,TYP) --libs-fast $(call ORFS_LIBS,FAST) \
+                 --jobs $(FLOW_THREADS)
+
+handoff-abstract-check:
+	$(ABSTRACT_CHECK) --handoff $(HANDOFF) --work $(HANDOFF_CHECKS)/abstract
+
+# An abstract whose APB outputs switch 50 ps early must fail.
+handoff-abstract-case:
+	mkdir -p $(HANDOFF_CHECKS)/early
+	for file in toe.v toe_func.sdc; do cp $(HANDOFF)/$$file $(HANDOFF_CHECKS)/early/; done
+	$(FLOW_PYTHON) tests/cases/handoff/fast_apb_outputs.py $(HANDOFF)/toe_typ.lib $(HANDOFF_CHECKS)/early/toe_typ.lib
+	$(ABSTRACT_CHECK) --corners typ --handoff $(HANDOFF_CHECKS)/early --work $(HANDOFF_CHECKS)/early_work \
+	  > $(HANDOFF_CHECKS)/early.log 2>&1; status=$$?; cat $(HANDOFF_CHECKS)/early.log; [ $$status -ne 0 ]
+	grep -q "^ABSTRACT miss: typ apb_out setup: abstract against flat" $(HANDOFF_CHECKS)/early.log
+	grep -q "^ABSTRACT miss: typ apb_out hold: abstract against flat" $(HANDOFF_CHECKS)/early.log
+	@echo "ABSTRACT early APB outputs rejected as expected"
 
 # =============================================================================
 # Checks
@@ -148,17 +224,35 @@ layout-picture:
 	  QT_QPA_PLATFORM=offscreen openroad -gui -no_init -no_splash flow/scripts/save_layout.tcl
 	convert $(FLOW_WORK)/pictures/placed.png -colors 16 -strip runs/toe_placed.png
 
-CLOCK_REPORT = $(ORFS) run RUN_SCRIPT=$(abspath flow/scripts/clock_report.tcl) \
-               REPORT_ODB=$(or $(REPORT_ODB),4_cts.odb) CLOCK_PARASITICS=$(or $(CLOCK_PARASITICS),placement)
+# One corner is loaded a session. A routed database takes the sign-off
+# extraction of that corner (CLOCK_PARASITICS=spef, CLOCK_SPEF).
+CLOCK_CORNER ?= slow
+CLOCK_REPORT  = $(ORFS) run RUN_SCRIPT=$(abspath flow/scripts/clock_report.tcl) \
+                REPORT_ODB=$(or $(REPORT_ODB),4_cts.odb) CLOCK_PARASITICS=$(or $(CLOCK_PARASITICS),placement) \
+                CLOCK_CORNER=$(CLOCK_CORNER) CORNERS=$(CLOCK_CORNER) CLOCK_SPEF=$(CLOCK_SPEF)
 
 clock-report:
-	$(CLOCK_REPORT) RUN_LOG_NAME_STEM=clock_report_$(basename $(notdir $(or $(REPORT_ODB),4_cts.odb)))
+	$(CLOCK_REPORT) RUN_LOG_NAME_STEM=clock_report_$(basename $(notdir $(or $(REPORT_ODB),4_cts.odb)))_$(CLOCK_CORNER)
 
-# A source latency past the limit must fail the report, to show that it can.
+# Tree cells, gated flops and clock power on a routed database
+clock-stats:
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/scripts/clock_stats.tcl) RUN_LOG_NAME_STEM=clock_stats_$(CLOCK_CORNER) \
+	  REPORT_ODB=$(or $(REPORT_ODB),6_final.odb) CLOCK_CORNER=$(CLOCK_CORNER) CORNERS=$(CLOCK_CORNER) CLOCK_SPEF=$(CLOCK_SPEF)
+
+# A source latency past the limit, an unreadable SPEF and a missing one must
+# each fail the report, to show that they can.
 clock-report-case:
 	! $(CLOCK_REPORT) RUN_LOG_NAME_STEM=clock_report_case \
 	  CLOCK_EXTRA_SDC=$(abspath tests/cases/clock_report/late_source.sdc)
 	@echo "CLOCK REPORT late source latency rejected as expected"
+	! $(CLOCK_REPORT) RUN_LOG_NAME_STEM=clock_report_case_spef CLOCK_PARASITICS=spef \
+	  CLOCK_SPEF=$(abspath tests/cases/clock_report/unreadable.spef)
+	grep -q "CLOCK FAIL  read_spef" $(FLOW_WORK)/logs/ihp-sg13g2/toe/$(FLOW_VARIANT)/clock_report_case_spef.log
+	@echo "CLOCK REPORT unreadable SPEF rejected as expected"
+	! $(CLOCK_REPORT) RUN_LOG_NAME_STEM=clock_report_case_missing CLOCK_PARASITICS=spef \
+	  CLOCK_SPEF=$(FLOW_WORK)/no_such_file.spef
+	grep -q "CLOCK FAIL  no readable SPEF" $(FLOW_WORK)/logs/ihp-sg13g2/toe/$(FLOW_VARIANT)/clock_report_case_missing.log
+	@echo "CLOCK REPORT missing SPEF rejected as expected"
 
 routed-picture:
 	mkdir -p $(FLOW_WORK)/pictures

@@ -346,6 +346,25 @@ foreach net {VDD VSS} {
   toe_floorplan::result $ok "check_power_grid on $net"
 }
 
+# Metal5 stripes of the core grid, away from the SRAMs
+foreach net {VDD VSS} {
+  set stripes 0
+  foreach wire [[$block findNet $net] getSWires] {
+    foreach sbox [$wire getWires] {
+      if {[$sbox isVia] || [[$sbox getTechLayer] getName] ne "Metal5"} continue
+      if {[$sbox getDY] < $dbu || [$sbox getDX] < 100 * $dbu} continue
+      set over_macro 0
+      foreach inst $macros {
+        set box [$inst getBBox]
+        if {[$sbox xMin] < [$box xMax] && [$box xMin] < [$sbox xMax] &&
+            [$sbox yMin] < [$box yMax] && [$box yMin] < [$sbox yMax]} { set over_macro 1 }
+      }
+      if {!$over_macro} { incr stripes }
+    }
+  }
+  toe_floorplan::result [expr {$stripes > 0}] "$stripes Metal5 stripes of $net over the cell rows"
+}
+
 # =============================================================================
 # Verdict
 # =============================================================================

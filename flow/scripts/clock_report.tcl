@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# clock_report.tcl  clk insertion and skew at the slow corner
+# clock_report.tcl  clk insertion and skew at one corner
 # -----------------------------------------------------------------------------
 
 source $::env(SCRIPTS_DIR)/util.tcl
@@ -7,7 +7,7 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(REPORT_ODB)
 
 set clock_name     clk
-set corner_name    slow
+set corner_name    [expr {[info exists ::env(CLOCK_CORNER)] ? $::env(CLOCK_CORNER) : "slow"}]
 set insertion_max  2.7
 set skew_max       0.6
 set failures       0
@@ -28,23 +28,54 @@ if {[info exists ::env(CLOCK_EXTRA_SDC)] && $::env(CLOCK_EXTRA_SDC) ne ""} {
   read_sdc $::env(CLOCK_EXTRA_SDC)
 }
 set_propagated_clock [all_clocks]
-source $::env(PLATFORM_DIR)/setRC.tcl
+
+if {$corner_name ni [get_scenes]} {
+  puts "CLOCK FAIL  corner $corner_name is not loaded (corners: [get_scenes])"
+  exit 1
+}
 
 # Parasitics
-# A routed database needs CLOCK_PARASITICS=extracted.
+# A routed database takes the sign-off extraction of its corner, given by
+# CLOCK_PARASITICS=spef and CLOCK_SPEF, with that corner alone loaded
+# (CORNERS), as sign-off times it.
 set parasitics [expr {[info exists ::env(CLOCK_PARASITICS)] ? $::env(CLOCK_PARASITICS) : "placement"}]
 switch $parasitics {
-  placement { estimate_parasitics -placement }
-  extracted {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
+  placement {
+    if {[env_var_exists_and_non_empty LAYER_PARASITICS_FILE]} {
+      source $::env(LAYER_PARASITICS_FILE)
+    } else {
+      source $::env(PLATFORM_DIR)/setRC.tcl
+    }
+    estimate_parasitics -placement
+    set source "placement estimate"
+  }
+  spef {
+    set spef [expr {[info exists ::env(CLOCK_SPEF)] ? $::env(CLOCK_SPEF) : ""}]
+    if {$spef eq "" || ![file readable $spef] || [file size $spef] == 0} {
+      puts "CLOCK FAIL  no readable SPEF for corner $corner_name: '$spef'"
+      exit 1
+    }
+    if {[llength [get_scenes]] != 1} {
+      puts "CLOCK FAIL  SPEF needs one corner a session, loaded: [get_scenes]"
+      exit 1
+    }
+    if {[catch {read_spef -corner $corner_name $spef} message]} {
+      puts "CLOCK FAIL  read_spef $spef: $message"
+      exit 1
+    }
+    with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+    set unannotated [dict create]
+    foreach line [lrange [split $annotation "\n"] 1 end] {
+      if {[string trim $line] ne "" && ![string match Found* $line]} { dict set unannotated [string trim $line] 1 }
+    }
+    set source "[file tail $spef]"
   }
   default {
     puts "CLOCK FAIL  unknown CLOCK_PARASITICS $parasitics"
     exit 1
   }
 }
-puts "clock report: $::env(REPORT_ODB), clock $clock_name, corner $corner_name, $parasitics parasitics"
+puts "clock report: $::env(REPORT_ODB), clock $clock_name, corner $corner_name, $source"
 
 # Late arrival of the active edge at each sink
 # A path's tag names its corner and clock. Clock pins that pass the clock on
@@ -82,6 +113,7 @@ sta::worst_slack_cmd max
 set block [ord::get_db_block]
 set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
 set sinks {}
+set sink_pins {}
 foreach pin [sta::all_registers -clock_pins] {
   if {[drives_clock $pin]} continue
   set time [late_arrival $pin $clock_name $corner_name]
@@ -93,8 +125,25 @@ foreach pin [sta::all_registers -clock_pins] {
   }
   set box  [$inst getBBox]
   set kind [expr {[[$inst getMaster] getType] eq "BLOCK" ? "macro" : "register"}]
+  lappend sink_pins $pin
   lappend sinks [list [sta::get_full_name $pin] $time \
     [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}] $kind]
+}
+
+# Every leaf driver must be in the SPEF, or the file belongs to another layout
+if {$parasitics eq "spef"} {
+  set drivers [dict create]
+  foreach pin $sink_pins {
+    foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"] {
+      dict set drivers [get_full_name $driver] 1
+    }
+  }
+  set missing {}
+  foreach driver [dict keys $drivers] {
+    if {[dict exists $unannotated $driver]} { lappend missing $driver }
+  }
+  puts "clock leaf drivers: [dict size $drivers], without parasitics: [llength $missing]"
+  if {[llength $missing]} { fail "no parasitics on [llength $missing] clock leaf drivers, such as [lindex $missing 0]" }
 }
 
 set registers [lsearch -all -inline -index 4 $sinks register]

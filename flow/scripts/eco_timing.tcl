@@ -11,7 +11,7 @@ set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_sdc $::env(TOE_FLOW_SDC)
 set_propagated_clock [all_clocks]
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(LAYER_PARASITICS_FILE)
 source $::env(FASTROUTE_TCL)
 
 # Parasitics
@@ -263,6 +263,21 @@ check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
+
+# Metal density fill, in the last round only, because a round does not
+# remove the fill of its source. The platform's rules fill TopMetal2 too,
+# which belongs to the chip, so that fill is taken out again.
+if {[info exists ::env(ECO_DENSITY_FILL)] && $::env(ECO_DENSITY_FILL)} {
+  density_fill -rules $::env(FILL_CONFIG)
+  set chip_fill 0
+  foreach fill [[ord::get_db_block] getFills] {
+    if {[[$fill getTechLayer] getName] eq "TopMetal2"} {
+      odb::dbFill_destroy $fill
+      incr chip_fill
+    }
+  }
+  puts "eco: [llength [[ord::get_db_block] getFills]] fill shapes, $chip_fill on TopMetal2 removed"
+}
 
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc

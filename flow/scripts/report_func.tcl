@@ -11,7 +11,7 @@ foreach sdc [split [string trim [read $list_file]] "\n"] {
   read_sdc [file join $::env(TOE_PROJECT_ROOT) $sdc]
 }
 close $list_file
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(LAYER_PARASITICS_FILE)
 estimate_parasitics -placement
 
 # Slack over both corners, setup binding at slow and hold at fast

@@ -13,7 +13,7 @@ foreach sdc [split [string trim [read $list_file]] "\n"] {
 }
 close $list_file
 set ::env(SDC_LIST) $::env(CASE_SDC_LIST)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(LAYER_PARASITICS_FILE)
 estimate_parasitics -placement
 
 if {[info exists ::env(CASE_PATCH)] && $::env(CASE_PATCH) ne ""} {

@@ -28,4 +28,25 @@ foreach iterm [$net getITerms] {
   if {[[$iterm getMTerm] getName] eq "SCD"} { $iterm disconnect }
 }
 
+# Metal5 stripes of the core grid removed, those over the SRAMs kept
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "BLOCK"} { lappend macro_boxes [$inst getBBox] }
+}
+foreach name {VDD VSS} {
+  set stripes {}
+  foreach wire [[$block findNet $name] getSWires] {
+    foreach sbox [$wire getWires] {
+      if {[$sbox isVia] || [[$sbox getTechLayer] getName] ne "Metal5" || [$sbox getDY] < 1000} continue
+      set over_macro 0
+      foreach box $macro_boxes {
+        if {[$sbox xMin] < [$box xMax] && [$box xMin] < [$sbox xMax] &&
+            [$sbox yMin] < [$box yMax] && [$box yMin] < [$sbox yMax]} { set over_macro 1 }
+      }
+      if {!$over_macro} { lappend stripes $sbox }
+    }
+  }
+  foreach sbox $stripes { odb::dbSBox_destroy $sbox }
+}
+
 write_db $::env(PLACED_ODB_OUT)

@@ -1,0 +1,68 @@
+# -----------------------------------------------------------------------------
+# reports.mk  layout pictures, size tables, buffer chains
+# -----------------------------------------------------------------------------
+
+REPORT_WORK     := $(FLOW_WORK)/project_reports
+KLAYOUT_PYTHON  ?= $(or $(PYTHON_EXE),python3)
+OPENROAD_PYTHON  = openroad -python -no_init -no_splash -exit
+PICTURE_LIMIT    = 204800
+
+.PHONY: layout-pictures layout-picture-routed congestion-picture size-report size-report-placed \
+        buffer-chains
+
+# =============================================================================
+# Pictures
+# =============================================================================
+# The routed picture is drawn from the GDS written beside the database.
+PICTURE_ODB    ?= $(ECO_RESULTS)/6_final.odb
+PICTURE_GDS    ?= $(PICTURE_ODB:.odb=.gds)
+CONGESTION_ODB ?= $(FLOW_RESULTS)/5_1_grt.odb
+
+layout-pictures: layout-picture-routed congestion-picture
+
+layout-picture-routed:
+	mkdir -p $(REPORT_WORK)
+	test -s $(PICTURE_GDS)
+	$(KLAYOUT_PYTHON) flow/scripts/layout_pictures.py layout --gds $(PICTURE_GDS) \
+	  --raw $(REPORT_WORK)/layout.raw.png --out runs/toe_layout.png \
+	  --title "toe routed, $(notdir $(patsubst %/,%,$(dir $(PICTURE_GDS))))/$(notdir $(PICTURE_GDS))"
+	test $$(stat -c %s runs/toe_layout.png) -lt $(PICTURE_LIMIT)
+
+congestion-picture:
+	mkdir -p $(REPORT_WORK)
+	$(OPENROAD_PYTHON) flow/scripts/congestion_map.py --odb $(CONGESTION_ODB) \
+	  --csv $(REPORT_WORK)/congestion.csv --outline $(REPORT_WORK)/congestion_outline.txt
+	$(KLAYOUT_PYTHON) flow/scripts/layout_pictures.py congestion --csv $(REPORT_WORK)/congestion.csv \
+	  --outline $(REPORT_WORK)/congestion_outline.txt \
+	  --raw $(REPORT_WORK)/congestion.raw.png --out runs/toe_congestion.png \
+	  --title "toe tracks taken on Metal2-5, $(notdir $(patsubst %/,%,$(dir $(CONGESTION_ODB))))/$(notdir $(CONGESTION_ODB))"
+	test $$(stat -c %s runs/toe_congestion.png) -lt $(PICTURE_LIMIT)
+
+# =============================================================================
+# Size by unit and cell class
+# =============================================================================
+# Each buffer is also dated by the first stage database that holds it.
+SIZE_STAGES = synth=$(FLOW_RESULTS)/1_synth.odb floorplan=$(FLOW_RESULTS)/2_floorplan.odb \
+              place=$(FLOW_RESULTS)/3_place.odb cts=$(FLOW_RESULTS)/4_cts.odb \
+              grt=$(FLOW_RESULTS)/5_1_grt.odb route=$(FLOW_RESULTS)/6_final.odb \
+              eco1=$(ECO1_RESULTS)/6_final.odb
+
+size-report:
+	mkdir -p $(REPORT_WORK)
+	$(OPENROAD_PYTHON) flow/scripts/size_report.py --odb $(ECO_RESULTS)/6_final.odb \
+	  --title "final database" --label eco --stages $(SIZE_STAGES) --out $(REPORT_WORK)/size_final.rst
+
+size-report-placed:
+	mkdir -p $(REPORT_WORK)
+	$(OPENROAD_PYTHON) flow/scripts/size_report.py --odb $(FLOW_RESULTS)/3_place.odb \
+	  --title "placed database" --label place --stages $(wordlist 1,2,$(SIZE_STAGES)) \
+	  --out $(REPORT_WORK)/size_placed.rst
+
+# =============================================================================
+# Buffer chains
+# =============================================================================
+# Slack at global route before and after the chains are removed, on a copy
+# in the session only. The database is not written.
+buffer-chains:
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/scripts/buffer_chain_trial.tcl) RUN_LOG_NAME_STEM=buffer_chains \
+	  TRIAL_ODB=$(or $(TRIAL_ODB),5_1_grt.odb) TRIAL_SDC=$(or $(TRIAL_SDC),5_1_grt.sdc)
