@@ -31,9 +31,12 @@ File                   Content
 =====================  ==========================================================
 toe.gds                Layout with filler cells, as streamed by the flow
 toe.lef                Abstract: size, pins, antenna areas and obstructions
-toe_slow.lib           Timing abstract, slow corner (1.08 V, 125 C)
-toe_typ.lib            Timing abstract, typical corner (1.20 V, 25 C)
-toe_fast.lib           Timing abstract, fast corner (1.32 V, -40 C)
+toe_slow.lib           Timing abstract, late view, slow corner (1.08 V, 125 C)
+toe_slow_min.lib       Timing abstract, early view, slow corner
+toe_typ.lib            Timing abstract, late view, typical corner (1.20 V, 25 C)
+toe_typ_min.lib        Timing abstract, early view, typical corner
+toe_fast.lib           Timing abstract, late view, fast corner (1.32 V, -40 C)
+toe_fast_min.lib       Timing abstract, early view, fast corner
 toe.v                  Netlist for timing, without physical-only cells
 toe_pwr.v              Netlist with VDD and VSS and every cell, for LVS
 toe_slow.spef          Extracted parasitics, slow corner
@@ -48,11 +51,31 @@ Each timing abstract is written by OpenROAD ``write_timing_model`` in a session 
 own, with only that corner's libraries and parasitics loaded. With several corners in
 one session the fast view takes the slow clock-to-output and hides hold misses at the
 chip. The abstracts are written from the functional constraints, in which every driving
-cell of section 7 is replaced by the transition that it gives at its port at that corner
-(``set_input_transition``), clock ports included. A driving cell would be counted by
-``write_timing_model`` into every arc of its port, while the transition only sets the
-slew at which the arcs are taken. With ``test_mode`` and ``scan_en`` held at 0, the
-abstracts carry no arc for ``test_mode``, ``scan_en`` and ``scan_in``.
+cell of section 7 except those of ``clk`` and ``pclk`` is replaced by the transition
+that it gives at its port at that corner (``set_input_transition``). A driving cell is
+counted by ``write_timing_model`` into every arc of its port, while the transition only
+sets the slew at which the arcs are taken. The clock ports keep their driving cells, so
+that every clock arc sees the pin's wire as flat timing does. The chip's timer adds the
+delay of its own clock driver into the pin capacitance of the view, and
+``flow/scripts/abstract_clock.tcl`` therefore takes that delay of ``sg13g2_buf_8`` out of
+every arc of the clock (56 ps for ``clk`` at slow). With ``test_mode`` and ``scan_en``
+held at 0, the abstracts carry no arc for ``test_mode``, ``scan_en`` and ``scan_in``.
+
+Each corner has a late view (``toe_<corner>.lib``) and an early view
+(``toe_<corner>_min.lib``). A Liberty timing group holds one clock-to-output arc per
+edge, and ``write_timing_model`` fills it from the latest path, which the chip would
+then also use for hold. ``flow/scripts/abstract_outputs.tcl`` therefore times every
+output again on the corner's SPEF at each load of the table index, and writes the
+latest arrivals into the late view and the earliest into the early view. At the slow
+corner the earliest path of an edge is up to 82 ps before the latest
+(``phy_rx_ready``). The two views are otherwise identical. The chip reads both for each
+corner, the late view first and the early view with ``-min``, which OpenSTA then uses
+for every min path:
+
+.. code-block:: tcl
+
+   read_liberty -corner slow toe_slow.lib
+   read_liberty -corner slow -min toe_slow_min.lib
 
 ``write_timing_model`` ignores ``set_timing_derate``, so the block's 5% on-chip variation
 is added to the input setup and hold arcs afterwards by ``flow/scripts/abstract_ocv.tcl``.
@@ -64,17 +87,17 @@ carries and how the chip must derate it.
 Arc                 Content                                     Derating at the chip
 ==================  ==========================================  ==============================
 Input setup, hold   Block's 5% late and early variation added   None
-Clock to output     Nominal                                     5% on cell delay, as the
-                                                                chip's own cells
+Clock to output     Nominal, latest path (late view) and        5% on cell delay, as the
+                    earliest path (early view)                  chip's own cells
 Clock tree paths    Nominal insertion                           Not used in timing
 ==================  ==========================================  ==============================
 
-A clock-to-output arc has one table, which serves both the late and the early path, so
-it cannot carry the two derates itself. Every cell and net inside the block is derated
-by the same 5%, so the chip's ordinary 5% cell-delay derate applied to the arc gives the
-block's own variation. The chip must therefore time the block's instance with the same
-``set_timing_derate -cell_delay`` as its own cells, and must not add a check derate or a
-margin of its own to the block's input checks, which already hold the variation.
+The clock-to-output arcs are left nominal in both views. Every cell and net inside the
+block is derated by the same 5%, so the chip's ordinary 5% cell-delay derate, late on
+the late view and early on the early view, gives the block's own variation. The chip
+must therefore time the block's instance with the same ``set_timing_derate
+-cell_delay`` as its own cells, and must not add a check derate or a margin of its own
+to the block's input checks, which already hold the variation.
 
 The two SDC files stand alone. They are generated by OpenROAD ``read_sdc`` and
 ``write_sdc`` from the project's constraints, and hold plain numbers and names. A port
@@ -227,10 +250,17 @@ Measured static drop inside the block    [RUN]       [RUN]       [RUN]
 
 ``clk`` (137 MHz) enters on the west edge near the southwest corner and ``pclk`` (50 MHz)
 on the west edge near the northwest corner. They are asynchronous to each other. Each
-is expected from a chip clock buffer of the strength of ``sg13g2_buf_8``. The timing
-abstracts state each clock's insertion as its earliest and latest arrival at a register
-or macro clock pin, from the block pin and without derating. Table 5-1 gives the
-insertion and the register skew of ``clk``.
+must be driven by a chip clock buffer of the strength of ``sg13g2_buf_8``, which the
+abstracts assume. The timing abstracts state each clock's insertion as its earliest and
+latest arrival at a register or macro clock pin, from the block pin and without
+derating. It is the flat insertion behind ``sg13g2_buf_8`` less that buffer's delay into
+the pin capacitance of the view (0.0928 pF for ``clk`` at slow), as section 2 describes.
+The chip must balance its clock tree to its own buffer's delay into the pin plus the
+view's clock tree path. With a buffer of the stated strength that sum is the flat
+insertion. A different buffer changes it by the difference between its delay into the
+lumped pin capacitance and into the pin's 0.0755 pF of wire up to the first clock buffer,
+which is not known from the views. Table 5-1 gives the insertion and the register skew of
+``clk``.
 
 ======  ===================  ==================  ===============  =====
 Corner  Insertion min (ns)   Insertion max (ns)  Skew (ns)        Run
@@ -359,43 +389,52 @@ LEF             Size against the die, every pin's name, direction, layer and    
 Abstract        Worst setup and hold slack of each port group, abstract alone   20 ps
                 against the final netlist with the corner's SPEF, with the
                 functional SDC at each corner
-Abstract        Each clock's insertion in the abstract against flat timing      25 ps
-                without derating, from the cells on the clock pin
+Abstract        Each clock's insertion without derating from the input of the  25 ps
+                pin's driving cell, flat against the driving cell's delay at
+                the abstract's pin plus the view's clock tree path
 ==============  ==============================================================  ===========
 
 The port groups are the inputs and the outputs of the AXI, PHY and APB ports, ``irq``
-and ``scan_out``. Both sessions read the functional SDC with its 5% derates, so the
-abstract's clock-to-output arcs are derated by the session as section 2 requires of the
-chip. The check also prints the port slacks of both without derating, which are not
-judged. In those the input difference is the variation that the abstract's input checks
-carry, and the output difference is that of the model itself.
+and ``scan_out``. The abstract session reads each corner's late and early views in the
+way that section 2 requires of the chip. Both sessions read the functional SDC with its
+5% derates, so the abstract's clock-to-output arcs are derated by the session as the
+chip will derate them. The check also prints the port slacks of both without derating,
+which are not judged. In those the input difference is the variation that the
+abstract's input checks carry, and the output difference is that of the model itself.
+
+The insertion is compared at the boundary that the chip will have, a driving cell of
+section 7 at the clock pin. Flat timing counts the driving cell into the pin's wire and
+the abstract session counts it into the view's pin capacitance, to which the view's
+clock tree path is added. Because the views are written with the same driving cell and
+its delay into the pin capacitance is taken out, the two agree by construction for that
+cell, and this comparison guards the steps that write the views rather than the choice
+of boundary.
 
 Table 9-2 gives the abstract minus flat slack of each port group (positive is
-optimistic), from ``make handoff`` and the abstract check on the ae502e9 database. The
-input groups are within 20 ps at every corner. The output hold groups are not, for the
-reason given in section 11.
+optimistic), from ``make handoff`` and the abstract check on the ae502e9 database. Every
+group is within 7 ps.
 
 ======  =========  ==========  =========  ==========  =========  =========  =========
 Corner  Check      axi_in      phy_in     apb_in      axi_out    phy_out    apb_out
 ======  =========  ==========  =========  ==========  =========  =========  =========
-slow    setup      +0.018      +0.018     +0.004      -0.018     -0.018     -0.002
-slow    hold       -0.010      -0.018     +0.000      +0.061     +0.063     +0.024
-typ     setup      +0.016      +0.015     +0.003      -0.016     -0.016     -0.002
-typ     hold       -0.010      -0.015     +0.001      +0.050     +0.051     +0.018
-fast    setup      +0.009      +0.009     +0.002      -0.009     -0.009     -0.002
-fast    hold       -0.006      -0.002     -0.002      +0.039     +0.039     +0.014
+slow    setup      -0.003      -0.003     -0.002      +0.001     +0.000     +0.000
+slow    hold       +0.006      -0.002     +0.002      -0.001     -0.000     -0.001
+typ     setup      -0.002      -0.002     -0.001      +0.000     +0.001     +0.000
+typ     hold       +0.005      -0.001     +0.003      -0.000     -0.000     -0.000
+fast    setup      -0.001      -0.001     -0.001      +0.000     +0.000     +0.000
+fast    hold       +0.003      +0.007     +0.000      -0.000     -0.000     -0.000
 ======  =========  ==========  =========  ==========  =========  =========  =========
 
 Table 9-3 gives the same for ``irq`` and ``scan_out``, and the difference of the
-``clk`` insertion (abstract minus flat without derating, early and late edge). The
-``pclk`` insertion is within 6 ps at every corner.
+``clk`` insertion at the boundary above (early and late edge). The ``pclk`` insertion
+agrees to within 1 ps at every corner.
 
 ======  ===========  ===========  ===============  ===============  ===============
 Corner  irq setup    irq hold     scan_out setup   scan_out hold    clk insertion
 ======  ===========  ===========  ===============  ===============  ===============
-slow    -0.026       +0.067       -0.014           +0.021           +0.030, +0.031
-typ     -0.020       +0.055       -0.011           +0.016           +0.027, +0.027
-fast    -0.013       +0.044       -0.002           +0.023           +0.020, +0.021
+slow    -0.006       +0.001       +0.000           -0.001           -0.000, +0.000
+typ     -0.004       +0.001       +0.000           -0.000           +0.000, +0.000
+fast    -0.003       +0.001       -0.000           -0.000           +0.000, +0.000
 ======  ===========  ===========  ===============  ===============  ===============
 
 10. Restricted cell list
@@ -435,23 +474,9 @@ round and the delivered netlists. Every stage holds none of the removed cells.
 
 The following are not checked by the project, or stay open at release 1.0.
 
-* The abstract check fails on output hold, where the abstract is optimistic by 14 to
-  67 ps (``irq``, slow). A Liberty delay arc has one table for each edge, and
-  ``write_timing_model`` fills it from the latest path, which also serves the chip's
-  hold checks. In flat timing the earliest path of the same edge is up to about 49 ps
-  earlier (``irq`` and ``phy_tx_data[29]``, slow), and the clock of the abstract is
-  about 20 ps late, as the next item explains. The chip must check the hold of the
-  block's outputs flat, from ``toe.v`` and the SPEF, until the abstract carries the
-  earliest paths.
-* The ``clk`` insertion of the abstracts is 20 to 31 ps above flat timing, past the
-  check's 25 ps at slow and typical. The clock pin's net inside the block holds 0.0755
-  pF of wire up to the first buffer (``wire23548``, sg13g2_buf_16). When the abstract is
-  written, that net is driven from the pin with the driving cell's transition, and
-  OpenSTA adds 18 ps of wire delay and degrades the transition to 0.127 ns at the
-  buffer. Behind the driving cell itself, flat timing counts the wire into the driving
-  cell's delay and gives 0.100 ns at the buffer (slow corner). At the chip, where the
-  driving cell sees the pin's lumped capacitance, the abstract's clock is about 20 ps
-  later than in flat timing at slow, which shifts every port group by that amount.
+* The clock arcs of the views are exact only for a clock driver of the strength of
+  ``sg13g2_buf_8``. The error for another driver, or for a chip wire ahead of the pin,
+  is not checked.
 * The scan capture (``test_mode`` at 1, ``scan_en`` at 0) is not a timed mode. Only the
   functional and shift modes are signed off.
 * The LEF gives no partial metal area, so the chip's antenna check sees the block's gate

@@ -105,7 +105,12 @@ eco: eco1
 # driving cell replaced by the transition it gives at its port in that
 # corner: write_timing_model would count a driving cell into every arc of its
 # port. It also ignores set_timing_derate, so the block's derating is added
-# to the input checks afterwards.
+# to the input checks afterwards. Its clock-to-output arcs come from the
+# latest paths only, so they are timed again on the parasitics, the latest
+# paths into the late view (toe_<corner>.lib) and the earliest into the early
+# view (toe_<corner>_min.lib). The clock ports keep their driving cells, whose
+# delay into the pin's capacitance is then taken out of every clock arc, as
+# the chip's timer adds its own driver there.
 VIEWS_RESULTS  := $(FLOW_WORK)/results/ihp-sg13g2/toe/views
 HANDOFF        := $(FLOW_WORK)/handoff
 HANDOFF_SPEF   ?= $(abspath build/signoff/full/parasitics)
@@ -139,11 +144,21 @@ handoff:
 	  $(call ORFS_VARIANT,views) run RUN_SCRIPT=$(abspath flow/scripts/write_views_sdc.tcl) RUN_LOG_NAME_STEM=views_sdc_$$corner \
 	    CORNERS=$$corner HANDOFF_ODB=$(ECO_RESULTS)/6_final.odb HANDOFF_SPEF=$$spef \
 	    HANDOFF_SDC=$(HANDOFF)/toe_func.sdc VIEWS_SDC=$(VIEWS_RESULTS)/6_final.sdc && \
-	  ! grep -q '^set_driving_cell' $(VIEWS_RESULTS)/6_final.sdc && \
+	  ! grep '^set_driving_cell' $(VIEWS_RESULTS)/6_final.sdc | grep -v -q -E '\[get_ports \{p?clk\}\]$$' && \
 	  $(call ORFS_VARIANT,views) do-generate_abstract CORNERS=$$corner && \
 	  $(call ORFS_VARIANT,views) run RUN_SCRIPT=$(abspath flow/scripts/abstract_ocv.tcl) RUN_LOG_NAME_STEM=abstract_ocv_$$corner \
 	    CORNERS=$$corner OCV_ODB=$(ECO_RESULTS)/6_final.odb OCV_SPEF=$$spef OCV_SDC=$(VIEWS_RESULTS)/6_final.sdc \
-	    OCV_LIB_IN=$(VIEWS_RESULTS)/toe_$$corner.lib OCV_LIB_OUT=$(HANDOFF)/toe_$$corner.lib || exit 1; \
+	    OCV_LIB_IN=$(VIEWS_RESULTS)/toe_$$corner.lib OCV_LIB_OUT=$(VIEWS_RESULTS)/toe_$${corner}_ocv.lib && \
+	  $(call ORFS_VARIANT,views) run RUN_SCRIPT=$(abspath flow/scripts/abstract_outputs.tcl) RUN_LOG_NAME_STEM=abstract_outputs_$$corner \
+	    CORNERS=$$corner OUTPUTS_ODB=$(ECO_RESULTS)/6_final.odb OUTPUTS_SPEF=$$spef OUTPUTS_SDC=$(VIEWS_RESULTS)/6_final.sdc \
+	    OUTPUTS_LIB_IN=$(VIEWS_RESULTS)/toe_$${corner}_ocv.lib OUTPUTS_LIB_OUT=$(VIEWS_RESULTS)/toe_$${corner}_late.lib \
+	    OUTPUTS_MIN_LIB_OUT=$(VIEWS_RESULTS)/toe_$${corner}_early.lib && \
+	  env CLOCK_LIBS="$$($(call ORFS_VARIANT,views) print-$$(echo $$corner | tr a-z A-Z)_LIB_FILES | sed -n 's/^[A-Z]*_LIB_FILES: //p')" \
+	    CLOCK_SDC=$(VIEWS_RESULTS)/6_final.sdc CLOCK_LATE_IN=$(VIEWS_RESULTS)/toe_$${corner}_late.lib \
+	    CLOCK_EARLY_IN=$(VIEWS_RESULTS)/toe_$${corner}_early.lib CLOCK_LATE_OUT=$(HANDOFF)/toe_$$corner.lib \
+	    CLOCK_EARLY_OUT=$(HANDOFF)/toe_$${corner}_min.lib sta -no_init -no_splash -exit flow/scripts/abstract_clock.tcl \
+	    > $(VIEWS_RESULTS)/abstract_clock_$$corner.log 2>&1; status=$$?; cat $(VIEWS_RESULTS)/abstract_clock_$$corner.log; \
+	  [ $$status -eq 0 ] && grep -q "^CLOCK written: .*_min.lib" $(VIEWS_RESULTS)/abstract_clock_$$corner.log || exit 1; \
 	done
 
 	# Netlists, layout and the abstract with antenna areas
@@ -186,16 +201,28 @@ ABSTRACT_CHECK = $(FLOW_PYTHON) flow/scripts/check_abstract.py --spef-dir $(HAND
 handoff-abstract-check:
 	$(ABSTRACT_CHECK) --handoff $(HANDOFF) --work $(HANDOFF_CHECKS)/abstract
 
-# An abstract whose APB outputs switch 50 ps early must fail.
+# An abstract whose APB outputs switch 50 ps early in both views must fail.
 handoff-abstract-case:
 	mkdir -p $(HANDOFF_CHECKS)/early
 	for file in toe.v toe_func.sdc; do cp $(HANDOFF)/$$file $(HANDOFF_CHECKS)/early/; done
-	$(FLOW_PYTHON) tests/cases/handoff/fast_apb_outputs.py $(HANDOFF)/toe_typ.lib $(HANDOFF_CHECKS)/early/toe_typ.lib
+	for view in toe_typ toe_typ_min; do \
+	  $(FLOW_PYTHON) tests/cases/handoff/fast_apb_outputs.py $(HANDOFF)/$$view.lib $(HANDOFF_CHECKS)/early/$$view.lib || exit 1; \
+	done
 	$(ABSTRACT_CHECK) --corners typ --handoff $(HANDOFF_CHECKS)/early --work $(HANDOFF_CHECKS)/early_work \
 	  > $(HANDOFF_CHECKS)/early.log 2>&1; status=$$?; cat $(HANDOFF_CHECKS)/early.log; [ $$status -ne 0 ]
 	grep -q "^ABSTRACT miss: typ apb_out setup: abstract against flat" $(HANDOFF_CHECKS)/early.log
 	grep -q "^ABSTRACT miss: typ apb_out hold: abstract against flat" $(HANDOFF_CHECKS)/early.log
 	@echo "ABSTRACT early APB outputs rejected as expected"
+	mkdir -p $(HANDOFF_CHECKS)/late
+	for file in toe.v toe_func.sdc; do cp $(HANDOFF)/$$file $(HANDOFF_CHECKS)/late/; done
+	for view in toe_typ toe_typ_min; do \
+	  $(FLOW_PYTHON) tests/cases/handoff/late_clock.py $(HANDOFF)/$$view.lib $(HANDOFF_CHECKS)/late/$$view.lib || exit 1; \
+	done
+	$(ABSTRACT_CHECK) --corners typ --handoff $(HANDOFF_CHECKS)/late --work $(HANDOFF_CHECKS)/late_work \
+	  > $(HANDOFF_CHECKS)/late.log 2>&1; status=$$?; cat $(HANDOFF_CHECKS)/late.log; [ $$status -ne 0 ]
+	grep -q "^ABSTRACT miss: typ clk early insertion: abstract differs" $(HANDOFF_CHECKS)/late.log
+	grep -q "^ABSTRACT miss: typ clk late insertion: abstract differs" $(HANDOFF_CHECKS)/late.log
+	@echo "ABSTRACT late clk tree path rejected as expected"
 
 # =============================================================================
 # Checks

@@ -4,6 +4,7 @@
 
 # Design
 foreach lib $::env(ABSTRACT_LIBS) { read_liberty $lib }
+foreach lib $::env(ABSTRACT_MIN_LIBS) { read_liberty -min $lib }
 read_verilog $::env(ABSTRACT_NETLIST)
 link_design toe
 if {$::env(ABSTRACT_SPEF) ne ""} {
@@ -104,20 +105,15 @@ if {$::env(ABSTRACT_SPEF) ne ""} {
     puts [format "REFERENCE %s %.4f %.4f" $name [sta::time_sta_ui $early] [sta::time_sta_ui $late]]
   }
 }
-# Flat only: insertion without derating, from the cells on the clock pin's
-# net, since the abstract is written without the pin's driving cell
-if {$::env(ABSTRACT_SPEF) ne ""} {
-  unset_timing_derate
-  sta::worst_slack_cmd max
-  sta::worst_slack_cmd min
-  foreach clock {clk pclk} {
-    set loads [get_pins -of_objects [get_nets $clock] -filter "direction == input"]
-    if {![llength $loads]} {
-      puts "ABSTRACT ERROR nothing on the $clock pin"
-      exit 1
-    }
-    set start_min [tcl::mathfunc::min {*}[lmap load $loads { get_property $load arrival_min_rise }]]
-    set start_max [tcl::mathfunc::min {*}[lmap load $loads { get_property $load arrival_max_rise }]]
+# Insertion without derating, as the chip times it
+# Both sides count from the input of the clock port's driving cell. Flat
+# timing drives the pin's wire with it. The abstract drives the pin's
+# capacitance, and the check adds the view's clock tree path.
+unset_timing_derate
+sta::worst_slack_cmd max
+sta::worst_slack_cmd min
+foreach clock {clk pclk} {
+  if {$::env(ABSTRACT_SPEF) ne ""} {
     set early ""
     set late ""
     foreach pin [all_registers -clock_pins -clock $clock] {
@@ -126,8 +122,20 @@ if {$::env(ABSTRACT_SPEF) ne ""} {
       if {$min ne "" && ($early eq "" || $min < $early)} { set early $min }
       if {$max ne "" && ($late eq "" || $max > $late)} { set late $max }
     }
-    puts [format "NOMINAL %s %.4f %.4f" $clock [expr {[sta::time_sta_ui $early] - $start_min}] \
-      [expr {[sta::time_sta_ui $late] - $start_max}]]
+    puts [format "NOMINAL %s %.4f %.4f" $clock [sta::time_sta_ui $early] [sta::time_sta_ui $late]]
+  } else {
+    set pin [get_pins u_toe/$clock]
+    if {[llength $pin] != 1} {
+      puts "ABSTRACT ERROR no pin u_toe/$clock"
+      exit 1
+    }
+    set early [clock_arrival $pin $clock min]
+    set late [clock_arrival $pin $clock max]
+    if {$early eq "" || $late eq ""} {
+      puts "ABSTRACT ERROR no arrival of $clock at u_toe/$clock"
+      exit 1
+    }
+    puts [format "PIN %s %.4f %.4f" $clock [sta::time_sta_ui $early] [sta::time_sta_ui $late]]
   }
 }
 puts "ABSTRACT DONE"

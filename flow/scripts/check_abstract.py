@@ -19,14 +19,14 @@ REFERENCE = re.compile(r"-reference_pin \[get_pins \{([^}]*)\}\]")
 ALLOWED_WARNING = re.compile(r"^Warning 16(48|50): .* (instance|net) ANTENNA_\d+(:A)? not found\.$")
 
 
-def run_session(name, libs, netlist, spef, sdc, folder):
-    env = dict(os.environ, ABSTRACT_LIBS=" ".join(libs), ABSTRACT_NETLIST=netlist,
-               ABSTRACT_SPEF=spef or "", ABSTRACT_SDC=sdc)
+def run_session(name, libs, netlist, spef, sdc, folder, min_libs=()):
+    env = dict(os.environ, ABSTRACT_LIBS=" ".join(libs), ABSTRACT_MIN_LIBS=" ".join(min_libs),
+               ABSTRACT_NETLIST=netlist, ABSTRACT_SPEF=spef or "", ABSTRACT_SDC=sdc)
     log = os.path.join(folder, name + ".log")
     with open(log, "w") as handle:
         result = subprocess.run(["sta", "-no_init", "-no_splash", "-exit", SCRIPT], env=env,
                                 stdout=handle, stderr=subprocess.STDOUT, timeout=1800)
-    figures = {"slack": {}, "insertion": {}, "nominal": {}, "reference": {}}
+    figures = {"slack": {}, "insertion": {}, "nominal": {}, "reference": {}, "pin": {}}
     problems = []
     done = False
     for line in open(log):
@@ -40,6 +40,8 @@ def run_session(name, libs, netlist, spef, sdc, folder):
             figures["insertion"][words[1]] = (float(words[2]), float(words[3]))
         elif words[0] == "NOMINAL" and len(words) == 4:
             figures["nominal"][words[1]] = (float(words[2]), float(words[3]))
+        elif words[0] == "PIN" and len(words) == 4:
+            figures["pin"][words[1]] = (float(words[2]), float(words[3]))
         elif words[0] == "REFERENCE" and len(words) == 4:
             figures["reference"][words[1]] = (float(words[2]), float(words[3]))
         elif words[0] == "ABSTRACT" and words[1:2] == ["DONE"]:
@@ -127,19 +129,22 @@ def check_corner(corner, args):
     libs = getattr(args, "libs_" + corner)
     spef = os.path.join(args.spef_dir, CORNERS[corner] + ".spef")
     lib = os.path.join(args.handoff, "toe_%s.lib" % corner)
+    min_lib = os.path.join(args.handoff, "toe_%s_min.lib" % corner)
     netlist = os.path.join(args.handoff, "toe.v")
     sdc = os.path.join(args.handoff, "toe_func.sdc")
-    for path in [spef, lib, netlist, sdc] + libs:
+    for path in [spef, lib, min_lib, netlist, sdc] + libs:
         if not os.path.exists(path):
             raise RuntimeError("%s is missing" % path)
 
     # The abstract's cell gets a name of its own, so that the wrapper can be toe
-    renamed = os.path.join(folder, "toe_abstract.lib")
-    text = open(lib).read()
-    text, count = re.subn(r'\bcell\s*\(\s*"?toe"?\s*\)', 'cell ("toe_abstract")', text, count=1)
-    if count != 1:
-        raise RuntimeError("no cell toe in %s" % lib)
-    open(renamed, "w").write(text)
+    renamed = {}
+    for side, source in (("max", lib), ("min", min_lib)):
+        renamed[side] = os.path.join(folder, "toe_abstract_%s.lib" % side)
+        text = open(source).read()
+        text, count = re.subn(r'\bcell\s*\(\s*"?toe"?\s*\)', 'cell ("toe_abstract")', text, count=1)
+        if count != 1:
+            raise RuntimeError("no cell toe in %s" % source)
+        open(renamed[side], "w").write(text)
     top = os.path.join(folder, "abstract_top.v")
     wrapper(netlist, top)
 
@@ -152,10 +157,13 @@ def check_corner(corner, args):
     with open(nominal, "w") as handle:
         handle.writelines(line for line in open(plain) if not line.startswith("set_timing_derate"))
 
-    sessions = {"flat": (libs, netlist, spef, plain), "abstract": ([libs[0], renamed], top, None, plain),
-                "flat_nominal": (libs, netlist, spef, nominal), "abstract_nominal": ([libs[0], renamed], top, None, nominal)}
+    # The chip reads the late view for both sides and the early view for min
+    views = ([libs[0], renamed["max"]], top, None)
+    sessions = {"flat": (libs, netlist, spef, plain, folder), "abstract": views + (plain, folder, [renamed["min"]]),
+                "flat_nominal": (libs, netlist, spef, nominal, folder),
+                "abstract_nominal": views + (nominal, folder, [renamed["min"]])}
     with concurrent.futures.ThreadPoolExecutor(min(len(sessions), args.jobs)) as pool:
-        jobs = {name: pool.submit(run_session, name, *inputs, folder) for name, inputs in sessions.items()}
+        jobs = {name: pool.submit(run_session, name, *inputs) for name, inputs in sessions.items()}
         figures = {name: job.result() for name, job in jobs.items()}
     figures["flat_referenced"] = referenced
     return figures, abstract_insertion(lib)
@@ -223,10 +231,12 @@ def main():
                     corner, group, check, show(values[0]), show(values[1]), show(values[2]), show(difference),
                     show(values[3]), show(values[4]), show(nominal_difference)))
 
-    # Clock insertion: the abstract's clock tree paths against flat timing
-    # without derating, from the clock pin
+    # Clock insertion without derating, from the input of the clock port's
+    # driving cell: flat timing against the driving cell's delay at the
+    # abstract's pin plus its clock tree path
     print()
-    print("%-6s %-5s %-5s %9s %9s %8s %12s" % ("corner", "clock", "edge", "flat", "abstract", "diff", "flat derated"))
+    print("%-6s %-5s %-5s %9s %9s %9s %8s %12s" % ("corner", "clock", "edge", "flat", "pin", "abstract", "diff",
+                                                  "flat derated"))
     for corner in args.corners:
         if corner not in results:
             continue
@@ -236,14 +246,16 @@ def main():
             for index, edge in enumerate(("early", "late")):
                 flat_value = referenced["nominal"].get(clock, (None, None))[index]
                 derated = referenced["insertion"].get(clock, (None, None))[index]
-                model = insertion[clock][index]
-                if flat_value is None or derated is None:
-                    failures.append("%s %s: no flat insertion" % (corner, clock))
+                pin = figures["abstract"]["pin"].get(clock, (None, None))[index]
+                if flat_value is None or derated is None or pin is None:
+                    failures.append("%s %s: no flat insertion or no arrival at the abstract's pin" % (corner, clock))
                     continue
+                model = pin + insertion[clock][index]
                 difference = model - flat_value
                 if abs(difference) > args.insertion_tolerance:
                     failures.append("%s %s %s insertion: abstract differs by %.3f ns" % (corner, clock, edge, difference))
-                print("%-6s %-5s %-5s %9.3f %9.3f %+8.3f %12.3f" % (corner, clock, edge, flat_value, model, difference, derated))
+                print("%-6s %-5s %-5s %9.3f %9.3f %9.3f %+8.3f %12.3f" % (corner, clock, edge, flat_value, pin, model,
+                                                                     difference, derated))
 
     print()
     for failure in failures:

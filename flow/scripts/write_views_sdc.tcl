@@ -26,13 +26,22 @@ if {![llength $driven]} {
 
 # Driving cells replaced by the transition each gives at its port
 # write_timing_model would count a driving cell into every arc of its port,
-# while a plain transition only sets the slew the arcs are taken at.
+# while a plain transition only sets the slew the arcs are taken at. The
+# clock ports keep theirs, which is taken out of the arcs again once the
+# views are written.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] { lappend clock_ports [get_full_name $source] }
+}
+set clock_ports [lsort -unique $clock_ports]
 set out [open $::env(VIEWS_SDC) w]
-puts $out "# [file tail $::env(HANDOFF_SDC)] at the $::env(CORNERS) corner, each driving cell replaced by its transition"
+puts $out "# [file tail $::env(HANDOFF_SDC)] at the $::env(CORNERS) corner, each driving cell but those of the clock ports replaced by its transition"
 foreach line $lines {
-  if {![string match "set_driving_cell *" $line]} { puts $out $line }
+  if {[regexp {^set_driving_cell .*\[get_ports \{([^\}]*)\}\]} $line -> name] && $name ni $clock_ports} continue
+  puts $out $line
 }
 foreach name $driven {
+  if {$name in $clock_ports} continue
   set port [get_ports $name]
   if {[llength $port] != 1} {
     puts "VIEWS SDC FAIL  port $name not found"
@@ -48,4 +57,4 @@ foreach name $driven {
   }
 }
 close $out
-puts "VIEWS SDC written: $::env(VIEWS_SDC) ([llength $driven] port transitions, $::env(CORNERS))"
+puts "VIEWS SDC written: $::env(VIEWS_SDC) ([expr {[llength $driven] - [llength $clock_ports]}] port transitions, driving cells on [join $clock_ports {, }], $::env(CORNERS))"
