@@ -144,3 +144,16 @@ on after "SIGNOFF PASS" with the counts, with "SIGNOFF PASS" alone, and so faile
 accepts the line that begins "SIGNOFF PASS " and nothing else; run again alone on this
 run's folder it exits 0, and on section 1's folder (SIGNOFF OPEN) it exits 1.
 ``make signoff`` has not been run end to end after that fix.
+
+5. Correction: clock figures of sections 1 to 4
+================================================
+
+The own clock report of sections 1 to 4 (1.545 / 0.317 ns) was taken with no wire
+parasitics. Its option ``extracted`` ran ``extract_parasitics`` but never read the
+result into the timer, so every clock net had pin loads only; run again with the slow
+corner alone it gave the same figures. The report now reads the command's SPEF, one
+corner a session, and fails when the SPEF is missing, unreadable or of another layout
+(``runs/rc_correlation.rst``). On the final database of release ae502e9 it gives 2.469 ns
+of insertion and 0.623 ns of register skew at the slow corner, so that release missed
+the skew limit of 0.6 ns, which its own check did not see. The command's own
+``clock_skew_ns`` for that run was 0.586 ns.

@@ -205,6 +205,31 @@ repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -ver
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 repair_design {*}$design_margins -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+
+# A driver still over its capacitance limit is sized up one step. The last
+# hold repair left a hold buffer at 301 fF against 300, which repair_design
+# counted but did not mend.
+sta::redirect_string_begin
+report_check_types -max_capacitance -violators -digits 3
+set cap_report [sta::redirect_string_end]
+foreach line [split $cap_report "\n"] {
+  if {![regexp {^(\S+)/\S+\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} continue
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} continue
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(.*)_([0-9]+)$} $master -> family drive]} continue
+  set larger ""
+  foreach cell [get_lib_cells ${family}_*] {
+    set candidate [get_name $cell]
+    if {[regexp "^${family}_(\[0-9\]+)\$" $candidate -> size] && $size > $drive &&
+        ($larger eq "" || $size < [lindex $larger 0])} {
+      set larger [list $size $candidate]
+    }
+  }
+  if {$larger eq ""} continue
+  replace_cell [sta::find_instance $name] [lindex $larger 1]
+  puts "eco: $name sized up from $master to [lindex $larger 1] for capacitance"
+}
 puts "eco: after repair"
 report_worst_slack -max -digits 3
 report_tns -digits 3
