@@ -206,22 +206,26 @@ apb_paddr      12     in   west   Metal3  1372.98    1382.22
 
 The block has one supply, VDD at 1.2 V nominal, and its ground VSS. Both are pins on
 TopMetal1 only, each a set of vertical stripes that run the full height of the block.
-The standard cell rows are joined to TopMetal1 through Metal1 followpins, and the SRAM
-macros through Metal5 stripes over their Metal4 supply pins. Table 4-1 gives the grid,
-with x offsets from the block's origin to the left edge of the first stripe.
+The standard cell rows are joined to TopMetal1 through Metal1 followpins, Metal5 stripes
+over the rows join the TopMetal1 stripes to each other, and the SRAM macros are joined
+through Metal5 stripes over their Metal4 supply pins. Table 4-1 gives the grid, with x
+offsets of vertical stripes and y offsets of horizontal ones from the block's origin to
+the stripe's lower or left edge.
 
 ==========  =========  ==========  ==========  =============  =========================
 Layer       Net        Width (um)  Pitch (um)  First at (um)  Extent
 ==========  =========  ==========  ==========  =============  =========================
 TopMetal1   VSS        4.00        75.60       x = 21.68      28 stripes, full height
 TopMetal1   VDD        4.00        75.60       x = 59.48      27 stripes, full height
-Metal5      VDD, VSS   [RUN]       [RUN]       [RUN]          core grid, being added
+Metal5      VSS        2.00        75.60       y = 31.13      18 rows of stripes
+Metal5      VDD        2.00        75.60       y = 68.93      18 rows of stripes
 Metal5      VDD, VSS   2.00        15.00       3.00 in macro  over the SRAM macros only
 Metal1      VDD, VSS   0.44        7.56        row rails      followpins of every row
 ==========  =========  ==========  ==========  =============  =========================
 
-The core Metal5 row is a placeholder. The core grid is being changed to add Metal5
-stripes, and its figures will be entered from the power grid of the release.
+Each core Metal5 stripe lies midway between two row rails, because a stripe over a rail
+would block that rail's via stack to TopMetal1. Where the SRAM column and the header
+macro lie, the core stripes stop at the macros' halo, and the macro grid takes over.
 
 4.2 Connection at the chip
 --------------------------

@@ -205,7 +205,43 @@ largest insertion is 0.15 ns short (a macro clock pin) and the skew 0.08 ns shor
 The latest register of the fit run, extracted, is ``u_payload0.read_data[12]`` at
 2.223 ns. The gate net of section 4 was not looked at on this layout.
 
-7. Not done
+7. Release flow
+===============
+
+``make signoff`` in a clean clone of 7e7d083 beside the checkout (8 threads) was the
+first full run with the fitted values, with the two-stage register read and the core
+grid's Metal5 stripes. Its base database, before the ECO, gave the figures below. The
+flow's figures are from its logs and reports, the extracted ones from the command's
+extraction of the routed base database (``build/signoff/eco1_parasitics``), the clock
+figures from ``clock_report.tcl`` on the tree stage with placement estimates and on the
+routed base with the command's SPEF, one corner a session.
+
+================================================== =====================
+Figure                                             make signoff, 7e7d083
+================================================== =====================
+tree stage, largest insertion / skew, slow (ns)    2.207 / 0.355
+tree stage, largest insertion / skew, fast (ns)    1.033 / 0.203
+after tree repair, setup / hold (ns)               +0.118 / +0.008
+global route, worst setup / TNS (ns)               +0.03 / 0.00
+flow's final report, worst setup (ns)              +0.30
+extracted, command's setup, func slow (ns)         +0.273
+extracted, command's hold, fast (ns)               -0.035 (table A_DIN)
+extracted, largest insertion / skew, slow (ns)     2.259 / 0.533
+extracted, largest insertion / skew, fast (ns)     1.121 / 0.324
+global-route repair, design / timing buffers       33 / 20
+================================================== =====================
+
+The tree stage's largest insertion is within 0.06 ns of the extraction at the slow
+corner and 0.09 ns at the fast one. The skew is not: the earliest register
+(``u_response.select_record[5]``) reads 1.702 ns extracted, about 0.15 ns earlier than
+estimated, so the extracted skew is 0.18 ns larger. The flow's final report is within
+0.03 ns of the extraction. The worst setup at global route is 0.24 ns pessimistic
+against the extraction, because the repair at global route stops once every endpoint
+meets its target of zero, so the flow's worst figure there is set by the repair and not
+by the estimate. The aim of a routed base within 0.15 ns of setup closure is met with
++0.273 ns, and only hold at the SRAM inputs was left to the ECO.
+
+8. Not done
 ===========
 
 * The values were fitted on one layout and checked on a second one (the fit run). No

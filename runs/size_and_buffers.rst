@@ -221,6 +221,18 @@ cell count. Two settings could stop the chains from forming, ``TNS_END_PERCENT``
 100 (repair of the worst endpoints only) or ``SETUP_MOVE_SEQUENCE`` without BufferMove.
 Neither was tried.
 
+4.4 With the fitted wire RC
+---------------------------
+
+Both chains grew while the repair at global route worked on the platform's wire RC,
+which read the worst path 1.2 ns away from the extraction, and inserted buffers for
+about a hundred iterations without gaining slack. With the wire RC fitted to the
+extraction (``runs/rc_correlation.rst``), ``make buffer-chains`` on ``5_1_grt.odb`` of
+``make signoff`` at 7e7d083 found no chain ("buffer chains: 0 taken, 0 buffers to
+remove"), and the final database of that run holds 23 timing-repair buffers in all,
+against 141 ``rebuffer`` cells here. The removal script is therefore not hooked into the
+flow.
+
 5. Pictures
 ===========
 
