@@ -29,6 +29,12 @@ if {[info exists ::env(CLOCK_EXTRA_SDC)] && $::env(CLOCK_EXTRA_SDC) ne ""} {
 }
 set_propagated_clock [all_clocks]
 
+# Insertion and skew are figures of the tree, so the constraints' 5% OCV
+# derate is taken out, as in the sign-off command's clock figures and the
+# timing abstracts. With it, every arrival reads 5% later and the skew 5%
+# larger.
+unset_timing_derate
+
 if {$corner_name ni [get_scenes]} {
   puts "CLOCK FAIL  corner $corner_name is not loaded (corners: [get_scenes])"
   exit 1
