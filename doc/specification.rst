@@ -612,7 +612,7 @@ ordering and response units. The planned size is corrected to about 55,000 cells
 placed at ``PENDING_ENTRIES`` = 32, the lowest value of the range, and the design is
 neither padded nor cut to meet the first estimate. Table 12-2 gives the cells and area
 of the final database by unit and class, from ``make size-report`` on the final database
-of ``make signoff`` at [RELEASE]. Cells are every instance except the macros and the
+of ``make signoff`` at 7dba1a4 (release 1.0). Cells are every instance except the macros and the
 fill cells. A cell without a unit in its name (most logic, after flat synthesis) is
 counted in the unit that its output cone reaches, or else its input cone. Cells whose
 cones reach several units are mostly the ``scan_en`` and upper clock trees, and the
@@ -627,14 +627,14 @@ cells that reach none are the clock tree's dummy loads.
    u_request      1,376   6,719    3,202      0            0       28       0  11,325     178,517      18.9
    u_order        1,474   3,453    2,154      0           32        9       0   7,122     163,187      17.3
    u_sched          963   3,337    2,069    209            0        4       1   6,582     114,050      12.1
-   u_response     2,196  10,068    6,269  1,220            1       56       5  19,810     304,431      32.3
+   u_response     2,196  10,068    6,269  1,220            1       56       5  19,810     304,433      32.3
    u_regs           629   2,403    1,196     70            1        9       0   4,308      74,149       7.9
    u_apb            150     343      328     66            0        7       0     894      16,995       1.8
    u_payload         64      10      482    444            0        1       2   1,001      12,371       1.3
    toe               18       3       30      9            0        1       0      61       1,687       0.2
    several units      0      45      879      0            0       13       0     937      20,984       2.2
    none reached       0       0      457      0            0       80       0     537       6,887       0.7
-   total          7,389  27,078   17,823  2,018           34      210       8  54,552     942,915     100.0
+   total          7,389  27,078   17,823  2,018           34      210       8  54,552     942,916     100.0
    =============  =====  ======  =======  =====  ===========  =======  ======  ======  ==========  ========
 
 Buffers and inverters are a third of the cells. Table 12-3 gives them by source, told by
@@ -653,10 +653,10 @@ repair buffers are fanout trees for the library's limit of 8. Hold repair uses s
    design repair      1,460      11,788        2.7                    1,396          33           25    6
    timing repair         23         272        0.0                              20                 3
    clock tree         2,399      84,491        4.4                           2,399
-   hold repair        2,504      18,812        4.6                           1,284  493          486  241
+   hold repair        2,504      18,814        4.6                           1,284  493          486  241
    ECO                   52         927        0.1                                                51    1
    other                  1          24        0.0                                                 1
-   total             17,823     197,837       32.7
+   total             17,823     197,839       32.7
    ================  ======  ==========  =========  =====  =========  =====  =====  ===  =====  ====  ===
 
 13. Verification
