@@ -80,7 +80,31 @@ No via joins the Metal5 stripes to the followpins, so they only tie the TopMetal
 
 ``signoff run signoff/toe.toml --early`` on the placed m5 database passed lock, sdc, constrained and exceptions (SIGNOFF PARTIAL). The flow's floorplan check passed on m5, including ``check_power_grid`` on both nets and no shape on TopMetal2.
 
-5. Not checked
+5. Release flow
+===============
+
+The grid went through the whole flow in ``make signoff`` at 7e7d083 and again in the run
+of its last ECO round at e0cf0b5, on the two-stage register read. Its figures against
+release ae502e9 are given in the following table, from the final congestion report of
+5_1_grt and the sign-off command's report.
+
+=================================== ================= =====================
+Figure                              release ae502e9   make signoff, 7e7d083
+=================================== ================= =====================
+Metal5 resource / signal demand     578,843 / 110,575 552,120 / 103,617
+Metal5 usage at global route        19.10%            18.77%
+Overflow after global routing       0                 0
+Metal5 signal wire, routed (mm)     749               699
+Sign-off static drop VDD / VSS      0.10% / 0.14%     0.085% / 0.078%
+DRC / LVS                           clean / clean     clean / clean
+=================================== ================= =====================
+
+The sign-off DRC and LVS of the e0cf0b5 run passed with the stripes, and the command's
+grid check passed. The drop is the command's, static, with ideal supplies on the
+TopMetal1 pins.
+
+6. Not checked
 ==============
 
-The new grid was not taken through detailed routing, DRC or LVS, so the spacing of the stripes to the rail stacks and to signal wires is derived above but not checked by the deck. Timing after global routing was not judged. Electromigration and the drop on the routed block were not analysed. The drop at placement leaves out the clock tree and repair buffers.
+Electromigration was not analysed. The spacing of the stripes to the rail stacks is
+checked only by the kit's deck in the sign-off DRC.

@@ -27,3 +27,8 @@ release ec685d7,2026-12-22,ec685d7 (flow from clean 3c6bf9c),make signoff (ECO a
 release 32213de,2026-12-22,32213de (clean clone),make signoff (flow to sign-off),-0.414,-1.599,-0.082,0,0,935120,54384
 release 25c8566,2026-12-22,25c8566 (clean clone),make signoff (flow to sign-off),0.045,0.000,0.075,0,0,939435,54919
 release ae502e9,2026-12-22,ae502e9 (clean clone),make signoff (flow to sign-off; SIGNOFF PASS),0.045,0.000,0.075,0,0,939435,54919
+pipelined read (platform RC),2026-12-22,916ed85 (clone),routed base and the command's extraction,-0.019,-0.019,-0.047,0,,1650490,53366
+rc fit,2026-12-22,df64c6c+worktree (fitted RC),routed base and the command's extraction,0.331,0.000,,0,,,
+pdn_metal5 m5,2026-12-22,e5c5b23+worktree (ae502e9 netlist),global route,-0.044,,0.012,0,,,
+release 7e7d083,2026-12-22,7e7d083 (clean clone beside the checkout),make signoff (command: electrical failed on one pin),0.230,0.000,0.059,0,0,942915,54552
+work e0cf0b5,2026-12-23,e0cf0b5 (work clone of 7e7d083: last ECO round again),last ECO round and sign-off (SIGNOFF PASS; own clock check failed),0.230,0.000,0.060,0,0,942916,54552
