@@ -256,7 +256,54 @@ Metal4   835,690            483,398   57.8
 Metal5   954,720            483,517   50.6
 =======  =================  ========  =========
 
-6. Not checked
+6. Release 1.0
+==============
+
+The same report on the final database of the release flow (``make size-report`` in the
+work run of e0cf0b5, whose flow equals that of release 7dba1a4) is given below as the
+script wrote it. Against the tables above, the count fell from 54,919 to 54,552, mainly
+in hold repair (2,504 buffers against 3,314) and timing repair (23 against 141), since
+the repairs now work on the fitted wire RC.
+
+Cells by unit and class, final database. Cells are every instance except macros and fill, 54,552 in all, with 942,916 um2 of cell area.
+
+=============  =====  ======  =======  =====  ===========  =======  ======  ======  ==========  ========
+Unit           Flops   Logic  Buffers   Ties  Clock gates  Antenna  Macros   Cells  Area (um2)  Area (%)
+=============  =====  ======  =======  =====  ===========  =======  ======  ======  ==========  ========
+u_axi_if         519     697      757      0            0        2       0   1,975      49,656       5.3
+u_request      1,376   6,719    3,202      0            0       28       0  11,325     178,517      18.9
+u_order        1,474   3,453    2,154      0           32        9       0   7,122     163,187      17.3
+u_sched          963   3,337    2,069    209            0        4       1   6,582     114,050      12.1
+u_response     2,196  10,068    6,269  1,220            1       56       5  19,810     304,433      32.3
+u_regs           629   2,403    1,196     70            1        9       0   4,308      74,149       7.9
+u_apb            150     343      328     66            0        7       0     894      16,995       1.8
+u_payload         64      10      482    444            0        1       2   1,001      12,371       1.3
+toe               18       3       30      9            0        1       0      61       1,687       0.2
+several units      0      45      879      0            0       13       0     937      20,984       2.2
+none reached       0       0      457      0            0       80       0     537       6,887       0.7
+total          7,389  27,078   17,823  2,018           34      210       8  54,552     942,916     100.0
+=============  =====  ======  =======  =====  ===========  =======  ======  ======  ==========  ========
+
+Attribution: 9,448 cells by name, 41,588 by the unit that their output cone reaches, 2,050 by their input cone, 1,474 not attributed. Fill cells: 101,948.
+
+Buffers and inverters by source, final database, told by instance name, with the stage whose database first holds each.
+
+================  ======  ==========  =========  =====  =========  =====  =====  ===  =====  ====  ===
+Source             Cells  Area (um2)  Cells (%)  synth  floorplan  place    cts  grt  route  eco1  eco
+================  ======  ==========  =========  =====  =========  =====  =====  ===  =====  ====  ===
+synthesis          4,560      25,425        8.4  4,560
+port buffers         483       3,558        0.9                      483
+placement repair   6,341      52,540       11.6                    6,341
+design repair      1,460      11,788        2.7                    1,396          33           25    6
+timing repair         23         272        0.0                              20                 3
+clock tree         2,399      84,491        4.4                           2,399
+hold repair        2,504      18,814        4.6                           1,284  493          486  241
+ECO                   52         927        0.1                                                51    1
+other                  1          24        0.0                                                 1
+total             17,823     197,839       32.7
+================  ======  ==========  =========  =====  =========  =====  =====  ===  =====  ====  ===
+
+7. Not checked
 ==============
 
 The removal was tried at global route only. It was not carried through detailed
