@@ -335,6 +335,16 @@ module toe_tb;
                    limit, u_score.outstanding(), u_score.waiting));
   endtask
 
+  // until a number of request packets to a block have been sent
+  task automatic wait_sent(int window, longint unsigned offset, int count);
+    for (int i = 0; i < 20000; i++) begin
+      if (u_score.sent_count(window_dest(window), rio_address(window, offset)) >= count)
+        return;
+      @(posedge clk);
+    end
+    fail($sformatf("bench set-up: no request to window %0d at 0x%07h was sent", window, offset));
+  endtask
+
   // keep the number of outstanding bursts bounded
   task automatic throttle(int limit);
     int i;
@@ -749,9 +759,21 @@ module toe_tb;
     int id;
     int len;
     int dest;
+    int unsigned count;
 
     start(1023);
     u_phy.latency = 60;
+
+    // W beats ahead of their AW: the two skid entries of the W channel fill
+    u_axi.aw_hold = 1;
+    count = u_axi.w_handshakes;
+    write_burst(1, axi_address(1, 32'h0000_8000), 7, 3, 0, 0, 0, -1);
+    wait_cycles(40);
+    if (u_axi.w_handshakes - count != 2)
+      fail($sformatf("%0d W beats were taken ahead of their AW, expected 2 for the two W skid entries",
+                     u_axi.w_handshakes - count));
+    u_axi.aw_hold = 0;
+    wait_quiet();
 
     // bufferable bursts with W late
     for (int i = 0; i < 8; i++)
@@ -949,7 +971,9 @@ module toe_tb;
   // ==========================================================================
 
   task automatic run_errors();
-    logic [31:0] value;
+    logic [31:0]     value;
+    int unsigned     done;
+    longint unsigned timeout_cycle;
 
     start(127);
     u_phy.latency = 40;
@@ -984,8 +1008,44 @@ module toe_tb;
     reg_expect(REG_LAST_ADDRESS, axi_address(3, 32'h0001_0080), "LAST_TIMEOUT_ADDRESS");
     if (!irq)
       fail("irq is low after a timeout with IRQ_STATUS.TIMEOUT enabled");
+
+    // a sub-doubleword write timeout gives the address of its first byte
+    u_phy.add_rule(window_dest(3), rio_address(3, 32'h0001_00C0), 0, KIND_NWRITE_R, ACTION_DROP, 0, 1);
+    write_burst(10, axi_address(3, 32'h0001_00D0), 0, 3, 0, 4, 2, 0, 1, 8'h10);
+    wait_quiet();
+    reg_expect(REG_TIMEOUT_COUNT, 3, "TIMEOUT_COUNT");
+    reg_expect(REG_LAST_TIMEOUT, {15'b0, 1'b1, 3'b0, 1'b1, 4'd10, 8'(u_score.last_timeout_tid)}, "LAST_TIMEOUT");
+    reg_expect(REG_LAST_ADDRESS, axi_address(3, 32'h0001_00D4), "LAST_TIMEOUT_ADDRESS of a one-byte piece");
     reg_write(REG_IRQ_STATUS, 1);
     reg_write(REG_IRQ_ENABLE, 0);
+
+    // A timed-out tag stays out of allocation for one more timeout period,
+    // which ends at the fourth tick after the timeout. With every other tag
+    // held by a write whose B is not taken, the next read waits for it.
+    wait_cycles(8 * 128);
+    u_phy.add_rule(window_dest(11), rio_address(11, 32'h0001_0100), 0, KIND_NREAD, ACTION_DROP, 0, 1);
+    done = u_score.reads_done;
+    read_burst(12, axi_address(11, 32'h0001_0100), 0, 3, 0);
+    wait_sent(11, 32'h0001_0100, 1);
+    u_axi.bready_hold = 1;
+    for (int i = 0; i < tags + 1; i++)
+      write_burst(i % 12, axi_address(12 + i % 4, 32'h0001_1000 + 64 * i), 0, 3, 0, 4 * ((i / 4) % 4));
+    wait_cycles(200);
+    reg_read(REG_STATUS, value);
+    if (value[14:8] != 7'(tags) || u_score.reads_done != done)
+      fail($sformatf("bench set-up: %0d tags allocated before the timeout, expected %0d", value[14:8], tags));
+    wait (u_score.reads_done > done);
+    timeout_cycle = cycle;
+    read_burst(13, axi_address(11, 32'h0001_0140), 0, 3, 4);
+    while (u_score.sent_count(window_dest(11), rio_address(11, 32'h0001_0140)) == 0 && cycle < timeout_cycle + 8 * 128)
+      @(posedge clk);
+    note($sformatf("read on the quarantined tag sent %0d cycles after the timeout", cycle - timeout_cycle));
+    if (cycle < timeout_cycle + 448 || cycle > timeout_cycle + 576)
+      fail($sformatf("a read waiting for the one tag in quarantine was sent %0d cycles after the timeout, expected 4 ticks of 128",
+                     cycle - timeout_cycle));
+    u_axi.bready_hold = 0;
+    wait_quiet();
+    reg_write(REG_IRQ_STATUS, 1);
 
     // late responses while the same tags and device are busy again
     u_phy.add_rule(window_dest(2), 0, 1, KIND_NREAD, ACTION_LATE, 0, 12);
@@ -1158,6 +1218,33 @@ module toe_tb;
       if (u_score.last_queue[window] != 2)
         fail($sformatf("read after the floor was cleared was sent in queue %0d, expected 2",
                        u_score.last_queue[window]));
+    end
+
+    // On every window the floor holds until a response to its own fenced
+    // read, so a response through another window must not clear it.
+    for (int window = 0; window < 16; window++) begin
+      int other;
+      other = (window + 1) % 16;
+      done = u_score.writes_done;
+      write_burst(window, axi_address(window, 32'h0007_0000), 7, 3, 4'b0001, 0);
+      wait (u_score.writes_done > done);
+      u_phy.add_rule(window_dest(window), rio_address(window, 32'h0007_0040), 0, KIND_NREAD, ACTION_DELAY, 300, 1);
+      read_burst(1, axi_address(window, 32'h0007_0040), 0, 3, 8);
+      wait_sent(window, 32'h0007_0040, 1);
+      done = u_score.reads_done;
+      read_burst(2, axi_address(other, 32'h0007_0080), 0, 3, 8);
+      wait (u_score.reads_done > done);
+      read_burst(3, axi_address(window, 32'h0007_0000), 7, 3, 8);
+      wait_cycles(60);
+      if (u_score.sent_count(window_dest(window), rio_address(window, 32'h0007_0000)) != 1)
+        fail($sformatf("a read through window %0d was sent while the read fenced by its floor was unanswered, after a response through window %0d",
+                       window, other));
+      wait_quiet();
+      read_burst(4, axi_address(window, 32'h0007_00C0), 0, 3, 8);
+      wait_quiet();
+      if (u_score.last_queue[window] != 2)
+        fail($sformatf("read through window %0d after its floor was cleared was sent in queue %0d, expected 2",
+                       window, u_score.last_queue[window]));
     end
 
     // posted writes and reads of every queue on three windows

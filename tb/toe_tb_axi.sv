@@ -77,6 +77,7 @@ module toe_tb_axi (
   int  bready_low_permille = 0;
   bit  rready_hold         = 0;
   bit  bready_hold         = 0;
+  bit  aw_hold             = 0;
   longint unsigned random_state = 64'h51;
 
   function automatic void set_seed(longint unsigned seed);
@@ -213,7 +214,7 @@ module toe_tb_axi (
 
       // write address
       if (!awvalid || awready) begin
-        if (aw_queue.size() > 0 && draw(1000) >= valid_gap_permille) begin
+        if (aw_queue.size() > 0 && !aw_hold && draw(1000) >= valid_gap_permille) begin
           awvalid <= 1'b1;
           awid    <= aw_queue[0].id;
           awaddr  <= aw_queue[0].address;

@@ -62,9 +62,11 @@ module toe_tb_phy (
   int          release_count      = 0;
   bit          credits_paused     = 0;
   longint unsigned random_state   = 64'h77;
+  longint unsigned idle_state     = 64'h3C;
 
   function automatic void set_seed(longint unsigned seed);
     random_state = random_seed(seed, 2);
+    idle_state = random_seed(seed, 4);
   endfunction
 
   function automatic int draw(int range);
@@ -424,6 +426,18 @@ module toe_tb_phy (
     rx_valid <= 1'b1;
   endfunction
 
+  // Lines that carry no beat hold noise, since the block must read them only
+  // with phy_rx_valid. Its own stream keeps the other draws unchanged.
+  function automatic void idle_lines();
+    logic [63:0] noise;
+    noise = random_step(idle_state);
+    rx_data  <= random_step(idle_state);
+    rx_sop   <= noise[0];
+    rx_eop   <= noise[1];
+    rx_half  <= noise[2];
+    rx_valid <= 1'b0;
+  endfunction
+
   // ==========================================================================
   // Cycle
   // ==========================================================================
@@ -533,7 +547,7 @@ module toe_tb_phy (
       rx_valid <= 1'b0;
     end
     if (!rx_valid || rx_ready) begin
-      rx_valid <= 1'b0;
+      idle_lines();
       if (rx_current == null && rx_pending.size() > 0 && rx_pending[0].ready <= cycle) begin
         rx_current = rx_pending.pop_front();
         rx_next = 0;
