@@ -88,3 +88,105 @@ is high without ``apb_psel``, which no APB master drives. The other seven are in
 ``toe_request``, ``toe_request_write``, ``toe_order``, ``toe_axi_if`` and
 ``toe_response``, outside the read path, and were not analysed. That draw is below the
 bar of 85% over all modules, although the default draw passes.
+
+5. Second draw
+==============
+
+The survivors of the second draw were read against the interface datasheet. Six of the
+eight change what the ports show under stimulus that the datasheet allows but the bench
+had not applied, or under a check it did not make. The bench now applies and checks it,
+and the RTL is unchanged. Table 5-1 lists the eight by their number in
+``mutants/mutants.csv``.
+
+=====  ==========================================  ==========================================  ======================
+No.    Change                                      At the ports                                Now
+=====  ==========================================  ==========================================  ======================
+2      Bit 0 of ``offset_selected`` inverted       Byte offset of a sub-doubleword NWRITE_R    caught by ``errors``
+       unless doubleword 6 or 7 starts the piece   piece off by one, seen only in
+                                                   ``LAST_TIMEOUT_ADDRESS``
+17     ``fence_answered[13]`` stuck at 0           Floor of window 13 never cleared, later     caught by ``priority``
+                                                   pieces stay in its queue
+21     ``recover[0]`` without the tick             Tag 0 leaves quarantine one tick period     caught by ``errors``
+                                                   early
+29     ``!release_select[9]`` stuck at 1 in        None                                        survives
+       ``allocated``
+30     ``w_main_free`` without ``w_main_valid``    One W beat taken ahead of its AW instead    caught by ``writes``
+                                                   of two
+94     ``rx_carry`` loaded in every cycle          Two bytes of read data taken from an idle   caught by
+                                                   ``phy_rx_data``                             ``random,seed=3``
+97     ``apb_psel`` stuck at 1 in ``stranded``     Only with ``apb_penable`` high and          survives
+                                                   ``apb_psel`` low
+105    ``fence_tag[0] == complete_tag`` stuck      Any matched response clears the floor of    caught by ``priority``
+       at 1                                        window 0
+=====  ==========================================  ==========================================  ======================
+
+5.1 New checks
+--------------
+
+A sub-doubleword NWRITE_R carries only address bits [31:3], with the byte offset in its
+size and wdptr fields, so a wrong offset in the piece shows only in the timeout record.
+The run ``errors`` now drops the response to a one-byte write at offset 4 of doubleword
+2 and expects ``LAST_TIMEOUT_ADDRESS`` to name that byte.
+
+No run had checked that a timed-out tag stays out of allocation for one more timeout
+period, which ends at the fourth tick after the timeout. In ``errors`` a dropped read
+times out while writes whose B is not taken hold the other 31 tags. A read issued after
+the SLVERR beat must wait for the quarantined tag and be sent 3.5 to 4.5 tick periods
+after that beat. The design sends it after 515 cycles at 128 cycles per tick, and under
+mutant 21 after 387.
+
+The floor check of ``priority`` covered windows 7 to 12 and never let a response of
+another window arrive while a fenced read waited. It now runs on all 16 windows. After
+an SWRITE in queue 0, a read in queue 2 is lowered to queue 0 and delayed at its target,
+and a read through the next window completes. A read of the SWRITE's block must then
+wait for the fenced read, and a read after it must go in queue 2 again.
+
+The W channel of the AXI slave holds two beats in its skid register, and the core takes
+none before their AW. The AXI model can now hold back AW, and ``writes`` expects exactly
+two W beats to be taken while it does.
+
+The PHY model drove ``phy_rx_data`` only with beats and left it unchanged between them.
+It now drives random data, SOP, EOP and half on every cycle in which
+``phy_rx_valid`` is low, from a random stream of its own so that the other draws stay
+the same. The random runs, which leave gaps inside responses, then see wrong read data
+under mutant 94.
+
+5.2 Survivors left
+------------------
+
+Mutant 29 differs only when tag 9 is released in the cycle in which it is written in W.
+A release of a tag is only requested while the tag is allocated, once per allocation,
+and ``allocated`` stays set until that release is taken. A tag in W was found free by
+its check at least one cycle earlier, and no other piece can be allocated between the
+check and W, so the tag is not allocated in W and its release cannot be taken then. The
+proof did not finish within its time limit because this needs an invariant over the
+release path.
+
+Mutant 97 differs only while ``apb_penable`` is high with ``apb_psel`` low, which no APB
+master drives.
+
+5.3 Runs and counts
+-------------------
+
+The second draw was first run on 795128f, with the results of section 4. Both draws were
+then run with ``--only bench,coverage,mutants`` on 795128f with the new bench in the
+working tree, which was then committed unchanged as b63f1f8. Both passed the bench and
+coverage, and table 5-2 gives their mutant counts. Hangs count as caught (four in the
+all-modules part of the second draw and three in the default draw, all in ``model_cases``).
+
+==============  ================  ================  ================  ================
+Draw            All modules,      All modules,      Control logic,    Control logic,
+                before            after             before            after
+==============  ================  ================  ================  ================
+default         27 of 30          27 of 30          19 of 20          19 of 20
+``--seed 2``    25 of 30          29 of 30          17 of 20          19 of 20
+==============  ================  ================  ================  ================
+
+The default draw lost and gained nothing. Its survivors are the four of section 3 that
+the bench of the pipelined read left.
+
+The twelve runs took 13.3 s together in ``--only bench`` on 795128f and 15.0 s on the
+working tree, and 13.9 s and 15.5 s in the two runs of table 5-2, where they shared the
+machine with the coverage build. The figure of 515 cycles is from the run ``errors`` of
+each of these runs on the working tree. ``make pytest`` was not run, because nothing that
+the Python model reads was changed.
