@@ -484,6 +484,13 @@ sg13g2_dlygate4sd3_1       delay cell
 floorplan, placement, clock tree, routing, fill and the finished routed block, each ECO
 round and the delivered netlists. Every stage holds none of the removed cells.
 
+The restricted views are cut from the kit's Liberty, ``sg13g2_stdcell`` revision 0.1.4.
+The timing abstracts, the SDC and every own timing figure of this datasheet were made
+with it. The sign-off command times the block with revision 0.1.3, the copy that the
+flow platform carries, whose input pin capacitances differ. The chip should time the
+block with the revision that it uses for its own cells, and the release figures of both
+revisions are given in the release run record.
+
 11. Not checked and open
 ========================
 

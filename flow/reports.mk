@@ -8,7 +8,7 @@ OPENROAD_PYTHON  = openroad -python -no_init -no_splash -exit
 PICTURE_LIMIT    = 204800
 
 .PHONY: layout-pictures layout-picture-routed congestion-picture size-report size-report-placed \
-        buffer-chains
+        buffer-chains worst-endpoints
 
 # =============================================================================
 # Pictures
@@ -66,3 +66,24 @@ size-report-placed:
 buffer-chains:
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/scripts/buffer_chain_trial.tcl) RUN_LOG_NAME_STEM=buffer_chains \
 	  TRIAL_ODB=$(or $(TRIAL_ODB),5_1_grt.odb) TRIAL_SDC=$(or $(TRIAL_SDC),5_1_grt.sdc)
+
+# =============================================================================
+# Ten worst endpoints of the final database
+# =============================================================================
+# Setup in func at the slow corner and hold in func and shift at the fast
+# corner, each in a session with that corner alone and the sign-off command's
+# SPEF of it (SIGNOFF_SPEF_DIR, written by `make signoff-run`).
+SIGNOFF_SPEF_DIR ?= $(abspath build/signoff/full/parasitics)
+ENDPOINTS = $(ORFS_ECO) run RUN_SCRIPT=$(abspath flow/scripts/worst_endpoints.tcl) REPORT_ODB=6_final.odb
+
+worst-endpoints:
+	mkdir -p $(REPORT_WORK)
+	set -o pipefail; $(ENDPOINTS) RUN_LOG_NAME_STEM=endpoints_setup_func CORNERS=slow ENDPOINT_CORNER=slow \
+	  ENDPOINT_MODE=func ENDPOINT_CHECK=setup ENDPOINT_SPEF=$(SIGNOFF_SPEF_DIR)/slow_1p08V_125C.spef \
+	  | tee $(REPORT_WORK)/endpoints_setup_func_slow.txt
+	set -o pipefail; $(ENDPOINTS) RUN_LOG_NAME_STEM=endpoints_hold_func CORNERS=fast ENDPOINT_CORNER=fast \
+	  ENDPOINT_MODE=func ENDPOINT_CHECK=hold ENDPOINT_SPEF=$(SIGNOFF_SPEF_DIR)/fast_1p32V_m40C.spef \
+	  | tee $(REPORT_WORK)/endpoints_hold_func_fast.txt
+	set -o pipefail; $(ENDPOINTS) RUN_LOG_NAME_STEM=endpoints_hold_shift CORNERS=fast ENDPOINT_CORNER=fast \
+	  ENDPOINT_MODE=shift ENDPOINT_CHECK=hold ENDPOINT_SPEF=$(SIGNOFF_SPEF_DIR)/fast_1p32V_m40C.spef \
+	  | tee $(REPORT_WORK)/endpoints_hold_shift_fast.txt

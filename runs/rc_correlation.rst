@@ -241,7 +241,38 @@ meets its target of zero, so the flow's worst figure there is set by the repair 
 by the estimate. The aim of a routed base within 0.15 ns of setup closure is met with
 +0.273 ns, and only hold at the SRAM inputs was left to the ECO.
 
-8. Not done
+8. Liberty revision
+===================
+
+The flow reads the kit's standard-cell Liberty (``sg13g2_stdcell``, revision 0.1.4), cut
+down to the restricted list by ``flow/scripts/restrict_library.py``. The sign-off command
+reads the flow platform's copy of the same library, revision 0.1.3, whose timing tables
+are the same but whose input pins carry a single capacitance where revision 0.1.4 gives a
+range (``sg13g2_buf_1`` pin A: 2.557 fF against 2.384 to 2.691 fF on the rise). Every
+stage, the ECO, the own clock report, the worst-endpoint report and the hand-off
+abstracts therefore time with revision 0.1.4, and the command with 0.1.3.
+
+The base database of the release run of 795128f was timed in OpenROAD with the command's
+slow extraction of it (``build/signoff/eco1_parasitics``) and the functional constraints,
+once with each revision and nothing else changed. The worst setup path runs from
+``u_response.x0_data[49]`` to ``u_sched.read_pointer[23]`` with either.
+
+================================================== ============== ==============
+Figure (base database, command's slow SPEF)        revision 0.1.3 revision 0.1.4
+================================================== ============== ==============
+worst setup, func slow (ns)                        +0.273         +0.047
+load of ``clkbuf_7_22__f_clk_regs`` (fF)           149.2          155.4
+load of ``u_response.x0_data[49]`` Q (fF)          9.67           10.0
+================================================== ============== ==============
+
+The figure with revision 0.1.3 equals the command's own (+0.2728 ns). With revision
+0.1.4 every load on the path reads about 4% higher and the path 0.226 ns slower, so the
+flow's and the ECO's setup figures are pessimistic against the command's by about that
+much on long paths. The comparisons of sections 5 to 7, which set the flow's timing
+against the command's, mix this difference with the wire estimates; the wire values
+themselves were fitted net by net against the SPEF and do not depend on it.
+
+9. Not done
 ===========
 
 * The values were fitted on one layout and checked on a second one (the fit run). No
