@@ -612,7 +612,7 @@ ordering and response units. The planned size is corrected to about 55,000 cells
 placed at ``PENDING_ENTRIES`` = 32, the lowest value of the range, and the design is
 neither padded nor cut to meet the first estimate. Table 12-2 gives the cells and area
 of the final database by unit and class, from ``make size-report`` on the final database
-of ``make signoff`` at 7dba1a4 (release 1.0). Cells are every instance except the macros and the
+of ``make signoff`` at 795128f (release 1.0). Cells are every instance except the macros and the
 fill cells. A cell without a unit in its name (most logic, after flat synthesis) is
 counted in the unit that its output cone reaches, or else its input cone. Cells whose
 cones reach several units are mostly the ``scan_en`` and upper clock trees, and the

@@ -196,3 +196,91 @@ was changed to that measure (7dba1a4). The skew is thin against its limit: the l
 register is a payload capture flop in the southwest (2.207 ns), behind a clock buffer
 that the ECO added for slew, and the earliest is ``u_response.select_record[5]``
 (1.616 ns).
+
+8. Release 795128f
+==================
+
+``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` in a fresh clone of 795128f beside the
+project checkout, with an empty ``build/``, ran from 02:39 to 06:34 UTC on 2026-12-23
+(234 minutes), beside a bench and mutant run on 4 cores and two CI runs. Its flow is
+that of the work run of section 7 with the clock report of 7dba1a4, and every later
+commit up to 795128f changed documents and run records only.
+
+Verdict: SIGNOFF PASS toe: 29 passed; not applicable: frozen, rebuilt, levels, faults,
+record. The lock was compared and passed, and so did the die-area goal. Every own check
+passed and ``make`` exited 0. The figures below equal those of section 7 to the digit,
+and the layout pictures drawn again from its GDS are the committed ones, byte for byte.
+The command wrote ``runs/signoff.csv``.
+
+=============================================== ==========================================
+Figure                                          Release 795128f
+=============================================== ==========================================
+setup, func, slow (command)                     +0.230 ns
+setup of the routed base before the ECO         +0.273 ns (command's extraction of the base)
+setup, shift, slow (command)                    +4.607 ns
+hold, fast (command, func and shift)            +0.060 ns
+setup / hold with Liberty revision 0.1.4        +0.032 / +0.023 ns (``make worst-endpoints``)
+die area (goal 2,925,000 um2)                   2,907,119 um2
+cells / cell area                               54,552 / 942,916 um2
+power, sustained workload                       70.2 mW (34.4 mW clock)
+IR drop, VDD / VSS                              0.085% / 0.078%
+clk insertion / register skew, slow             2.348 / 0.591 ns (own), 0.583 ns (command)
+hold buffers                                    2.00% of cell area
+LEF and Liberty checks of the views             pass, every port group within 8 ps
+=============================================== ==========================================
+
+8.1 Ten worst endpoints
+-----------------------
+
+The command's ten worst setup endpoints in ``func`` at the slow corner are given in the
+following table, from its ``sta.tsv`` of that mode and corner. The column "0.1.4" is the
+slack of the same endpoint from ``make worst-endpoints`` (Liberty revision 0.1.4, the
+command's SPEF), where it is among that report's ten worst.
+
+====  ===============================  ===================================  =======  =======
+No.   Start                            End                                  Slack    0.1.4
+====  ===============================  ===================================  =======  =======
+1     ``u_response.x0_sop``            ``u_sched.u_header`` A_ADDR[0]       +0.230   +0.032
+2     ``u_response.x0_sop``            ``u_sched.u_header`` A_ADDR[5]       +0.290   +0.093
+3     ``u_response.x0_sop``            ``u_sched.u_header`` A_ADDR[1]       +0.298   +0.100
+4     ``u_response.x0_sop``            ``u_sched.u_header`` A_ADDR[2]       +0.303   +0.106
+5     ``u_response.x0_sop``            ``u_sched.u_header`` A_ADDR[4]       +0.305   +0.108
+6     ``u_response.x0_sop``            ``u_response.tag_status[54]``        +0.308   +0.181
+7     ``u_response.x0_sop``            ``u_response.tag_status[31]``        +0.323
+8     ``u_response.x0_sop``            ``u_response.tag_status[39]``        +0.331
+9     ``u_response.x0_sop``            ``u_sched.u_header`` A_ADDR[3]       +0.340   +0.143
+10    ``u_response.x0_sop``            ``u_response.tag_status[43]``        +0.343
+====  ===============================  ===================================  =======  =======
+
+All ten start at the start-of-packet flag of the received beat, the root of the response
+header match against the per-tag state. Rows 1 to 5 and 9 end at the address of the
+scheduler's header SRAM, which selects between the write of a new header and the fetch
+of a queued one (30 to 32 cells, about 6.5 ns of the 7.3 ns period). Rows 6 to 8 and
+10 end in the per-tag status flops of the response unit. The cells between were not
+traced back to their RTL.
+
+The ten worst hold endpoints at the fast corner are the same in ``func`` and ``shift``
+(within 0.1 ps), and are given in the following table.
+
+====  ===================================  ===================================  =======  =======
+No.   Start                                End                                  Slack    0.1.4
+====  ===================================  ===================================  =======  =======
+1     ``u_request.check_signature[14]``    ``u_response.u_table`` A_DIN[48]     +0.060   +0.023
+2     ``u_request.header_data[37]``        ``u_response.u_table`` A_DIN[53]     +0.076   +0.038
+3     ``u_request.check_signature[14]``    ``u_sched.u_header`` A_DIN[32]       +0.077   +0.036
+4     ``u_request.check_signature[17]``    ``u_response.u_table`` A_DIN[51]     +0.078   +0.041
+5     ``u_request.check_signature[17]``    ``u_sched.u_header`` A_DIN[35]       +0.080   +0.050
+6     ``u_request.check_signature[8]``     ``u_response.u_table`` A_DIN[42]     +0.083   +0.047
+7     ``u_response.x0_data[41]``           ``u_response.u_rbuf3`` A_DIN[1]      +0.087   +0.056
+8     ``u_request.check_signature[18]``    ``u_response.u_table`` A_DIN[52]     +0.089   +0.051
+9     ``phy_rx_data[21]``                  ``u_response.x0_data[21]``           +0.103
+10    ``u_request.header_data[24]``        ``u_response.u_table`` A_DIN[40]     +0.103   +0.067
+====  ===================================  ===================================  =======  =======
+
+Nine of the ten are SRAM data inputs, whose hold time at the fast corner is larger than
+the clock-to-output of a nearby flop, so they rely on hold buffers. The second ECO round
+repaired 99 hold endpoints with 26 buffers and stopped at +0.080 ns with revision 0.1.4,
+on the first round's extraction with the new buffers' wires estimated (its log,
+``7_eco.log``). The routed result reads +0.023 ns with that revision and +0.060 ns in
+the command. Row 9 is the PHY receive data input, set by its input budget and port
+buffer.

@@ -32,3 +32,4 @@ rc fit,2026-12-22,df64c6c+worktree (fitted RC),routed base and the command's ext
 pdn_metal5 m5,2026-12-22,e5c5b23+worktree (ae502e9 netlist),global route,-0.044,,0.012,0,,,
 release 7e7d083,2026-12-22,7e7d083 (clean clone beside the checkout),make signoff (command: electrical failed on one pin),0.230,0.000,0.059,0,0,942915,54552
 work e0cf0b5,2026-12-23,e0cf0b5 (work clone of 7e7d083: last ECO round again),last ECO round and sign-off (SIGNOFF PASS; own clock check failed),0.230,0.000,0.060,0,0,942916,54552
+release 795128f,2026-12-23,795128f (clean clone beside the checkout),make signoff (SIGNOFF PASS toe: 29 passed; every own check passed; exit 0),0.230,0.000,0.060,0,0,942916,54552

@@ -6,16 +6,16 @@ toe,bench_header_interval_cycles,2
 toe,bench_rx_mbytes_per_s,1096
 toe,bench_single_flow_mbytes_per_s,197
 toe,bench_tx_mbytes_per_s,1041
-toe,cell_area_um2,939435
-toe,core_area_um2,2.81707e+06
-toe,die_area_um2,2.89525e+06
-toe,excepted_endpoints,14912
+toe,cell_area_um2,942916
+toe,core_area_um2,2.83078e+06
+toe,die_area_um2,2.90712e+06
+toe,excepted_endpoints,14832
 toe,exceptions,10
-toe,hold_slack_ns,0.074779
+toe,hold_slack_ns,0.059583
 toe,max_delays_ns,47.299
 toe,period_ns,7.299
-toe,power_mw,69.2543
-toe,setup_slack_ns,0.044992
-toe,synth_cells,48986
-toe,timed_endpoints,45270
-toe,wire_length_um,3.46044e+06
+toe,power_mw,70.1927
+toe,setup_slack_ns,0.230162
+toe,synth_cells,49350
+toe,timed_endpoints,45549
+toe,wire_length_um,3.40433e+06

@@ -260,7 +260,7 @@ Metal5   954,720            483,517   50.6
 ==============
 
 The same report on the final database of the release flow (``make size-report`` in the
-work run of e0cf0b5, whose flow equals that of release 7dba1a4) is given below as the
+work run of e0cf0b5, whose flow equals that of release 795128f) is given below as the
 script wrote it. Against the tables above, the count fell from 54,919 to 54,552, mainly
 in hold repair (2,504 buffers against 3,314) and timing repair (23 against 141), since
 the repairs now work on the fitted wire RC.

@@ -10,52 +10,70 @@ order. Registers, counters and timeout status sit behind APB. It is one flat blo
 IHP SG13G2 on the yield-approved (restricted) cell list, at 137 MHz, with eight SRAM
 macros.
 
-![Routed layout](runs/toe_routed.png)
+![Routed layout: SRAM column (navy) with Metal5 stripes, TopMetal1 grid (green), signals on Metal2 to Metal5, pins (magenta)](runs/toe_layout.png)
 
-The block is **signed off** by the sign-off command: `make signoff` at commit ae502e9,
-run from a clean clone, ended with SIGNOFF PASS toe: 29 passed (not applicable: lock,
-which a clone without the lock cannot compare, frozen, rebuilt, levels, faults), and
-every own check passed. That run's `make` still exited 1, because the summary script
-compared the whole verdict line with "SIGNOFF PASS"; the script is fixed since, and was
-run again alone on that run's folder (exit 0), but `make signoff` has not been run again
-end to end after the fix. The block is flat, so its sign-off timing is the flat timing.
-The one item in `signoff/pending` is the cell count against the plan.
+## Release 1.0
 
-RTL freeze: commit b2cf451. After it an RTL change needs a reason from a report, a
-review finding or a failing test, written in its commit message.
+Release 1.0 is commit 795128f. `make signoff` in a clean clone of that commit beside
+the project checkout, so that the sign-off command compared the locked limits, ended
+with **SIGNOFF PASS toe: 29 passed** (not applicable: frozen, rebuilt, levels, faults,
+record), every own check passed, and `make` exited 0. The block is
+**signed off**. The commits after it add that run's record (`runs/signoff.csv`, written
+by the run), the run records and this description, bench checks for the survivors of a
+second mutant draw, and a report of the worst endpoints; none of them changes the RTL,
+the constraints or the flow that builds the block. The block is flat, so its sign-off
+timing is the flat timing. The one row in `signoff/pending` is the cell count against
+the first estimate of the plan (below).
+
+RTL freeze: commit b2cf451. After it the register read was registered in two stages
+(commits 916ed85 and df64c6c), with the reason from the sign-off report in each commit
+message.
+
+## Hand-off views
+
+`make handoff` (run by `make signoff` after the sign-off command) writes into
+`build/flow/handoff`: the GDS with filler cells and metal density fill, the netlist for
+timing (`toe.v`) and with supplies for LVS (`toe_pwr.v`), the LEF abstract (signal pins
+on Metal2 north and Metal3 east and west, VDD and VSS on TopMetal1 only, nothing on
+TopMetal2), late and early Liberty timing abstracts at the slow, typical and fast
+corners (each written in a session of its own), SPEF at the three corners, stand-alone
+SDC for the modes `func` and `shift`, and the cell-list report of every stage with its
+count of excluded cells. Two own checks of `make signoff` hold the LEF against the
+database and the Liberty abstracts against flat timing. `doc/integration.rst` is the
+chip team's datasheet of the block.
 
 ## Targets and results
 
-"release ae502e9" is `make signoff THREADS=8` in a fresh clone of commit ae502e9 with an
-empty `build/` (104 minutes). Its figures equal those of "release 25c8566", the same target
-with `SIGNOFF_FLAGS=--record` at the commit before, which wrote `runs/signoff.csv`; the
-command's `record` check found all 22 figures of ae502e9 within 2% of it. "release
-32213de" is the same target before the two-round ECO. The run records are in
-`runs/make_signoff.rst`. Timing is the sign-off command's, with its extracted parasitics
-and 5% OCV.
+"release 795128f" is `make signoff THREADS=8 SIGNOFF_FLAGS=--record` in a fresh clone
+of 795128f beside the project checkout, with an empty `build/` (234 minutes, beside other runs on the machine).
+Timing is the sign-off command's, with its extracted parasitics and 5% OCV. The run
+record is `runs/make_signoff.rst`, section 8.
 
 | Target                                   | Limit              | Measured                 | Run |
 |------------------------------------------|--------------------|--------------------------|-----|
-| TX / RX throughput, sustained workload   | at least 1000 MB/s | 1041 / 1096 MB/s         | release ae502e9, bench `workload` |
-| Header interval                          | at most 2.0 cycles | 2.00                     | release ae502e9, bench `workload` |
-| First R beat after a response header     | at most 7 cycles   | 7                        | release ae502e9, bench `model_cases` |
-| Setup, every mode, slow corner           | 0 ns or better     | +0.045 ns (func)         | release ae502e9 |
-| Hold, every mode and corner              | 0 ns or better     | +0.075 ns                | release ae502e9 |
-| Slew, capacitance, fanout, port buffers  | within limits      | pass                     | release ae502e9 |
-| Clock insertion / register skew (own script, extracted) | at most 2.7 / 0.6 ns | 1.545 / 0.317 ns | release ae502e9, `final-clock` |
-| Hold buffers                             | under 8% of cell area | 2.59%                 | release ae502e9, `final-hold-buffers` |
-| Outline / utilization at floorplan       | 3:2 / 52%          | 1.5045 / 52.67%          | release ae502e9, `final-outline` |
-| Excluded cells, synthesis to final       | 0                  | 0 at every stage         | release ae502e9, `final-cells` |
-| Scan shift through the eight chains      | no wrong bit       | pass, 3010 bits          | release ae502e9, `final-scan` |
-| Four-state reset simulation              | no unknown control output | pass              | release ae502e9, `final-fourstate` |
-| Static IR drop                           | at most 2% per rail | 0.143%                  | release ae502e9 |
-| DRC / LVS                                | clean              | clean / clean            | release ae502e9 |
-| Cells as placed                          | about 31,000       | 54,919 final (miss)      | release ae502e9 |
-| Line and branch coverage                 | at least 90%       | 99.9% / 99.4%            | release ae502e9 |
-| Power, sustained workload                | none               | 69.3 mW                  | release ae502e9 |
-
-`PENDING_ENTRIES` is 32, the lowest allowed value, and still gives far more cells than
-planned (`runs/pending_entries.rst`).
+| TX / RX throughput, sustained workload   | at least 1000 MB/s | 1041 / 1096 MB/s         | release 795128f, bench `workload` |
+| Header interval                          | at most 2.0 cycles | 2.00                     | release 795128f, bench `workload` |
+| First R beat after a response header     | at most 7 cycles   | 7                        | release 795128f, bench `model_cases` |
+| APB wait states (interface datasheet 2.4)| 5 to 6             | 5 in every access        | release 795128f, bench, every run |
+| Setup, every mode, slow corner           | 0 ns or better     | +0.230 ns (func)         | release 795128f |
+| Setup of the routed base, before the ECO | aim -0.15 ns or better | +0.273 ns            | release 795128f, command's extraction of the base |
+| Hold, every mode and corner              | 0 ns or better     | +0.060 ns (fast)         | release 795128f |
+| Slew, capacitance, fanout, port buffers  | within limits      | pass                     | release 795128f |
+| Clock insertion / register skew, slow    | at most 2.7 / 0.6 ns | 2.348 / 0.591 ns (command: 0.583) | release 795128f, `final-clock` |
+| Hold buffers                             | under 8% of cell area | 2.00%                 | release 795128f, `final-hold-buffers` |
+| Outline / utilization at floorplan       | 3:2 / 52%          | 1.5035 / 52.65%          | release 795128f, `final-outline` |
+| Die area (goal)                          | at most 2,925,000 um2 | 2,907,119 um2         | release 795128f |
+| Excluded cells, synthesis to final       | 0                  | 0 at every stage and round | release 795128f, `final-cells` |
+| Scan shift through the eight chains      | no wrong bit       | pass, 3019 bits          | release 795128f, `final-scan` |
+| Four-state reset simulation              | no unknown control output | pass              | release 795128f, `final-fourstate` |
+| Static IR drop, VDD / VSS                | at most 2% per rail | 0.085% / 0.078%         | release 795128f |
+| DRC / LVS                                | clean              | clean / clean            | release 795128f |
+| LEF abstract against the database        | exact              | pass                     | release 795128f, `final-lef` |
+| Liberty abstracts against flat timing    | 20 ps per port group | within 8 ps at slow, typ, fast | release 795128f, `final-abstract` |
+| Cells as placed                          | about 55,000 (corrected plan; first estimate about 31,000) | 54,552 | release 795128f |
+| Line and branch coverage                 | at least 90%       | 99.9% / 99.4%            | release 795128f |
+| Mutants, all / control                   | locked bars        | 90% / 95%                | release 795128f |
+| Power, sustained workload                | none               | 70.2 mW (34.4 mW clock)  | release 795128f |
 
 ## Test command
 
@@ -70,8 +88,12 @@ unconnected supplies), the excluded-cell count, the floorplan and scan check,
 `signoff run --early` on the placed database, and the four-state simulation.
 
 Other targets: `make model` runs the Murphi protocol models (outside CI), `make mutants`
-the mutant check, `make signoff` the full sign-off (from a clean checkout, about 80 to
-110 minutes on 8 threads). `make signoff SIGNOFF_FLAGS=--record` also writes the run's
+the mutant check, `make signoff` the full sign-off (from a clean checkout, about 110 to
+130 minutes on 8 threads with the machine to itself, 234 minutes for release 795128f
+beside other runs). `make layout-pictures` draws `runs/toe_layout.png` and
+`runs/toe_congestion.png`, and `make size-report` tabulates the final database by unit
+and cell class, and `make worst-endpoints` lists the ten worst setup and hold endpoints of
+the final database on the command's extraction. `make signoff SIGNOFF_FLAGS=--record` also writes the run's
 figures to `runs/signoff.csv`, which the command's `record` check compares later runs with;
 the file is generated by that run and committed as written.
 
@@ -94,15 +116,24 @@ Debian's packages) for `make model`.
 | `constraints/`| SDC by clock and interface, lists for the modes `func` and `shift` |
 | `flow/`       | ORFS configuration and the project's Tcl and Python hooks |
 | `signoff/`    | Sign-off configuration, locked limits, pending list |
-| `doc/`        | Specification, interface datasheet, design review, protocol models |
+| `doc/`        | Specification, interface datasheet, integration datasheet, design review, protocol models |
 | `runs/`       | Table of runs, run records and layout pictures |
 
 ## Status
 
-Open in `signoff/pending`: the cell count (54,919 against about 31,000 planned, with
-`PENDING_ENTRIES` at its lowest value). The ECO runs in two rounds on the sign-off
-command's extraction (`flow/scripts/eco_timing.tcl`); its last setup slack is 0.045 ns,
-so a change anywhere upstream can bring the APB read path back below zero. The
-hand-off views (GDS, LEF, Liberty for the slow and fast corners, each written in a
-session of its own and without the constraints' driving cells, netlist, SPEF, SDC for
-both modes) are written by `make signoff` into `build/flow/handoff`.
+Open in `signoff/pending`: the cell count against the first estimate (54,552 against
+about 31,000, with `PENDING_ENTRIES` at its lowest value). The plan's size is corrected to
+about 55,000 cells as placed, with the breakdown by unit and cell class in the
+specification (section 12.1). The register skew of `clk` at the slow corner (0.591 ns) is
+9 ps inside its limit: a change of the tree or of the ECO's clock buffers can take it
+over. The own clock report measures it without the OCV derate, as the command does; with
+the derate it reads 0.621 ns. The flow, the ECO, the own clock and endpoint reports and the hand-off abstracts time with
+the kit's standard-cell Liberty (revision 0.1.4), while the sign-off command reads the
+flow platform's copy (revision 0.1.3), whose input pin capacitances differ. On the same
+database and extraction the worst setup path reads about 0.23 ns slower with revision
+0.1.4 (`runs/rc_correlation.rst`, section 8). The release figures of both are given in
+`runs/make_signoff.rst`, section 8. The second mutant draw (`--seed 2`) caught 25 of 30
+before the bench checks that followed the release and 29 of 30 after them
+(`runs/mutants.rst`, section 5). The run records of this release are
+`runs/make_signoff.rst` (sections 5 to 8), `runs/rc_correlation.rst`, `runs/pdn_metal5.rst`
+and `runs/size_and_buffers.rst`; `runs/runs.csv` is the table of runs.
