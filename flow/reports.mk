@@ -8,7 +8,7 @@ OPENROAD_PYTHON  = openroad -python -no_init -no_splash -exit
 PICTURE_LIMIT    = 204800
 
 .PHONY: layout-pictures layout-picture-routed congestion-picture size-report size-report-placed \
-        buffer-chains worst-endpoints
+        buffer-chains worst-endpoints trace-path liberty-inventory
 
 # =============================================================================
 # Pictures
@@ -87,3 +87,19 @@ worst-endpoints:
 	set -o pipefail; $(ENDPOINTS) RUN_LOG_NAME_STEM=endpoints_hold_shift CORNERS=fast ENDPOINT_CORNER=fast \
 	  ENDPOINT_MODE=shift ENDPOINT_CHECK=hold ENDPOINT_SPEF=$(SIGNOFF_SPEF_DIR)/fast_1p32V_m40C.spef \
 	  | tee $(REPORT_WORK)/endpoints_hold_shift_fast.txt
+
+# The worst setup paths with their nets, for tracing them to the RTL
+TRACE_FROM ?=
+trace-path:
+	mkdir -p $(REPORT_WORK)
+	set -o pipefail; $(ORFS_ECO) run RUN_SCRIPT=$(abspath flow/scripts/trace_path.tcl) REPORT_ODB=6_final.odb \
+	  RUN_LOG_NAME_STEM=trace_path CORNERS=slow TRACE_SPEF=$(SIGNOFF_SPEF_DIR)/slow_1p08V_125C.spef \
+	  TRACE_FROM='$(TRACE_FROM)' | tee $(REPORT_WORK)/trace_path$(if $(TRACE_FROM),_from).txt
+
+# Liberty files of every reader against the flow's own list
+liberty-inventory:
+	mkdir -p $(REPORT_WORK)
+	$(ORFS) -s print-SLOW_LIB_FILES print-TYP_LIB_FILES print-FAST_LIB_FILES \
+	  | sed -n 's/^[A-Z_]*LIB_FILES: //p' | tr ' ' '\n' > $(REPORT_WORK)/flow_libs.txt
+	set -o pipefail; $(FLOW_PYTHON) flow/scripts/liberty_inventory.py --build build \
+	  --flow-list $(REPORT_WORK)/flow_libs.txt | tee $(REPORT_WORK)/liberty_inventory.txt
