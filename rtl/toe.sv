@@ -299,6 +299,7 @@ module toe
   toe_axi_if u_axi_if (
     .clk           (clk),
     .rst_n         (axi_rst_n),
+    .scan_enable   (scan_en),
     .accept_enable (accept_enable),
     .axi_awid      (axi_awid),
     .axi_awaddr    (axi_awaddr),
