@@ -374,6 +374,7 @@ module toe
   toe_request u_request (
     .clk                   (clk),
     .rst_n                 (request_rst_n),
+    .scan_enable           (scan_en),
     .aw_valid              (aw_valid),
     .aw_ready              (aw_ready),
     .aw_id                 (aw_id),
