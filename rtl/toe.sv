@@ -514,6 +514,7 @@ module toe
   toe_sched u_sched (
     .clk                  (clk),
     .rst_n                (sched_rst_n),
+    .scan_enable          (scan_en),
     .header_valid         (header_valid),
     .header_queue         (header_queue),
     .header_data          (header_data),
