@@ -106,7 +106,24 @@ module toe_order
   logic                 w_local;
   logic                 w_released;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic check_clk;
+  logic w_clk;
+
+  toe_clock_gate u_check_gate (
+    .clk         (clk),
+    .enable      (check_valid),
+    .test_enable (scan_enable),
+    .gated_clk   (check_clk)
+  );
+
+  toe_clock_gate u_w_gate (
+    .clk         (clk),
+    .enable      (alloc_valid),
+    .test_enable (scan_enable),
+    .gated_clk   (w_clk)
+  );
+
+  always_ff @(posedge check_clk or negedge rst_n) begin
     if (!rst_n) begin
       r2_destination <= '0;
       r2_queue       <= '0;
@@ -132,7 +149,7 @@ module toe_order
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge w_clk or negedge rst_n) begin
     if (!rst_n) begin
       w_tag         <= '0;
       w_generation  <= '0;
@@ -240,7 +257,17 @@ module toe_order
     assign recover[t] = tick && quarantine[t] && (age[t] == 2'd3);
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Every change of the entry state comes with one of these events.
+  logic state_clk;
+
+  toe_clock_gate u_state_gate (
+    .clk         (clk),
+    .enable      (w_valid | release_valid | complete_valid | sent_valid | tick | (|report)),
+    .test_enable (scan_enable),
+    .gated_clk   (state_clk)
+  );
+
+  always_ff @(posedge state_clk or negedge rst_n) begin
     if (!rst_n) begin
       allocated  <= '0;
       quarantine <= '0;
@@ -381,7 +408,7 @@ module toe_order
 
   assign hold_next = !(|free) || (!check_local && (w_hit || (|entry_hit)));
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge check_clk or negedge rst_n) begin
     if (!rst_n) begin
       check_hold       <= 1'b0;
       check_tag        <= '0;
