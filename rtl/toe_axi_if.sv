@@ -136,7 +136,7 @@ module toe_axi_if
   always_ff @(posedge aw_main_clk or negedge rst_n) begin
     if (!rst_n) begin
       aw_main <= '0;
-    end else if (aw_main_free) begin
+    end else begin
       aw_main <= aw_skid_valid ? aw_skid : aw_in_payload;
     end
   end
@@ -144,7 +144,7 @@ module toe_axi_if
   always_ff @(posedge aw_skid_clk or negedge rst_n) begin
     if (!rst_n) begin
       aw_skid <= '0;
-    end else if (!aw_skid_valid) begin
+    end else begin
       aw_skid <= aw_in_payload;
     end
   end
@@ -206,7 +206,7 @@ module toe_axi_if
   always_ff @(posedge w_main_clk or negedge rst_n) begin
     if (!rst_n) begin
       w_main <= '0;
-    end else if (w_main_free) begin
+    end else begin
       w_main <= w_skid_valid ? w_skid : w_in_payload;
     end
   end
@@ -214,7 +214,7 @@ module toe_axi_if
   always_ff @(posedge w_skid_clk or negedge rst_n) begin
     if (!rst_n) begin
       w_skid <= '0;
-    end else if (!w_skid_valid) begin
+    end else begin
       w_skid <= w_in_payload;
     end
   end
@@ -276,7 +276,7 @@ module toe_axi_if
   always_ff @(posedge ar_main_clk or negedge rst_n) begin
     if (!rst_n) begin
       ar_main <= '0;
-    end else if (ar_main_free) begin
+    end else begin
       ar_main <= ar_skid_valid ? ar_skid : ar_in_payload;
     end
   end
@@ -284,7 +284,7 @@ module toe_axi_if
   always_ff @(posedge ar_skid_clk or negedge rst_n) begin
     if (!rst_n) begin
       ar_skid <= '0;
-    end else if (!ar_skid_valid) begin
+    end else begin
       ar_skid <= ar_in_payload;
     end
   end
@@ -397,7 +397,7 @@ module toe_axi_if
   always_ff @(posedge r_main_clk or negedge rst_n) begin
     if (!rst_n) begin
       r_main <= '0;
-    end else if (r_main_free) begin
+    end else begin
       r_main <= r_skid_valid ? r_skid : r_in_payload;
     end
   end
@@ -405,7 +405,7 @@ module toe_axi_if
   always_ff @(posedge r_skid_clk or negedge rst_n) begin
     if (!rst_n) begin
       r_skid <= '0;
-    end else if (!r_skid_valid) begin
+    end else begin
       r_skid <= r_in_payload;
     end
   end

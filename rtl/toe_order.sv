@@ -131,7 +131,7 @@ module toe_order
       r2_channel     <= 1'b0;
       r2_first       <= 1'b0;
       r2_local       <= 1'b0;
-    end else if (check_valid) begin
+    end else begin
       r2_destination <= check_destination;
       r2_queue       <= check_queue;
       r2_signature   <= check_signature;
@@ -161,7 +161,7 @@ module toe_order
       w_first       <= 1'b0;
       w_local       <= 1'b0;
       w_released    <= 1'b0;
-    end else if (alloc_valid) begin
+    end else begin
       w_tag         <= check_tag;
       w_generation  <= check_generation;
       w_kind        <= alloc_kind;
@@ -413,7 +413,7 @@ module toe_order
       check_hold       <= 1'b0;
       check_tag        <= '0;
       check_generation <= '0;
-    end else if (check_valid) begin
+    end else begin
       check_hold       <= hold_next;
       check_tag        <= tag_next;
       check_generation <= generation_next + 2'd1;

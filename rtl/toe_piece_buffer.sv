@@ -58,7 +58,7 @@ module toe_piece_buffer #(
       first_piece <= '0;
     end else if (first_fill) begin
       first_piece <= push_piece;
-    end else if (first_shift) begin
+    end else begin
       first_piece <= second_piece;
     end
   end
@@ -66,7 +66,7 @@ module toe_piece_buffer #(
   always_ff @(posedge second_clk or negedge rst_n) begin
     if (!rst_n) begin
       second_piece <= '0;
-    end else if (second_fill) begin
+    end else begin
       second_piece <= push_piece;
     end
   end

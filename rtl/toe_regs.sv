@@ -177,7 +177,7 @@ module toe_regs
   always_ff @(posedge quarantine_clk or negedge rst_n) begin
     if (!rst_n) begin
       quarantine_count <= '0;
-    end else if (!quarantine_count[QUARANTINE_BITS]) begin
+    end else begin
       quarantine_count <= quarantine_count + 1'b1;
     end
   end
@@ -227,7 +227,7 @@ module toe_regs
       timeout_count <= '0;
     end else if (timeout_clear) begin
       timeout_count <= '0;
-    end else if (timeout_valid) begin
+    end else begin
       timeout_count <= timeout_count + 32'd1;
     end
   end
@@ -244,7 +244,7 @@ module toe_regs
       unexpected_count <= '0;
     end else if (unexpected_clear) begin
       unexpected_count <= '0;
-    end else if (unexpected_valid) begin
+    end else begin
       unexpected_count <= unexpected_count + 32'd1;
     end
   end
@@ -261,7 +261,7 @@ module toe_regs
       error_count <= '0;
     end else if (error_clear) begin
       error_count <= '0;
-    end else if (complete_valid && complete_error) begin
+    end else begin
       error_count <= error_count + 32'd1;
     end
   end
@@ -278,7 +278,7 @@ module toe_regs
       request_count <= '0;
     end else if (request_clear) begin
       request_count <= '0;
-    end else if (sent_valid) begin
+    end else begin
       request_count <= request_count + 32'd1;
     end
   end
@@ -295,7 +295,7 @@ module toe_regs
       response_count <= '0;
     end else if (response_clear) begin
       response_count <= '0;
-    end else if (complete_valid) begin
+    end else begin
       response_count <= response_count + 32'd1;
     end
   end
@@ -349,7 +349,7 @@ module toe_regs
     if (!rst_n) begin
       last_timeout         <= '0;
       last_timeout_address <= '0;
-    end else if (timeout_info_valid) begin
+    end else begin
       last_timeout         <= {1'b1, 3'b000, timeout_info_write, timeout_info_id, timeout_info_tid};
       last_timeout_address <= timeout_info_address;
     end
@@ -438,11 +438,9 @@ module toe_regs
   );
 
   always_ff @(posedge held_clk) begin
-    if (reg_access) begin
-      control_held <= control_read;
-      counter_held <= counter_read;
-      window_held  <= window_read;
-    end
+    control_held <= control_read;
+    counter_held <= counter_read;
+    window_held  <= window_read;
   end
 
   always_comb begin

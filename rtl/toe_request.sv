@@ -418,7 +418,7 @@ module toe_request
     if (!rst_n) begin
       flight       <= '0;
       last_channel <= 1'b0;
-    end else if (launch) begin
+    end else begin
       flight       <= launched;
       last_channel <= select_read;
     end

@@ -107,7 +107,7 @@ module toe_request_read
         entry <= '0;
       end else if (entry_push) begin
         entry <= incoming;
-      end else if (entry_shift) begin
+      end else begin
         entry <= requests[(i + 1) % 4];
       end
     end

@@ -192,7 +192,7 @@ module toe_request_write
         entry <= '0;
       end else if (entry_push) begin
         entry <= incoming;
-      end else if (entry_shift) begin
+      end else begin
         entry <= requests[(i + 1) % 4];
       end
     end
@@ -382,7 +382,7 @@ module toe_request_write
       block_slot             <= '0;
       block_first_doubleword <= '0;
       block_mask             <= '0;
-    end else if (beat_accept) begin
+    end else begin
       burst_active <= !beat_last;
       beat_count   <= count + 8'd1;
       beat_offset  <= (offset & ~{6'd0, size_mask}) + (12'd1 << head.size[1:0]);
@@ -449,7 +449,7 @@ module toe_request_write
       current <= (record_count == 2'd2) ? following : record_new;
     end else if (record_update) begin
       current.mask <= record_mask_next;
-    end else if (current_fill) begin
+    end else begin
       current <= record_new;
     end
   end
@@ -457,7 +457,7 @@ module toe_request_write
   always_ff @(posedge following_clk or negedge rst_n) begin
     if (!rst_n) begin
       following <= '0;
-    end else if (following_fill) begin
+    end else begin
       following <= record_new;
     end
   end
@@ -579,7 +579,7 @@ module toe_request_write
       length_selected   <= '0;
       code_selected     <= '0;
       leftover_selected <= '0;
-    end else if (analyse) begin
+    end else begin
       posted            <= current.bufferable && ((whole & covered) == covered);
       empty             <= touched == 8'd0;
       start_hot         <= lowest_hot;

@@ -325,7 +325,7 @@ module toe_response
       rx_data_tag    <= '0;
       rx_data_count  <= '0;
       rx_carry       <= '0;
-    end else if (x0_valid) begin
+    end else begin
       rx_carry <= x0_data[15:0];
       if (x0_sop) begin
         rx_data_active <= rx_match & (rx_kind == KIND_NREAD) & ~rx_error & ~x0_eop;
@@ -470,7 +470,7 @@ module toe_response
   always_ff @(posedge latency_clk or negedge rst_n) begin
     if (!rst_n) begin
       latency <= '0;
-    end else if (x3_match) begin
+    end else begin
       latency <= cycle_count - table_read_data[13:0] - 14'd3;
     end
   end
@@ -481,7 +481,7 @@ module toe_response
       timeout_info_id      <= '0;
       timeout_info_write   <= 1'b0;
       timeout_info_address <= '0;
-    end else if (table_timeout_stage2) begin
+    end else begin
       timeout_info_tid     <= table_tid_stage2;
       timeout_info_id      <= table_read_data[63:60];
       timeout_info_write   <= table_read_data[17:16] != KIND_NREAD;
@@ -826,7 +826,7 @@ module toe_response
       select_id     <= '0;
       select_record <= '0;
       select_status <= '0;
-    end else if (read_grant) begin
+    end else begin
       read_priority <= {N{1'b1}} << (read_grant_tag + 1'b1);
       select_tag    <= read_grant_tag;
       select_id     <= tag_id[read_grant_tag];
@@ -896,7 +896,7 @@ module toe_response
       stream_id     <= '0;
       stream_record <= '0;
       stream_status <= '0;
-    end else if (issue) begin
+    end else begin
       stream_valid  <= ~issue_final;
       stream_tag    <= current_tag;
       stream_id     <= current_id;
@@ -1062,7 +1062,7 @@ module toe_response
         entry <= '0;
       end else if (entry_push) begin
         entry <= push_entry;
-      end else if (entry_shift) begin
+      end else begin
         entry <= fifo[(i + 1) % 3];
       end
     end
@@ -1153,7 +1153,7 @@ module toe_response
   always_ff @(posedge b_priority_clk or negedge rst_n) begin
     if (!rst_n) begin
       b_priority <= '0;
-    end else if (b_any_pick[TAG_WIDTH]) begin
+    end else begin
       b_priority <= {N{1'b1}} << (b_pick_tag + 1'b1);
     end
   end
@@ -1163,7 +1163,7 @@ module toe_response
       b_tag  <= '0;
       b_id   <= '0;
       b_resp <= '0;
-    end else if (b_grant) begin
+    end else begin
       b_tag  <= b_check_tag;
       b_id   <= tag_id[b_check_tag];
       b_resp <= burst_worst[b_check_tag];

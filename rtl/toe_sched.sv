@@ -438,7 +438,7 @@ module toe_sched
       packet_tag         <= '0;
       packet_block_last  <= 1'b0;
       packet_address_low <= '0;
-    end else if (issue) begin
+    end else begin
       if (packet_active) begin
         packet_beat <= packet_beat + 4'd1;
         if (body_final) begin
@@ -540,7 +540,7 @@ module toe_sched
   always_ff @(posedge carry_clk or negedge rst_n) begin
     if (!rst_n) begin
       carry <= '0;
-    end else if (carry_load) begin
+    end else begin
       carry <= payload_wire[15:0];
     end
   end
@@ -586,7 +586,7 @@ module toe_sched
         entry <= '0;
       end else if (entry_push) begin
         entry <= push_entry;
-      end else if (entry_shift) begin
+      end else begin
         entry <= fifo[(i + 1) % 4];
       end
     end
