@@ -303,7 +303,7 @@ counted by ``flow/scripts/gated_flops.py``.
    u_request   AW queue, per entry                        4    208  Push into the entry or shift of the queue
    u_request   Read piece buffer, per entry               2    114  Fill or shift of the entry
    u_request   Write piece buffer, per entry              2    124  Fill or shift of the entry
-   u_request   W beat state                               1     98  ``beat_accept``
+   u_request   W beat state                               1     97  ``beat_accept``
    u_request   Block records, current and following       2    230  Record pop, update or fill
    u_request   Strobe analysis                            1     40  ``analyse``
    u_request   Payload slot map                           1     38  Slot taken, freed or released
@@ -335,8 +335,8 @@ counted by ``flow/scripts/gated_flops.py``.
    u_regs      Quarantine count                           1     14  Count not yet at its end
    ==========  =====================================  =====  =====  =================================================
 
-At least 75% of the flops must be behind a gate. The synthesized netlist has 6,188 of
-7,389 flops (83.7%) behind 96 gates. The flops left on the free clock are the APB side
+At least 75% of the flops must be behind a gate. The synthesized netlist has 6,187 of
+7,388 flops (83.7%) behind 96 gates. The flops left on the free clock are the APB side
 and the synchronizers, the flops at the macro outputs, the RX input register, pipeline
 stages and one-bit state that load in every cycle, and the free-running counters.
 
