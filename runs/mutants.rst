@@ -190,3 +190,48 @@ working tree, and 13.9 s and 15.5 s in the two runs of table 5-2, where they sha
 machine with the coverage build. The figure of 515 cycles is from the run ``errors`` of
 each of these runs on the working tree. ``make pytest`` was not run, because nothing that
 the Python model reads was changed.
+
+6. Clock gating
+===============
+
+Both draws were run again on 56d7596, where every register group that loads under an
+enable is behind a clock gate (specification 8.1), and on the release RTL of 260e68d in
+the same working tree. Table 6-1 gives the counts.
+
+==============  ================  ================  ================  ================
+Draw            All modules,      All modules,      Control logic,    Control logic,
+                260e68d           56d7596           260e68d           56d7596
+==============  ================  ================  ================  ================
+default         27 of 30          27 of 30          19 of 20          19 of 20
+``--seed 2``    29 of 30          27 of 30          19 of 20          19 of 20
+==============  ================  ================  ================  ================
+
+The gates and the split register blocks change the text that the default draw reads, so
+most of its mutants are new. Its survivors on 56d7596 are listed in table 6-2 with the
+two new survivors of the second draw.
+
+=======  ====  ========================================  ========================================
+Draw     No.   Change                                    Reason it survives
+=======  ====  ========================================  ========================================
+default  0     ``second_piece[31]`` of the write piece   Address bit 1 of a write piece, seen only
+               buffer inverted                           in ``LAST_TIMEOUT_ADDRESS``
+default  7     Bit 2 of ``WORD_TIMEOUT_COUNT`` inverted  A write to ``RESPONSE_COUNT`` clears
+               in ``timeout_clear``                      ``TIMEOUT_COUNT`` instead, unnoticed
+default  11    ``u_axi_reset_sync.first_stage`` never    As in section 3
+               reset
+default  109   ``quarantine_count[9]`` inverted          The quarantine ends at another count,
+                                                         which no run measures
+seed 2   21    ``tick`` stuck at 1 in ``recover``        Masked by the gate of the entry state
+seed 2   25    Hold value of ``fence_valid[8]`` stuck    Masked by the gate of the floors
+               at 0
+=======  ====  ========================================  ========================================
+
+Mutants 0, 7 and 109 act in the same way on the RTL without the gates, so they are new
+draws rather than new weaknesses. This was read from the code and not run.
+
+Mutants 21 and 25 were caught on 260e68d, by the runs ``errors`` and ``priority``. Both
+change the value that a register holds while none of its loads fires. Without the gate
+that value is taken in the next cycle. Behind the gate it is taken only when another event
+opens the gate, such as an allocation or a completion, and the runs give no such event
+in time. The gate enables are supersets of the loads, and the design was not changed to
+expose the two mutants.
