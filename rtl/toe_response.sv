@@ -181,18 +181,23 @@ module toe_response
   logic        x0_sop;
   logic        x0_eop;
   logic [63:0] x0_data;
+  logic        x0_response_header;
 
+  // The response header's claim on the table port is decoded at the port,
+  // because through X1 it set the critical path into the header ring address.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      x0_valid <= 1'b0;
-      x0_sop   <= 1'b0;
-      x0_eop   <= 1'b0;
-      x0_data  <= '0;
+      x0_valid           <= 1'b0;
+      x0_sop             <= 1'b0;
+      x0_eop             <= 1'b0;
+      x0_data            <= '0;
+      x0_response_header <= 1'b0;
     end else begin
-      x0_valid <= phy_rx_valid;
-      x0_sop   <= phy_rx_sop;
-      x0_eop   <= phy_rx_eop;
-      x0_data  <= phy_rx_data;
+      x0_valid           <= phy_rx_valid;
+      x0_sop             <= phy_rx_sop;
+      x0_eop             <= phy_rx_eop;
+      x0_data            <= phy_rx_data;
+      x0_response_header <= phy_rx_valid & phy_rx_sop & (phy_rx_data[51:48] == FTYPE_RESPONSE);
     end
   end
 
@@ -365,7 +370,7 @@ module toe_response
   logic [TAG_WIDTH-1:0] timeout_pending_tag;
   logic [1:0]           timeout_pending_generation;
 
-  assign table_header_read  = header_beat & rx_response;
+  assign table_header_read  = x0_response_header;
   assign table_timeout_read = timeout_pending & ~table_header_read;
   assign table_write_grant  = ~table_header_read & ~timeout_pending;
   assign table_write        = table_write_valid & table_write_grant;
