@@ -8,6 +8,10 @@ design  = "design.json"
 # The final database is that of the timing ECO on the routed base variant
 [vars]
 variant = "eco"
+sram    = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib"
+
+[decks]
+density = true
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/toe/base/1_2_yosys.v"
@@ -27,15 +31,46 @@ sdc  = ["constraints/clocks_shift.sdc", "constraints/case_shift.sdc", "constrain
         "constraints/phy.sdc", "constraints/apb.sdc", "constraints/irq.sdc",
         "constraints/scan.sdc", "constraints/crossings.sdc"]
 
-# Memories
+# Corners, on the restricted standard-cell views that the flow reads
+[[corner]]
+name = "slow_1p08V_125C"
+role = "slow"
+lib  = "build/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
+
+[[corner]]
+name = "typ_1p20V_25C"
+role = "typical"
+lib  = "build/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
+
+[[corner]]
+name = "fast_1p32V_m40C"
+role = "fast"
+lib  = "build/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"
+
+# Memories, on the kit's views that the flow reads
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[macro.lib]
+slow    = "$sram/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib"
+typical = "$sram/RM_IHPSG13_1P_64x64_c2_bm_bist_typ_1p20V_25C.lib"
+fast    = "$sram/RM_IHPSG13_1P_64x64_c2_bm_bist_fast_1p32V_m55C.lib"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
+[macro.lib]
+slow    = "$sram/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib"
+typical = "$sram/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib"
+fast    = "$sram/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib"
+
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[macro.lib]
+slow    = "$sram/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib"
+typical = "$sram/RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1p20V_25C.lib"
+fast    = "$sram/RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C.lib"
 
 # Clock-domain crossings
 [[crossing]]
