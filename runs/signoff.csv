@@ -14,7 +14,7 @@ toe,exceptions,10
 toe,hold_slack_ns,0.059583
 toe,max_delays_ns,47.299
 toe,period_ns,7.299
-toe,power_mw,70.1927
+toe,power_mw,72.5205
 toe,setup_slack_ns,0.230162
 toe,synth_cells,49350
 toe,timed_endpoints,45549
