@@ -261,10 +261,13 @@ CLOCK_REPORT  = $(ORFS) run RUN_SCRIPT=$(abspath flow/scripts/clock_report.tcl) 
 clock-report:
 	$(CLOCK_REPORT) RUN_LOG_NAME_STEM=clock_report_$(basename $(notdir $(or $(REPORT_ODB),4_cts.odb)))_$(CLOCK_CORNER)
 
-# Tree cells, gated flops and clock power on a routed database
+# Tree cells, gated flops and clock power, on a routed database with its SPEF
+# or on the tree stage with CLOCK_PARASITICS=placement
 clock-stats:
-	$(ORFS) run RUN_SCRIPT=$(abspath flow/scripts/clock_stats.tcl) RUN_LOG_NAME_STEM=clock_stats_$(CLOCK_CORNER) \
-	  REPORT_ODB=$(or $(REPORT_ODB),6_final.odb) CLOCK_CORNER=$(CLOCK_CORNER) CORNERS=$(CLOCK_CORNER) CLOCK_SPEF=$(CLOCK_SPEF)
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/scripts/clock_stats.tcl) \
+	  RUN_LOG_NAME_STEM=clock_stats_$(basename $(notdir $(or $(REPORT_ODB),6_final.odb)))_$(CLOCK_CORNER) \
+	  REPORT_ODB=$(or $(REPORT_ODB),6_final.odb) CLOCK_CORNER=$(CLOCK_CORNER) CORNERS=$(CLOCK_CORNER) \
+	  CLOCK_PARASITICS=$(or $(CLOCK_PARASITICS),spef) CLOCK_SPEF=$(CLOCK_SPEF)
 
 # A source latency past the limit, an unreadable SPEF and a missing one must
 # each fail the report, to show that they can.

@@ -22,16 +22,27 @@ if {[get_scenes] ne [list $corner_name]} {
   puts "CLOCK FAIL  needs exactly corner $corner_name loaded, found: [get_scenes]"
   exit 1
 }
-set spef [expr {[info exists ::env(CLOCK_SPEF)] ? $::env(CLOCK_SPEF) : ""}]
-if {$spef eq "" || ![file readable $spef] || [file size $spef] == 0} {
-  puts "CLOCK FAIL  no readable SPEF: '$spef'"
-  exit 1
+
+# A routed database takes the sign-off extraction of its corner (CLOCK_SPEF),
+# a placed one the flow's placement estimate (CLOCK_PARASITICS=placement).
+set parasitics [expr {[info exists ::env(CLOCK_PARASITICS)] ? $::env(CLOCK_PARASITICS) : "spef"}]
+if {$parasitics eq "placement"} {
+  source $::env(LAYER_PARASITICS_FILE)
+  estimate_parasitics -placement
+  set source "placement estimate"
+} else {
+  set spef [expr {[info exists ::env(CLOCK_SPEF)] ? $::env(CLOCK_SPEF) : ""}]
+  if {$spef eq "" || ![file readable $spef] || [file size $spef] == 0} {
+    puts "CLOCK FAIL  no readable SPEF: '$spef'"
+    exit 1
+  }
+  if {[catch {read_spef -corner $corner_name $spef} message]} {
+    puts "CLOCK FAIL  read_spef $spef: $message"
+    exit 1
+  }
+  set source [file tail $spef]
 }
-if {[catch {read_spef -corner $corner_name $spef} message]} {
-  puts "CLOCK FAIL  read_spef $spef: $message"
-  exit 1
-}
-puts "clock stats: $::env(REPORT_ODB), clock port $clock_port, corner $corner_name, [file tail $spef]"
+puts "clock stats: $::env(REPORT_ODB), clock port $clock_port, corner $corner_name, $source"
 
 # Walk the tree from the port
 # Buffers and inverters pass the clock on, as do clock gates (GCLK). Every
@@ -55,17 +66,26 @@ proc cell_area {inst} {
   expr {[$master getWidth] * [$master getHeight] / double($::dbu * $::dbu)}
 }
 
+# Names from the database may already escape their brackets
+proc sta_pin {iterm} {
+  set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  if {[string first "\\\[" $name] < 0} { set name [string map {[ \\[ ] \\]} $name] }
+  get_pins -quiet $name
+}
+
 proc is_function {master property} {
   set cell [lindex [get_lib_cells -quiet */[$master getName]] 0]
   expr {$cell ne "" && [get_property $cell $property]}
 }
 
 # Inverters without a load are the tree builder's dummy loads
-set queue [list [list [[$block findBTerm $clock_port] getNet] 0]]
+set queue [list [list [[$block findBTerm $clock_port] getNet] 0 0]]
 set seen  [dict create]
+set tree_buffers {}
+set sink_pins {}
 while {[llength $queue]} {
   set queue [lassign $queue item]
-  lassign $item net gated
+  lassign $item net gated level
   if {[dict exists $seen [$net getName]]} continue
   dict set seen [$net getName] 1
   foreach iterm [$net getITerms] {
@@ -79,6 +99,7 @@ while {[llength $queue]} {
     }
     if {[$master getType] eq "BLOCK"} {
       incr macros
+      lappend sink_pins $iterm
       continue
     } elseif {[is_function $master is_buffer] || [is_function $master is_inverter]} {
       if {![llength $loads]} {
@@ -87,14 +108,17 @@ while {[llength $queue]} {
         continue
       } elseif {[is_function $master is_buffer]} {
         incr buffers
+        lappend tree_buffers [list $inst $name [expr {$level + 1}] [lindex $loads 0]]
       } else {
         incr inverters
       }
     } elseif {[string match *lgcp* $name]} {
       incr gates
       set loads [lmap load $loads { list $load 1 }]
+      lappend sink_pins $iterm
     } elseif {[string match sg13g2_*df* $name]} {
       if {$gated} { incr flops_gated } else { incr flops_free }
+      lappend sink_pins $iterm
       continue
     } elseif {[string match sg13g2_dl* $name]} {
       incr latches
@@ -105,7 +129,11 @@ while {[llength $queue]} {
     }
     set tree_area [expr {$tree_area + [cell_area $inst]}]
     foreach load $loads {
-      if {[llength $load] == 2} { lappend queue $load } else { lappend queue [list $load $gated] }
+      if {[llength $load] == 2} {
+        lappend queue [list {*}$load [expr {$level + 1}]]
+      } else {
+        lappend queue [list $load $gated [expr {$level + 1}]]
+      }
     }
   }
 }
@@ -125,6 +153,94 @@ puts [format "flops               %6d  behind a gate %d (%.1f%%)" \
 puts [format "latches             %6d" $latches]
 puts [format "macro clock pins    %6d" $macros]
 puts "other clock loads   [llength $others] [lrange $others 0 4]"
+
+# Buffers by cell and by level
+set by_cell  [dict create]
+set by_level [dict create]
+foreach buffer $tree_buffers {
+  lassign $buffer inst name level
+  dict incr by_cell $name
+  dict update by_level $level cells { dict incr cells $name }
+}
+foreach name [lsort -dictionary [dict keys $by_cell]] {
+  puts [format "buffers %-16s %6d" $name [dict get $by_cell $name]]
+}
+foreach level [lsort -integer [dict keys $by_level]] {
+  puts "level $level  [dict get $by_level $level]"
+}
+
+# Leaf buffers, those driving sinks only
+# Diameter is the half perimeter of the pins of the leaf net.
+set leaf_fanouts   {}
+set leaf_diameters {}
+set leaf_slews     {}
+foreach buffer $tree_buffers {
+  lassign $buffer inst name level net
+  set sinks 0
+  set inner 0
+  set x_values {}
+  set y_values {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set load [$iterm getInst]
+    set load_name [[$load getMaster] getName]
+    if {[string match sg13g2_*df* $load_name] || [[$load getMaster] getType] eq "BLOCK"} {
+      incr sinks
+    } elseif {[string match sg13g2_buf* $load_name] || [string match *lgcp* $load_name]} {
+      incr inner
+    }
+    lassign [$iterm getAvgXY] found x y
+    if {$found} {
+      lappend x_values [expr {$x / double($dbu)}]
+      lappend y_values [expr {$y / double($dbu)}]
+    }
+  }
+  if {$inner || !$sinks} continue
+  set x_values [lsort -real $x_values]
+  set y_values [lsort -real $y_values]
+  lappend leaf_fanouts $sinks
+  lappend leaf_diameters [expr {[lindex $x_values end] - [lindex $x_values 0] + [lindex $y_values end] - [lindex $y_values 0]}]
+  lappend leaf_slews [get_property [sta_pin [$net getFirstOutput]] slew_max]
+}
+
+proc spread {values} {
+  set values [lsort -real $values]
+  set count  [llength $values]
+  if {!$count} { return "none" }
+  format "min %.3g  median %.3g  90%% %.3g  max %.3g" [lindex $values 0] \
+    [lindex $values [expr {$count / 2}]] [lindex $values [expr {$count * 9 / 10}]] [lindex $values end]
+}
+puts "leaf buffers        [llength $leaf_fanouts]"
+puts "leaf fanout         [spread $leaf_fanouts]"
+puts "leaf diameter um    [spread $leaf_diameters]"
+puts "leaf output slew ns [spread $leaf_slews]"
+
+# Slew at the sinks
+set worst_slew 0.0
+set worst_pin  ""
+set slews {}
+foreach iterm $sink_pins {
+  set pin [sta_pin $iterm]
+  set slew [get_property $pin slew_max]
+  lappend slews $slew
+  if {$slew > $worst_slew} {
+    set worst_slew $slew
+    set worst_pin  [get_full_name $pin]
+  }
+}
+set over [llength [lmap slew $slews { expr {$slew > 0.15 ? 1 : [continue]} }]]
+puts [format "sink slew           %.3f ns worst at %s, %d sinks over 0.150 ns" $worst_slew $worst_pin $over]
+puts "sink slew ns        [spread $slews]"
+
+# Flops per 100 um tile
+set tiles [dict create]
+foreach iterm $sink_pins {
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] getType] eq "BLOCK"} continue
+  lassign [$inst getLocation] x y
+  dict incr tiles "[expr {$x / (100 * $dbu)}],[expr {$y / (100 * $dbu)}]"
+}
+puts "flops per tile      [spread [dict values $tiles]] over [dict size $tiles] tiles"
 
 # Power by group
 # Activities are the tool defaults (inputs 0.1), not a workload.
