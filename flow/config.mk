@@ -100,22 +100,40 @@ export HOLD_SLACK_MARGIN      = 0.05
 # Clock tree
 # =============================================================================
 export CTS_CLUSTER_SIZE       = 8
+export CTS_CLUSTER_DIAMETER   = 100
 export CTS_BUF_DISTANCE       = 200
-export CTS_BUF_LIST           = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+export CTS_BUF_LIST           = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
+export CTS_ROOT_BUF           = sg13g2_buf_16
+export CTS_TREE_BUF           = sg13g2_buf_8
+export CTS_SINK_BUF           = sg13g2_buf_4
 
-# CTS_ARGS replaces the two settings above, so they are repeated as flags.
-# Liberty's fanout limit of 8 binds the leaves, and the root is a large buffer.
-# Macro clock pins are clustered within 150 um, the two ports of one macro and
-# the facing macro across its channel. With the default diameter of 1,569 um
-# the macro tree's long clusters were matched by 0.3 ns of delay buffers at
-# the root of the register tree.
+# CTS_ARGS replaces the settings above, so they are repeated as flags.
+# Liberty's fanout limit of 8 binds the leaves. A cluster of eight flops
+# within 100 um loads its leaf buffer with about 50 fF, which a buf_4 drives
+# in 0.07 ns at the typical corner. Left to choose, the builder took buf_16
+# for every leaf and every tree level. Macro clock pins are clustered within
+# 150 um, the two ports of one macro and the facing macro across its channel.
+# With the default diameter of 1,569 um the macro tree's long clusters were
+# matched by 0.3 ns of delay buffers at the root of the register tree.
+# Dummy loads are left out. Release 1.0 carried 747 of them (9,676 um2) to
+# even the leaf loads, and the register skew is no larger without them.
 export CTS_MACRO_DIAMETER     = 150
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
                                 -sink_clustering_size $(CTS_CLUSTER_SIZE) \
+                                -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) \
                                 -distance_between_buffers $(CTS_BUF_DISTANCE) \
                                 -macro_clustering_size 4 \
                                 -macro_clustering_max_diameter $(CTS_MACRO_DIAMETER) \
-                                -buf_list "$(CTS_BUF_LIST)" -root_buf sg13g2_buf_16
+                                -buf_list "$(CTS_BUF_LIST)" -root_buf $(CTS_ROOT_BUF) \
+                                -tree_buf $(CTS_TREE_BUF) -sink_clustering_buffer $(CTS_SINK_BUF) \
+                                -dont_use_dummy_load
+
+# Leaf buffers are then sized down to their load (size_clock_leaves.tcl).
+# Their sinks must see at most 0.15 ns at the slow corner once routed, or the
+# timing ECO buffers them. The limit at this stage keeps 20% of that for the
+# routed wire.
+export CTS_LEAF_SLEW          = 0.12
+export CTS_LEAF_BUF_LIST      = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 
 # Port budgets follow the built tree, so the SDC is read again before repair.
 export SKIP_CTS_REPAIR_TIMING = 1

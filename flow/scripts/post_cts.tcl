@@ -2,6 +2,14 @@
 # post_cts.tcl  constraints on the built tree, then timing repair
 # -----------------------------------------------------------------------------
 
+# Leaf buffers sized to their load
+# This comes before the SDC is read again, whose port budgets follow the
+# clock arrivals of the finished tree.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+source $::env(FLOW_SCRIPTS)/size_clock_leaves.tcl
+detailed_placement
+
 # Port delays
 # The SDC measures the mean clock arrival once the tree exists, so it is read
 # again here. SDC_FILE is no longer set at this stage.
