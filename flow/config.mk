@@ -103,7 +103,7 @@ export CTS_CLUSTER_SIZE       = 8
 export CTS_CLUSTER_DIAMETER   = 100
 export CTS_BUF_DISTANCE       = 200
 export CTS_BUF_LIST           = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
-export CTS_ROOT_BUF           = sg13g2_buf_16
+export CTS_ROOT_BUF           = sg13g2_buf_8
 export CTS_TREE_BUF           = sg13g2_buf_8
 export CTS_SINK_BUF           = sg13g2_buf_4
 
@@ -111,10 +111,13 @@ export CTS_SINK_BUF           = sg13g2_buf_4
 # Liberty's fanout limit of 8 binds the leaves. A cluster of eight flops
 # within 100 um loads its leaf buffer with about 50 fF, which a buf_4 drives
 # in 0.07 ns at the typical corner. Left to choose, the builder took buf_16
-# for every leaf and every tree level. Macro clock pins are clustered within
-# 150 um, the two ports of one macro and the facing macro across its channel.
-# With the default diameter of 1,569 um the macro tree's long clusters were
-# matched by 0.3 ns of delay buffers at the root of the register tree.
+# for every leaf and every tree level. The builder also places the root
+# buffer at the root of each gated net and at the last level of each H-tree,
+# so the root is a buf_8 as well.
+# Macro clock pins are clustered within 150 um, the two ports of one macro
+# and the facing macro across its channel. With the default diameter of
+# 1,569 um the macro tree's long clusters were matched by 0.3 ns of delay
+# buffers at the root of the register tree.
 # Dummy loads are left out. Release 1.0 carried 747 of them (9,676 um2) to
 # even the leaf loads, and the register skew is no larger without them.
 export CTS_MACRO_DIAMETER     = 150
