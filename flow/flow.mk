@@ -15,7 +15,7 @@ ORFS            = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                   FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(FLOW_THREADS) $(FLOW_ARGS)
 
 .PHONY: lib flow-sdc synth floorplan place check-cells check-floorplan early \
-        report-func layout-picture cts route finish eco1 eco handoff clock-report clock-stats clock-report-case \
+        report-func layout-picture cts route finish eco1 eco density-fill handoff clock-report clock-stats clock-report-case \
         routed-picture
 
 # =============================================================================
@@ -93,6 +93,23 @@ eco1: finish
 
 eco: eco1
 	$(call eco_round,eco,eco1,$(ECO1_RESULTS),1)
+	$(MAKE) --no-print-directory density-fill
+
+# =============================================================================
+# Density fill of the final GDS
+# =============================================================================
+# The database's own fill leaves Activ and Metal1 to Metal5 short of the
+# kit's density rules, so more filler is added to the streamed GDS alone. It
+# reads the GDS that do-gds merged and writes 6_final.gds over its copy, so
+# that a second run starts from the same file. The sign-off extraction reads
+# the database and never sees this filler.
+DENSITY_TARGET ?= 0.40
+DENSITY_REPORT  = $(FLOW_WORK)/reports/ihp-sg13g2/toe/eco/density_fill.rpt
+
+density-fill:
+	mkdir -p $(dir $(DENSITY_REPORT))
+	$(KLAYOUT_PYTHON) flow/scripts/density_fill.py --gds $(ECO_RESULTS)/6_1_merged.gds \
+	  --out $(ECO_RESULTS)/6_final.gds --target $(DENSITY_TARGET) --jobs $(FLOW_THREADS) --report $(DENSITY_REPORT)
 
 # =============================================================================
 # Hand-off views
