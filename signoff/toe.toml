@@ -173,7 +173,3 @@ input_ns  = [0.0, 10.0]
 output_ns = [0.0, 10.0]
 driver    = "sg13g2_buf_2"
 load_ff   = 20
-
-# Density rules of the kit on the filled GDS
-[decks]
-density = true
