@@ -207,8 +207,9 @@ proc spread {values} {
   set values [lsort -real $values]
   set count  [llength $values]
   if {!$count} { return "none" }
-  format "min %.3g  median %.3g  90%% %.3g  max %.3g" [lindex $values 0] \
-    [lindex $values [expr {$count / 2}]] [lindex $values [expr {$count * 9 / 10}]] [lindex $values end]
+  format "min %.3g  10%% %.3g  median %.3g  90%% %.3g  max %.3g" [lindex $values 0] \
+    [lindex $values [expr {$count / 10}]] [lindex $values [expr {$count / 2}]] \
+    [lindex $values [expr {$count * 9 / 10}]] [lindex $values end]
 }
 puts "leaf buffers        [llength $leaf_fanouts]"
 puts "leaf fanout         [spread $leaf_fanouts]"
