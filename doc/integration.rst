@@ -29,7 +29,7 @@ taken from the command's extraction of the final database. Table 2-1 lists the f
 =====================  ==========================================================
 File                   Content
 =====================  ==========================================================
-toe.gds                Layout with filler cells and metal density fill
+toe.gds                Layout with filler cells, metal and Activ density fill
 toe.lef                Abstract: size, pins, antenna areas and obstructions
 toe_slow.lib           Timing abstract, late view, slow corner (1.08 V, 125 C)
 toe_slow_min.lib       Timing abstract, early view, slow corner
@@ -503,11 +503,14 @@ The following are not checked by the project, or stay open at release 1.0.
   functional and shift modes are signed off.
 * The LEF gives no partial metal area, so the chip's antenna check sees the block's gate
   and diffusion areas but not its own wiring up to the pin.
-* The GDS holds filler cells in every row and the metal density fill of the kit's
-  rules (``density_fill``) on Metal1 to TopMetal1, added in the last ECO round. The
-  fill that those rules put on TopMetal2 is removed, since that layer is the chip's.
-  There is no fill on Activ and GatPoly. The sign-off command does not check layer
-  density, and the project does not either.
+* The GDS holds filler cells in every row, the metal fill of the platform's rules
+  (``density_fill``) on Metal1 to TopMetal1 from the last ECO round, and the filler
+  that ``make density-fill`` adds to the streamed GDS alone: Metal1 to Metal5 up to
+  40% in each 100 um tile, and Activ outside every cell. The fill that
+  ``density_fill`` puts on TopMetal2 is removed, since that layer is the chip's, so
+  the block fails the kit's TopMetal2 density rule (TM2.c) at 0%. The filler added
+  to the GDS is not in the database, so the extraction of the sign-off command and
+  the timing views do not see its coupling.
 * The chip's LVS against ``toe_pwr.v`` and the block's GDS in the chip, and a DRC of the
   block in the chip context, are left to the chip.
 * The register skew of ``clk`` is 0.591 ns at the slow corner against the limit of

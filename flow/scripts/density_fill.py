@@ -56,8 +56,10 @@ ACTIV_TO_PWELLBLOCK = 1.50
 MACRO_MARGIN        = 1.20
 OUTLINE_MARGIN      = 0.10
 EDGE_MARGIN         = 1.00
-MIN_WIDTH           = 1.00
-MAX_WIDTH           = 5.00
+
+# Rectangles of 5 um at most (MFil.a2, AFil.a) and 1 um at least (MFil.a1,
+# AFil.a1), largest first
+SIZES = [(5.0, 5.0), (5.0, 2.0), (2.0, 5.0), (2.0, 2.0), (1.0, 1.0)]
 
 # Tiles are filled one by one, each from the shapes around it
 TILE   = 100.0
@@ -129,30 +131,30 @@ for x in range(outline.left, outline.right, um(TILE)):
 # =============================================================================
 # Fill of one region
 # =============================================================================
-# The filler is the free area itself, less what is narrower than the
-# smallest width, cut by a grid of gaps into pieces of at most 5 um. Metal
-# pieces are taken largest first until the tile reaches the target density,
-# to keep the added coupling no higher than needed. The pieces are copied
-# flat into the top cell, so that the GDS holds no cell that the database
-# does not.
-def fill_pieces(free, tile, space, needed):
-    half = um(MIN_WIDTH / 2)
-    pitch = um(MAX_WIDTH + space)
-    gaps = db.Region()
-    for x in range(tile.left + pitch - um(space), tile.right, pitch):
-        gaps.insert(db.Box(x, tile.bottom, x + um(space), tile.top))
-    for y in range(tile.bottom + pitch - um(space), tile.top, pitch):
-        gaps.insert(db.Box(tile.left, y, tile.right, y + um(space)))
-    pieces = free.sized(-half).sized(half) - gaps
-    pieces = pieces.sized(-half).sized(half) & free
-    pieces = pieces.with_area(um(MIN_WIDTH) ** 2, None, False)
+# Each pass places rectangles of one size on a grid through what is free,
+# and the placed ones then block the next, smaller pass. Metal passes stop
+# once the tile reaches the target density, to keep the added coupling no
+# higher than needed. The rectangles are placed through a scratch layout and
+# copied flat into the top cell, so that the GDS holds no cell that the
+# database does not. Free-form pieces of the free area were tried first and
+# broke the kit's filler width and space rules (MFil.a1, MFil.b) at notches.
+def fill_rectangles(free, space, needed):
+    scratch = db.Layout()
+    scratch.dbu = dbu
+    scratch_layer = scratch.layer(1, 0)
     placed = db.Region()
-    total = 0
-    for piece in sorted(pieces.each(), key=lambda polygon: -polygon.area()):
-        if total >= needed:
+    for width, height in SIZES:
+        if placed.area() >= needed:
             break
-        placed.insert(piece)
-        total += piece.area()
+        shape = db.Box(um(space / 2), um(space / 2), um(space / 2 + width), um(space / 2 + height))
+        footprint = db.Box(0, 0, um(width + space), um(height + space))
+        unit = scratch.create_cell("unit")
+        unit.shapes(scratch_layer).insert(shape)
+        target = scratch.create_cell("target")
+        open_area = free - placed.sized(um(space))
+        target.fill_region(open_area.sized(um(space / 2)), unit.cell_index(), footprint, None)
+        added = db.Region(target.begin_shapes_rec(scratch_layer))
+        placed += added.inside(open_area)
     return placed
 
 
@@ -193,7 +195,7 @@ def fill_tile(tile):
         material = (shapes_in(around, layer, DRAWING) + shapes_in(around, layer, FILLER)) & db.Region(tile)
         material.merge()
         needed = tile.area() if name == "Activ" else args.target * tile.area() - material.area()
-        placed = fill_pieces(area - blocked, tile, space, needed) if needed > 0 else db.Region()
+        placed = fill_rectangles(area - blocked, space, needed) if needed > 0 else db.Region()
         material = (material + placed).merged()
         covered = [material.area()]
         covered += [(material & db.Region(window)).area() if window.overlaps(tile) else 0 for window in windows]

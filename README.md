@@ -32,7 +32,7 @@ message.
 ## Hand-off views
 
 `make handoff` (run by `make signoff` after the sign-off command) writes into
-`build/flow/handoff`: the GDS with filler cells and metal density fill, the netlist for
+`build/flow/handoff`: the GDS with filler cells and metal and Activ density fill, the netlist for
 timing (`toe.v`) and with supplies for LVS (`toe_pwr.v`), the LEF abstract (signal pins
 on Metal2 north and Metal3 east and west, VDD and VSS on TopMetal1 only, nothing on
 TopMetal2), late and early Liberty timing abstracts at the slow, typical and fast
