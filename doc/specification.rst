@@ -281,64 +281,8 @@ slack.
 ----------
 
 ``clk`` clocks everything except the APB side of ``toe_apb``, which runs on ``pclk``.
-Every register group that loads under an enable is clocked through a clock gate
-(``toe_clock_gate``, a wrapper of ``sg13g2_slgcp_1`` with its test enable on ``scan_en``).
-The enable of a gate is the load condition of its group, or a superset of it where the
-load itself still decides, so that behaviour at the ports is the same as on a free clock.
-The enable is latched while ``clk`` is low and is timed like a flop's D input.
-
-Table 8-1 lists the gated groups with their flop counts in the synthesized netlist, as
-counted by ``flow/scripts/gated_flops.py``.
-
-.. table:: Table 8-1
-
-   ==========  =====================================  =====  =====  =================================================
-   Unit        Register group                         Gates  Flops  Enable
-   ==========  =====================================  =====  =====  =================================================
-   u_axi_if    AW, W, AR and R main registers             4    246  Main register free (``*_main_free``)
-   u_axi_if    AW, W, AR and R skid registers             4    246  Skid register empty
-   u_request   Flight register                            1     94  ``launch``
-   u_request   Posted-write floors and fences             1    144  ``alloc_valid`` or ``complete_valid``
-   u_request   AR queue, per entry                        4    244  Push into the entry or shift of the queue
-   u_request   AW queue, per entry                        4    208  Push into the entry or shift of the queue
-   u_request   Read piece buffer, per entry               2    114  Fill or shift of the entry
-   u_request   Write piece buffer, per entry              2    124  Fill or shift of the entry
-   u_request   W beat state                               1     97  ``beat_accept``
-   u_request   Block records, current and following       2    230  Record pop, update or fill
-   u_request   Strobe analysis                            1     40  ``analyse``
-   u_request   Payload slot map                           1     38  Slot taken, freed or released
-   u_order     Entry fields, per tag                     32  1,120  W write of the tag (``w_select``)
-   u_order     R2 copy and check result                   1     41  ``check_valid``
-   u_order     W register                                 1     43  ``alloc_valid``
-   u_order     Entry state and ages                       1    256  W, release, completion, sent, tick or report
-   u_sched     Ring pointers and counts                   1     76  ``header_valid`` or ``fetch``
-   u_sched     Queue heads, per queue                     4    252  Fetched entry arriving for the queue
-   u_sched     Packet build                               1     38  ``issue``
-   u_sched     Payload carry                              1     16  Stage 2 beat that uses the low payload
-   u_sched     TX FIFO, per entry                         4    316  Push into the entry or shift of the FIFO
-   u_response  Allocation-time state and order lists      1  1,024  ``list_valid``
-   u_response  RX data tracking                           1     27  ``x0_valid``
-   u_response  Tag status                                 1     64  ``list_valid``, ``rx_match`` or ``timeout_valid``
-   u_response  Burst status                               1     64  ``list_valid`` or ``write_stage``
-   u_response  Latency                                    1     14  ``x3_match``
-   u_response  Timeout record                             1     44  ``table_timeout_stage2``
-   u_response  R select register and priority             1     58  ``read_grant``
-   u_response  R stream register                          1     29  ``issue``
-   u_response  R FIFO, per entry                          3    234  Push into the entry or shift of the FIFO
-   u_response  B priority                                 1     31  A B head picked
-   u_response  B response register                        1     11  ``b_grant``
-   u_regs      Configuration and windows                  1    287  Register write
-   u_regs      Event counters, per counter                5    160  Counted event or clearing write
-   u_regs      Latency registers                          1     28  ``latency_valid`` or LATENCY_MAX write
-   u_regs      Last timeout                               1     45  ``timeout_info_valid``
-   u_regs      Read group registers                       1     70  ``reg_access``
-   u_regs      Quarantine count                           1     14  Count not yet at its end
-   ==========  =====================================  =====  =====  =================================================
-
-At least 75% of the flops must be behind a gate. The synthesized netlist has 6,187 of
-7,388 flops (83.7%) behind 96 gates. The flops left on the free clock are the APB side
-and the synchronizers, the flops at the macro outputs, the RX input register, pipeline
-stages and one-bit state that load in every cycle, and the free-running counters.
+Clock gates (``toe_clock_gate``, test enable on ``scan_en``) are used on the pending-entry
+array, the order lists and the register file.
 
 8.2 Resets
 ----------

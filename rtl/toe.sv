@@ -299,7 +299,6 @@ module toe
   toe_axi_if u_axi_if (
     .clk           (clk),
     .rst_n         (axi_rst_n),
-    .scan_enable   (scan_en),
     .accept_enable (accept_enable),
     .axi_awid      (axi_awid),
     .axi_awaddr    (axi_awaddr),
@@ -374,7 +373,6 @@ module toe
   toe_request u_request (
     .clk                   (clk),
     .rst_n                 (request_rst_n),
-    .scan_enable           (scan_en),
     .aw_valid              (aw_valid),
     .aw_ready              (aw_ready),
     .aw_id                 (aw_id),
@@ -514,7 +512,6 @@ module toe
   toe_sched u_sched (
     .clk                  (clk),
     .rst_n                (sched_rst_n),
-    .scan_enable          (scan_en),
     .header_valid         (header_valid),
     .header_queue         (header_queue),
     .header_data          (header_data),

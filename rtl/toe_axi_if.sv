@@ -7,7 +7,6 @@ module toe_axi_if
 (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        scan_enable,
   input  logic        accept_enable,
 
   input  logic [3:0]  axi_awid,
@@ -116,36 +115,17 @@ module toe_axi_if
     end
   end
 
-  logic aw_main_clk;
-  logic aw_skid_clk;
-
-  toe_clock_gate u_aw_main_gate (
-    .clk         (clk),
-    .enable      (aw_main_free),
-    .test_enable (scan_enable),
-    .gated_clk   (aw_main_clk)
-  );
-
-  toe_clock_gate u_aw_skid_gate (
-    .clk         (clk),
-    .enable      (~aw_skid_valid),
-    .test_enable (scan_enable),
-    .gated_clk   (aw_skid_clk)
-  );
-
-  always_ff @(posedge aw_main_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       aw_main <= '0;
-    end else begin
-      aw_main <= aw_skid_valid ? aw_skid : aw_in_payload;
-    end
-  end
-
-  always_ff @(posedge aw_skid_clk or negedge rst_n) begin
-    if (!rst_n) begin
       aw_skid <= '0;
     end else begin
-      aw_skid <= aw_in_payload;
+      if (aw_main_free) begin
+        aw_main <= aw_skid_valid ? aw_skid : aw_in_payload;
+      end
+      if (!aw_skid_valid) begin
+        aw_skid <= aw_in_payload;
+      end
     end
   end
 
@@ -186,36 +166,17 @@ module toe_axi_if
     end
   end
 
-  logic w_main_clk;
-  logic w_skid_clk;
-
-  toe_clock_gate u_w_main_gate (
-    .clk         (clk),
-    .enable      (w_main_free),
-    .test_enable (scan_enable),
-    .gated_clk   (w_main_clk)
-  );
-
-  toe_clock_gate u_w_skid_gate (
-    .clk         (clk),
-    .enable      (~w_skid_valid),
-    .test_enable (scan_enable),
-    .gated_clk   (w_skid_clk)
-  );
-
-  always_ff @(posedge w_main_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       w_main <= '0;
-    end else begin
-      w_main <= w_skid_valid ? w_skid : w_in_payload;
-    end
-  end
-
-  always_ff @(posedge w_skid_clk or negedge rst_n) begin
-    if (!rst_n) begin
       w_skid <= '0;
     end else begin
-      w_skid <= w_in_payload;
+      if (w_main_free) begin
+        w_main <= w_skid_valid ? w_skid : w_in_payload;
+      end
+      if (!w_skid_valid) begin
+        w_skid <= w_in_payload;
+      end
     end
   end
 
@@ -256,36 +217,17 @@ module toe_axi_if
     end
   end
 
-  logic ar_main_clk;
-  logic ar_skid_clk;
-
-  toe_clock_gate u_ar_main_gate (
-    .clk         (clk),
-    .enable      (ar_main_free),
-    .test_enable (scan_enable),
-    .gated_clk   (ar_main_clk)
-  );
-
-  toe_clock_gate u_ar_skid_gate (
-    .clk         (clk),
-    .enable      (~ar_skid_valid),
-    .test_enable (scan_enable),
-    .gated_clk   (ar_skid_clk)
-  );
-
-  always_ff @(posedge ar_main_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ar_main <= '0;
-    end else begin
-      ar_main <= ar_skid_valid ? ar_skid : ar_in_payload;
-    end
-  end
-
-  always_ff @(posedge ar_skid_clk or negedge rst_n) begin
-    if (!rst_n) begin
       ar_skid <= '0;
     end else begin
-      ar_skid <= ar_in_payload;
+      if (ar_main_free) begin
+        ar_main <= ar_skid_valid ? ar_skid : ar_in_payload;
+      end
+      if (!ar_skid_valid) begin
+        ar_skid <= ar_in_payload;
+      end
     end
   end
 
@@ -377,36 +319,17 @@ module toe_axi_if
     end
   end
 
-  logic r_main_clk;
-  logic r_skid_clk;
-
-  toe_clock_gate u_r_main_gate (
-    .clk         (clk),
-    .enable      (r_main_free),
-    .test_enable (scan_enable),
-    .gated_clk   (r_main_clk)
-  );
-
-  toe_clock_gate u_r_skid_gate (
-    .clk         (clk),
-    .enable      (~r_skid_valid),
-    .test_enable (scan_enable),
-    .gated_clk   (r_skid_clk)
-  );
-
-  always_ff @(posedge r_main_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       r_main <= '0;
-    end else begin
-      r_main <= r_skid_valid ? r_skid : r_in_payload;
-    end
-  end
-
-  always_ff @(posedge r_skid_clk or negedge rst_n) begin
-    if (!rst_n) begin
       r_skid <= '0;
     end else begin
-      r_skid <= r_in_payload;
+      if (r_main_free) begin
+        r_main <= r_skid_valid ? r_skid : r_in_payload;
+      end
+      if (!r_skid_valid) begin
+        r_skid <= r_in_payload;
+      end
     end
   end
 

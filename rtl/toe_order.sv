@@ -106,24 +106,7 @@ module toe_order
   logic                 w_local;
   logic                 w_released;
 
-  logic check_clk;
-  logic w_clk;
-
-  toe_clock_gate u_check_gate (
-    .clk         (clk),
-    .enable      (check_valid),
-    .test_enable (scan_enable),
-    .gated_clk   (check_clk)
-  );
-
-  toe_clock_gate u_w_gate (
-    .clk         (clk),
-    .enable      (alloc_valid),
-    .test_enable (scan_enable),
-    .gated_clk   (w_clk)
-  );
-
-  always_ff @(posedge check_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       r2_destination <= '0;
       r2_queue       <= '0;
@@ -131,7 +114,7 @@ module toe_order
       r2_channel     <= 1'b0;
       r2_first       <= 1'b0;
       r2_local       <= 1'b0;
-    end else begin
+    end else if (check_valid) begin
       r2_destination <= check_destination;
       r2_queue       <= check_queue;
       r2_signature   <= check_signature;
@@ -149,7 +132,7 @@ module toe_order
     end
   end
 
-  always_ff @(posedge w_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       w_tag         <= '0;
       w_generation  <= '0;
@@ -161,7 +144,7 @@ module toe_order
       w_first       <= 1'b0;
       w_local       <= 1'b0;
       w_released    <= 1'b0;
-    end else begin
+    end else if (alloc_valid) begin
       w_tag         <= check_tag;
       w_generation  <= check_generation;
       w_kind        <= alloc_kind;
@@ -257,17 +240,7 @@ module toe_order
     assign recover[t] = tick && quarantine[t] && (age[t] == 2'd3);
   end
 
-  // Every change of the entry state comes with one of these events.
-  logic state_clk;
-
-  toe_clock_gate u_state_gate (
-    .clk         (clk),
-    .enable      (w_valid | release_valid | complete_valid | sent_valid | tick | (|report)),
-    .test_enable (scan_enable),
-    .gated_clk   (state_clk)
-  );
-
-  always_ff @(posedge state_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       allocated  <= '0;
       quarantine <= '0;
@@ -408,12 +381,12 @@ module toe_order
 
   assign hold_next = !(|free) || (!check_local && (w_hit || (|entry_hit)));
 
-  always_ff @(posedge check_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       check_hold       <= 1'b0;
       check_tag        <= '0;
       check_generation <= '0;
-    end else begin
+    end else if (check_valid) begin
       check_hold       <= hold_next;
       check_tag        <= tag_next;
       check_generation <= generation_next + 2'd1;

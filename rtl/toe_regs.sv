@@ -165,19 +165,10 @@ module toe_regs
 
   // Eight ticks at the reset value of PRESCALE are 8,192 cycles, counted
   // apart from the tick so that a write to TIMEOUT cannot shorten them.
-  logic quarantine_clk;
-
-  toe_clock_gate u_quarantine_gate (
-    .clk         (clk),
-    .enable      (!quarantine_count[QUARANTINE_BITS]),
-    .test_enable (scan_enable),
-    .gated_clk   (quarantine_clk)
-  );
-
-  always_ff @(posedge quarantine_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       quarantine_count <= '0;
-    end else begin
+    end else if (!quarantine_count[QUARANTINE_BITS]) begin
       quarantine_count <= quarantine_count + 1'b1;
     end
   end
@@ -195,120 +186,59 @@ module toe_regs
   logic [31:0] response_count;
   logic [13:0] latency_last;
   logic [13:0] latency_max;
-  logic        timeout_clear;
-  logic        timeout_count_clk;
-  logic        unexpected_clear;
-  logic        unexpected_count_clk;
-  logic        error_clear;
-  logic        error_count_clk;
-  logic        request_clear;
-  logic        request_count_clk;
-  logic        response_clear;
-  logic        response_count_clk;
-  logic        latency_clear;
-  logic        latency_clk;
 
-  assign timeout_clear    = write_access && word == WORD_TIMEOUT_COUNT;
-  assign unexpected_clear = write_access && word == WORD_UNEXPECTED_COUNT;
-  assign error_clear      = write_access && word == WORD_ERROR_COUNT;
-  assign request_clear    = write_access && word == WORD_REQUEST_COUNT;
-  assign response_clear   = write_access && word == WORD_RESPONSE_COUNT;
-  assign latency_clear    = write_access && word == WORD_LATENCY_MAX;
-
-  toe_clock_gate u_timeout_count_gate (
-    .clk         (clk),
-    .enable      (timeout_clear | timeout_valid),
-    .test_enable (scan_enable),
-    .gated_clk   (timeout_count_clk)
-  );
-
-  always_ff @(posedge timeout_count_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       timeout_count <= '0;
-    end else if (timeout_clear) begin
+    end else if (write_access && word == WORD_TIMEOUT_COUNT) begin
       timeout_count <= '0;
-    end else begin
+    end else if (timeout_valid) begin
       timeout_count <= timeout_count + 32'd1;
     end
   end
 
-  toe_clock_gate u_unexpected_count_gate (
-    .clk         (clk),
-    .enable      (unexpected_clear | unexpected_valid),
-    .test_enable (scan_enable),
-    .gated_clk   (unexpected_count_clk)
-  );
-
-  always_ff @(posedge unexpected_count_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       unexpected_count <= '0;
-    end else if (unexpected_clear) begin
+    end else if (write_access && word == WORD_UNEXPECTED_COUNT) begin
       unexpected_count <= '0;
-    end else begin
+    end else if (unexpected_valid) begin
       unexpected_count <= unexpected_count + 32'd1;
     end
   end
 
-  toe_clock_gate u_error_count_gate (
-    .clk         (clk),
-    .enable      (error_clear | (complete_valid & complete_error)),
-    .test_enable (scan_enable),
-    .gated_clk   (error_count_clk)
-  );
-
-  always_ff @(posedge error_count_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       error_count <= '0;
-    end else if (error_clear) begin
+    end else if (write_access && word == WORD_ERROR_COUNT) begin
       error_count <= '0;
-    end else begin
+    end else if (complete_valid && complete_error) begin
       error_count <= error_count + 32'd1;
     end
   end
 
-  toe_clock_gate u_request_count_gate (
-    .clk         (clk),
-    .enable      (request_clear | sent_valid),
-    .test_enable (scan_enable),
-    .gated_clk   (request_count_clk)
-  );
-
-  always_ff @(posedge request_count_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       request_count <= '0;
-    end else if (request_clear) begin
+    end else if (write_access && word == WORD_REQUEST_COUNT) begin
       request_count <= '0;
-    end else begin
+    end else if (sent_valid) begin
       request_count <= request_count + 32'd1;
     end
   end
 
-  toe_clock_gate u_response_count_gate (
-    .clk         (clk),
-    .enable      (response_clear | complete_valid),
-    .test_enable (scan_enable),
-    .gated_clk   (response_count_clk)
-  );
-
-  always_ff @(posedge response_count_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       response_count <= '0;
-    end else if (response_clear) begin
+    end else if (write_access && word == WORD_RESPONSE_COUNT) begin
       response_count <= '0;
-    end else begin
+    end else if (complete_valid) begin
       response_count <= response_count + 32'd1;
     end
   end
 
   // latency
-  toe_clock_gate u_latency_gate (
-    .clk         (clk),
-    .enable      (latency_clear | latency_valid),
-    .test_enable (scan_enable),
-    .gated_clk   (latency_clk)
-  );
-
-  always_ff @(posedge latency_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       latency_last <= '0;
     end else if (latency_valid) begin
@@ -316,10 +246,10 @@ module toe_regs
     end
   end
 
-  always_ff @(posedge latency_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       latency_max <= '0;
-    end else if (latency_clear) begin
+    end else if (write_access && word == WORD_LATENCY_MAX) begin
       latency_max <= '0;
     end else if (latency_valid && latency > latency_max) begin
       latency_max <= latency;
@@ -336,20 +266,11 @@ module toe_regs
   logic [2:0]  irq_events;
   logic [2:0]  irq_clear;
 
-  logic timeout_status_clk;
-
-  toe_clock_gate u_timeout_status_gate (
-    .clk         (clk),
-    .enable      (timeout_info_valid),
-    .test_enable (scan_enable),
-    .gated_clk   (timeout_status_clk)
-  );
-
-  always_ff @(posedge timeout_status_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       last_timeout         <= '0;
       last_timeout_address <= '0;
-    end else begin
+    end else if (timeout_info_valid) begin
       last_timeout         <= {1'b1, 3'b000, timeout_info_write, timeout_info_id, timeout_info_tid};
       last_timeout_address <= timeout_info_address;
     end
@@ -428,19 +349,12 @@ module toe_regs
   end
 
   // group registers, no reset
-  logic held_clk;
-
-  toe_clock_gate u_held_gate (
-    .clk         (clk),
-    .enable      (reg_access),
-    .test_enable (scan_enable),
-    .gated_clk   (held_clk)
-  );
-
-  always_ff @(posedge held_clk) begin
-    control_held <= control_read;
-    counter_held <= counter_read;
-    window_held  <= window_read;
+  always_ff @(posedge clk) begin
+    if (reg_access) begin
+      control_held <= control_read;
+      counter_held <= counter_read;
+      window_held  <= window_read;
+    end
   end
 
   always_comb begin

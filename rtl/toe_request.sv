@@ -7,7 +7,6 @@ module toe_request
 (
   input  logic                      clk,
   input  logic                      rst_n,
-  input  logic                      scan_enable,
 
   input  logic                      aw_valid,
   output logic                      aw_ready,
@@ -178,7 +177,6 @@ module toe_request
   toe_request_write u_write (
     .clk                   (clk),
     .rst_n                 (rst_n),
-    .scan_enable           (scan_enable),
     .aw_valid              (aw_valid),
     .aw_ready              (aw_ready),
     .aw_id                 (aw_id),
@@ -224,7 +222,6 @@ module toe_request
   toe_request_read u_read (
     .clk              (clk),
     .rst_n            (rst_n),
-    .scan_enable      (scan_enable),
     .ar_valid         (ar_valid),
     .ar_ready         (ar_ready),
     .ar_id            (ar_id),
@@ -277,17 +274,7 @@ module toe_request
     assign fence_reused[v]   = alloc_valid && fence_valid[v] && (fence_tag[v] == check_tag);
   end
 
-  // Every change of a floor or fence comes with an allocation or a completion.
-  logic floor_clk;
-
-  toe_clock_gate u_floor_gate (
-    .clk         (clk),
-    .enable      (alloc_valid | complete_valid),
-    .test_enable (scan_enable),
-    .gated_clk   (floor_clk)
-  );
-
-  always_ff @(posedge floor_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       floor_valid <= '0;
       fence_valid <= '0;
@@ -395,32 +382,19 @@ module toe_request
     launched.signature = launched.address[25:6] ^ {12'd0, launched.high, launched.address[27:26]};
   end
 
-  logic flight_clk;
-
-  toe_clock_gate u_flight_gate (
-    .clk         (clk),
-    .enable      (launch),
-    .test_enable (scan_enable),
-    .gated_clk   (flight_clk)
-  );
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      r1_valid <= 1'b0;
-      r2_valid <= 1'b0;
+      flight       <= '0;
+      r1_valid     <= 1'b0;
+      r2_valid     <= 1'b0;
+      last_channel <= 1'b0;
     end else begin
       r1_valid <= launch;
       r2_valid <= r1_valid || (r2_valid && !r2_leave);
-    end
-  end
-
-  always_ff @(posedge flight_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      flight       <= '0;
-      last_channel <= 1'b0;
-    end else begin
-      flight       <= launched;
-      last_channel <= select_read;
+      if (launch) begin
+        flight       <= launched;
+        last_channel <= select_read;
+      end
     end
   end
 

@@ -7,7 +7,6 @@ module toe_request_read
 (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        scan_enable,
 
   input  logic        ar_valid,
   output logic        ar_ready,
@@ -80,39 +79,22 @@ module toe_request_read
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      for (int i = 0; i < 4; i++) begin
+        requests[i] <= '0;
+      end
       request_count <= '0;
-    end else if (request_push != request_pop) begin
-      request_count <= request_push ? request_count + 3'd1 : request_count - 3'd1;
-    end
-  end
-
-  for (genvar i = 0; i < 4; i++) begin : g_request
-    logic     entry_clk;
-    logic     entry_push;
-    logic     entry_shift;
-    request_t entry;
-
-    assign entry_push  = request_push && (request_slot == 3'(i));
-    assign entry_shift = request_pop && (i < 3);
-
-    toe_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (entry_push | entry_shift),
-      .test_enable (scan_enable),
-      .gated_clk   (entry_clk)
-    );
-
-    always_ff @(posedge entry_clk or negedge rst_n) begin
-      if (!rst_n) begin
-        entry <= '0;
-      end else if (entry_push) begin
-        entry <= incoming;
-      end else begin
-        entry <= requests[(i + 1) % 4];
+    end else begin
+      for (int i = 0; i < 4; i++) begin
+        if (request_push && (request_slot == 3'(i))) begin
+          requests[i] <= incoming;
+        end else if (request_pop && (i < 3)) begin
+          requests[i] <= requests[(i + 1) % 4];
+        end
+      end
+      if (request_push != request_pop) begin
+        request_count <= request_push ? request_count + 3'd1 : request_count - 3'd1;
       end
     end
-
-    assign requests[i] = entry;
   end
 
   // --------------------------------------------------------------------------
@@ -223,7 +205,6 @@ module toe_request_read
   ) u_pieces (
     .clk           (clk),
     .rst_n         (rst_n),
-    .scan_enable   (scan_enable),
     .push          (generate_piece),
     .push_piece    (generated),
     .pop           (piece_pop),

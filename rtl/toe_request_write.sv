@@ -7,7 +7,6 @@ module toe_request_write
 (
   input  logic                  clk,
   input  logic                  rst_n,
-  input  logic                  scan_enable,
 
   input  logic                  aw_valid,
   output logic                  aw_ready,
@@ -165,39 +164,22 @@ module toe_request_write
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      for (int i = 0; i < 4; i++) begin
+        requests[i] <= '0;
+      end
       request_count <= '0;
-    end else if (request_push != request_pop) begin
-      request_count <= request_push ? request_count + 3'd1 : request_count - 3'd1;
-    end
-  end
-
-  for (genvar i = 0; i < 4; i++) begin : g_request
-    logic     entry_clk;
-    logic     entry_push;
-    logic     entry_shift;
-    request_t entry;
-
-    assign entry_push  = request_push && (request_slot == 3'(i));
-    assign entry_shift = request_pop && (i < 3);
-
-    toe_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (entry_push | entry_shift),
-      .test_enable (scan_enable),
-      .gated_clk   (entry_clk)
-    );
-
-    always_ff @(posedge entry_clk or negedge rst_n) begin
-      if (!rst_n) begin
-        entry <= '0;
-      end else if (entry_push) begin
-        entry <= incoming;
-      end else begin
-        entry <= requests[(i + 1) % 4];
+    end else begin
+      for (int i = 0; i < 4; i++) begin
+        if (request_push && (request_slot == 3'(i))) begin
+          requests[i] <= incoming;
+        end else if (request_pop && (i < 3)) begin
+          requests[i] <= requests[(i + 1) % 4];
+        end
+      end
+      if (request_push != request_pop) begin
+        request_count <= request_push ? request_count + 3'd1 : request_count - 3'd1;
       end
     end
-
-    assign requests[i] = entry;
   end
 
   // --------------------------------------------------------------------------
@@ -234,16 +216,7 @@ module toe_request_write
   end
 
   // Stored as used bits and a used count, so that every flop resets to 0
-  logic slot_clk;
-
-  toe_clock_gate u_slot_gate (
-    .clk         (clk),
-    .enable      (slot_taken | slot_free_valid | slot_released),
-    .test_enable (scan_enable),
-    .gated_clk   (slot_clk)
-  );
-
-  always_ff @(posedge slot_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       slot_used  <= '0;
       slots_used <= '0;
@@ -362,16 +335,7 @@ module toe_request_write
     record_new.mask             = drop ? 64'd0 : mask_next;
   end
 
-  logic beat_clk;
-
-  toe_clock_gate u_beat_gate (
-    .clk         (clk),
-    .enable      (beat_accept),
-    .test_enable (scan_enable),
-    .gated_clk   (beat_clk)
-  );
-
-  always_ff @(posedge beat_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       burst_active           <= 1'b0;
       beat_count             <= '0;
@@ -382,7 +346,7 @@ module toe_request_write
       block_slot             <= '0;
       block_first_doubleword <= '0;
       block_mask             <= '0;
-    end else begin
+    end else if (beat_accept) begin
       burst_active <= !beat_last;
       beat_count   <= count + 8'd1;
       beat_offset  <= (offset & ~{6'd0, size_mask}) + (12'd1 << head.size[1:0]);
@@ -412,53 +376,25 @@ module toe_request_write
   logic        record_update;
   logic [63:0] record_mask_next;
 
-  logic current_fill;
-  logic following_fill;
-  logic current_clk;
-  logic following_clk;
-
-  assign current_fill   = record_push && record_count == 2'd0;
-  assign following_fill = record_push && (record_count == 2'd1) && !record_pop;
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      current      <= '0;
+      following    <= '0;
       record_count <= '0;
-    end else if (record_push != record_pop) begin
-      record_count <= record_push ? record_count + 2'd1 : record_count - 2'd1;
-    end
-  end
-
-  toe_clock_gate u_current_gate (
-    .clk         (clk),
-    .enable      (record_pop | record_update | current_fill),
-    .test_enable (scan_enable),
-    .gated_clk   (current_clk)
-  );
-
-  toe_clock_gate u_following_gate (
-    .clk         (clk),
-    .enable      (following_fill),
-    .test_enable (scan_enable),
-    .gated_clk   (following_clk)
-  );
-
-  always_ff @(posedge current_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      current <= '0;
-    end else if (record_pop) begin
-      current <= (record_count == 2'd2) ? following : record_new;
-    end else if (record_update) begin
-      current.mask <= record_mask_next;
     end else begin
-      current <= record_new;
-    end
-  end
-
-  always_ff @(posedge following_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      following <= '0;
-    end else begin
-      following <= record_new;
+      if (record_pop) begin
+        current <= (record_count == 2'd2) ? following : record_new;
+      end else if (record_update) begin
+        current.mask <= record_mask_next;
+      end else if (record_push && record_count == 2'd0) begin
+        current <= record_new;
+      end
+      if (record_push && (record_count == 2'd1) && !record_pop) begin
+        following <= record_new;
+      end
+      if (record_push != record_pop) begin
+        record_count <= record_push ? record_count + 2'd1 : record_count - 2'd1;
+      end
     end
   end
 
@@ -550,25 +486,9 @@ module toe_request_write
   assign lowest_hot = touched & ~(touched - 8'd1);
   assign analyse    = !analysed && (record_count != 2'd0) && (piece_count != 2'd2);
 
-  logic analysis_clk;
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      analysed <= 1'b0;
-    end else begin
-      analysed <= analyse;
-    end
-  end
-
-  toe_clock_gate u_analysis_gate (
-    .clk         (clk),
-    .enable      (analyse),
-    .test_enable (scan_enable),
-    .gated_clk   (analysis_clk)
-  );
-
-  always_ff @(posedge analysis_clk or negedge rst_n) begin
-    if (!rst_n) begin
+      analysed          <= 1'b0;
       posted            <= 1'b0;
       empty             <= 1'b0;
       start_hot         <= '0;
@@ -580,24 +500,27 @@ module toe_request_write
       code_selected     <= '0;
       leftover_selected <= '0;
     end else begin
-      posted            <= current.bufferable && ((whole & covered) == covered);
-      empty             <= touched == 8'd0;
-      start_hot         <= lowest_hot;
-      start_whole       <= |(lowest_hot & whole);
-      start             <= '0;
-      offset_selected   <= '0;
-      run_selected      <= '0;
-      length_selected   <= '0;
-      code_selected     <= '0;
-      leftover_selected <= '0;
-      for (int d = 0; d < 8; d++) begin
-        if (lowest_hot[d]) begin
-          start             <= 3'(d);
-          offset_selected   <= group_offset[d];
-          run_selected      <= run_strobes[d];
-          length_selected   <= run_length[d];
-          code_selected     <= group_code[d];
-          leftover_selected <= group_leftover[d];
+      analysed <= analyse;
+      if (analyse) begin
+        posted            <= current.bufferable && ((whole & covered) == covered);
+        empty             <= touched == 8'd0;
+        start_hot         <= lowest_hot;
+        start_whole       <= |(lowest_hot & whole);
+        start             <= '0;
+        offset_selected   <= '0;
+        run_selected      <= '0;
+        length_selected   <= '0;
+        code_selected     <= '0;
+        leftover_selected <= '0;
+        for (int d = 0; d < 8; d++) begin
+          if (lowest_hot[d]) begin
+            start             <= 3'(d);
+            offset_selected   <= group_offset[d];
+            run_selected      <= run_strobes[d];
+            length_selected   <= run_length[d];
+            code_selected     <= group_code[d];
+            leftover_selected <= group_leftover[d];
+          end
         end
       end
     end
@@ -688,7 +611,6 @@ module toe_request_write
   ) u_pieces (
     .clk           (clk),
     .rst_n         (rst_n),
-    .scan_enable   (scan_enable),
     .push          (emit),
     .push_piece    (generated),
     .pop           (piece_pop),

@@ -315,22 +315,13 @@ module toe_response
 
   assign rx_write = x0_valid & ~x0_sop & rx_data_active & ~rx_data_count[3];
 
-  logic rx_data_clk;
-
-  toe_clock_gate u_rx_data_gate (
-    .clk         (clk),
-    .enable      (x0_valid),
-    .test_enable (scan_enable),
-    .gated_clk   (rx_data_clk)
-  );
-
-  always_ff @(posedge rx_data_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rx_data_active <= 1'b0;
       rx_data_tag    <= '0;
       rx_data_count  <= '0;
       rx_carry       <= '0;
-    end else begin
+    end else if (x0_valid) begin
       rx_carry <= x0_data[15:0];
       if (x0_sop) begin
         rx_data_active <= rx_match & (rx_kind == KIND_NREAD) & ~rx_error & ~x0_eop;
@@ -443,54 +434,29 @@ module toe_response
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      latency_valid      <= 1'b0;
-      timeout_info_valid <= 1'b0;
-    end else begin
-      latency_valid      <= x3_match;
-      timeout_info_valid <= table_timeout_stage2;
-    end
-  end
-
-  logic latency_clk;
-  logic timeout_info_clk;
-
-  toe_clock_gate u_latency_gate (
-    .clk         (clk),
-    .enable      (x3_match),
-    .test_enable (scan_enable),
-    .gated_clk   (latency_clk)
-  );
-
-  toe_clock_gate u_timeout_info_gate (
-    .clk         (clk),
-    .enable      (table_timeout_stage2),
-    .test_enable (scan_enable),
-    .gated_clk   (timeout_info_clk)
-  );
-
   // The row arrives in X3, three cycles after the header beat was at the
   // port, so the latency subtracts those three cycles.
-  always_ff @(posedge latency_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      latency <= '0;
-    end else begin
-      latency <= cycle_count - table_read_data[13:0] - 14'd3;
-    end
-  end
-
-  always_ff @(posedge timeout_info_clk or negedge rst_n) begin
-    if (!rst_n) begin
+      latency_valid        <= 1'b0;
+      latency              <= '0;
+      timeout_info_valid   <= 1'b0;
       timeout_info_tid     <= '0;
       timeout_info_id      <= '0;
       timeout_info_write   <= 1'b0;
       timeout_info_address <= '0;
     end else begin
-      timeout_info_tid     <= table_tid_stage2;
-      timeout_info_id      <= table_read_data[63:60];
-      timeout_info_write   <= table_read_data[17:16] != KIND_NREAD;
-      timeout_info_address <= table_read_data[59:28];
+      latency_valid      <= x3_match;
+      timeout_info_valid <= table_timeout_stage2;
+      if (x3_match) begin
+        latency <= cycle_count - table_read_data[13:0] - 14'd3;
+      end
+      if (table_timeout_stage2) begin
+        timeout_info_tid     <= table_tid_stage2;
+        timeout_info_id      <= table_read_data[63:60];
+        timeout_info_write   <= table_read_data[17:16] != KIND_NREAD;
+        timeout_info_address <= table_read_data[59:28];
+      end
     end
   end
 
@@ -543,16 +509,7 @@ module toe_response
     end
   end
 
-  logic status_clk;
-
-  toe_clock_gate u_status_gate (
-    .clk         (clk),
-    .enable      (list_valid | rx_match | timeout_valid),
-    .test_enable (scan_enable),
-    .gated_clk   (status_clk)
-  );
-
-  always_ff @(posedge status_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int t = 0; t < N; t++) begin
         tag_status[t] <= RESP_OKAY;
@@ -598,29 +555,14 @@ module toe_response
     if (!rst_n) begin
       outstanding  <= '0;
       burst_closed <= '0;
+      for (int t = 0; t < N; t++) begin
+        burst_worst[t] <= RESP_OKAY;
+      end
     end else begin
       outstanding  <= (outstanding & ~write_stage_onehot) | (allocate_onehot & {N{~list_read}});
       burst_closed <= (burst_closed & ~allocate_onehot)
                     | (allocate_onehot & {N{~list_read & list_first & list_last}})
                     | grow_onehot;
-    end
-  end
-
-  logic worst_clk;
-
-  toe_clock_gate u_worst_gate (
-    .clk         (clk),
-    .enable      (list_valid | write_stage),
-    .test_enable (scan_enable),
-    .gated_clk   (worst_clk)
-  );
-
-  always_ff @(posedge worst_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int t = 0; t < N; t++) begin
-        burst_worst[t] <= RESP_OKAY;
-      end
-    end else begin
       for (int t = 0; t < N; t++) begin
         if (allocate_onehot[t]) begin
           burst_worst[t] <= RESP_OKAY;
@@ -799,44 +741,29 @@ module toe_response
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      select_valid <= 1'b0;
-      read_pop     <= 1'b0;
-      read_pop_tag <= '0;
-      read_pop_id  <= '0;
+      read_priority  <= '0;
+      select_valid   <= 1'b0;
+      select_tag     <= '0;
+      select_id      <= '0;
+      select_record  <= '0;
+      select_status  <= '0;
+      read_pop       <= 1'b0;
+      read_pop_tag   <= '0;
+      read_pop_id    <= '0;
     end else begin
       read_pop     <= read_grant;
       read_pop_tag <= read_grant_tag;
       read_pop_id  <= tag_id[read_grant_tag];
       if (read_grant) begin
-        select_valid <= 1'b1;
+        read_priority  <= {N{1'b1}} << (read_grant_tag + 1'b1);
+        select_valid   <= 1'b1;
+        select_tag     <= read_grant_tag;
+        select_id      <= tag_id[read_grant_tag];
+        select_record  <= read_record_t'(record[read_grant_tag]);
+        select_status  <= tag_status[read_grant_tag];
       end else if (select_taken) begin
         select_valid <= 1'b0;
       end
-    end
-  end
-
-  logic select_clk;
-
-  toe_clock_gate u_select_gate (
-    .clk         (clk),
-    .enable      (read_grant),
-    .test_enable (scan_enable),
-    .gated_clk   (select_clk)
-  );
-
-  always_ff @(posedge select_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      read_priority <= '0;
-      select_tag    <= '0;
-      select_id     <= '0;
-      select_record <= '0;
-      select_status <= '0;
-    end else begin
-      read_priority <= {N{1'b1}} << (read_grant_tag + 1'b1);
-      select_tag    <= read_grant_tag;
-      select_id     <= tag_id[read_grant_tag];
-      select_record <= read_record_t'(record[read_grant_tag]);
-      select_status <= tag_status[read_grant_tag];
     end
   end
 
@@ -885,23 +812,14 @@ module toe_response
 
   assign issue = (stream_valid | select_valid) & data_ready & space_ready;
 
-  logic stream_clk;
-
-  toe_clock_gate u_stream_gate (
-    .clk         (clk),
-    .enable      (issue),
-    .test_enable (scan_enable),
-    .gated_clk   (stream_clk)
-  );
-
-  always_ff @(posedge stream_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stream_valid  <= 1'b0;
       stream_tag    <= '0;
       stream_id     <= '0;
       stream_record <= '0;
       stream_status <= '0;
-    end else begin
+    end else if (issue) begin
       stream_valid  <= ~issue_final;
       stream_tag    <= current_tag;
       stream_id     <= current_id;
@@ -1040,39 +958,19 @@ module toe_response
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fifo_count <= '0;
+      for (int i = 0; i < 3; i++) begin
+        fifo[i] <= '0;
+      end
     end else begin
       fifo_count <= fifo_fill + {2'b0, stage2_valid};
-    end
-  end
-
-  // FIFO entries, a push wins over the shift
-  for (genvar i = 0; i < 3; i++) begin : g_fifo
-    logic     entry_clk;
-    logic     entry_push;
-    logic     entry_shift;
-    r_entry_t entry;
-
-    assign entry_push  = stage2_valid && (fifo_fill[1:0] == 2'(i));
-    assign entry_shift = r_pop && (i < 2);
-
-    toe_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (entry_push | entry_shift),
-      .test_enable (scan_enable),
-      .gated_clk   (entry_clk)
-    );
-
-    always_ff @(posedge entry_clk or negedge rst_n) begin
-      if (!rst_n) begin
-        entry <= '0;
-      end else if (entry_push) begin
-        entry <= push_entry;
-      end else begin
-        entry <= fifo[(i + 1) % 3];
+      if (r_pop) begin
+        fifo[0] <= fifo[1];
+        fifo[1] <= fifo[2];
+      end
+      if (stage2_valid) begin
+        fifo[fifo_fill[1:0]] <= push_entry;
       end
     end
-
-    assign fifo[i] = entry;
   end
 
   assign r_valid = fifo_count != 3'd0;
@@ -1118,60 +1016,33 @@ module toe_response
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      b_priority    <= '0;
       b_check       <= 1'b0;
       b_check_tag   <= '0;
       b_valid       <= 1'b0;
+      b_tag         <= '0;
+      b_id          <= '0;
+      b_resp        <= '0;
       write_pop     <= 1'b0;
       write_pop_tag <= '0;
       write_pop_id  <= '0;
     end else begin
-      b_check       <= b_any_pick[TAG_WIDTH];
-      b_check_tag   <= b_pick_tag;
+      b_check     <= b_any_pick[TAG_WIDTH];
+      b_check_tag <= b_pick_tag;
+      if (b_any_pick[TAG_WIDTH]) begin
+        b_priority <= {N{1'b1}} << (b_pick_tag + 1'b1);
+      end
       write_pop     <= b_grant;
       write_pop_tag <= b_check_tag;
       write_pop_id  <= tag_id[b_check_tag];
       if (b_grant) begin
         b_valid <= 1'b1;
+        b_tag   <= b_check_tag;
+        b_id    <= tag_id[b_check_tag];
+        b_resp  <= burst_worst[b_check_tag];
       end else if (b_handshake) begin
         b_valid <= 1'b0;
       end
-    end
-  end
-
-  logic b_priority_clk;
-  logic b_response_clk;
-
-  toe_clock_gate u_b_priority_gate (
-    .clk         (clk),
-    .enable      (b_any_pick[TAG_WIDTH]),
-    .test_enable (scan_enable),
-    .gated_clk   (b_priority_clk)
-  );
-
-  toe_clock_gate u_b_response_gate (
-    .clk         (clk),
-    .enable      (b_grant),
-    .test_enable (scan_enable),
-    .gated_clk   (b_response_clk)
-  );
-
-  always_ff @(posedge b_priority_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      b_priority <= '0;
-    end else begin
-      b_priority <= {N{1'b1}} << (b_pick_tag + 1'b1);
-    end
-  end
-
-  always_ff @(posedge b_response_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      b_tag  <= '0;
-      b_id   <= '0;
-      b_resp <= '0;
-    end else begin
-      b_tag  <= b_check_tag;
-      b_id   <= tag_id[b_check_tag];
-      b_resp <= burst_worst[b_check_tag];
     end
   end
 

@@ -7,7 +7,6 @@ module toe_sched
 (
   input  logic                 clk,
   input  logic                 rst_n,
-  input  logic                 scan_enable,
 
   // header entries from the request unit
   input  logic                 header_valid,
@@ -100,16 +99,7 @@ module toe_sched
     .read_data  (header_read_data)
   );
 
-  logic ring_clk;
-
-  toe_clock_gate u_ring_gate (
-    .clk         (clk),
-    .enable      (header_valid | fetch),
-    .test_enable (scan_enable),
-    .gated_clk   (ring_clk)
-  );
-
-  always_ff @(posedge ring_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int q = 0; q < 4; q++) begin
         write_pointer[q] <= '0;
@@ -192,38 +182,19 @@ module toe_sched
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       head_valid <= '0;
+      for (int q = 0; q < 4; q++) begin
+        head_data[q] <= '0;
+      end
     end else begin
       for (int q = 0; q < 4; q++) begin
         if (consume[q]) begin
           head_valid[q] <= 1'b0;
         end else if (arriving[q]) begin
           head_valid[q] <= 1'b1;
+          head_data[q]  <= header_read_data;
         end
       end
     end
-  end
-
-  // The gate opens on arrival alone, which keeps consume out of its enable.
-  for (genvar q = 0; q < 4; q++) begin : g_head
-    logic        head_clk;
-    logic [63:0] data;
-
-    toe_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (arriving[q]),
-      .test_enable (scan_enable),
-      .gated_clk   (head_clk)
-    );
-
-    always_ff @(posedge head_clk or negedge rst_n) begin
-      if (!rst_n) begin
-        data <= '0;
-      end else if (arriving[q] && !consume[q]) begin
-        data <= header_read_data;
-      end
-    end
-
-    assign head_data[q] = data;
   end
 
   // ==========================================================================
@@ -418,16 +389,7 @@ module toe_sched
     end
   end
 
-  logic packet_clk;
-
-  toe_clock_gate u_packet_gate (
-    .clk         (clk),
-    .enable      (issue),
-    .test_enable (scan_enable),
-    .gated_clk   (packet_clk)
-  );
-
-  always_ff @(posedge packet_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       packet_active      <= 1'b0;
       packet_kind        <= '0;
@@ -438,7 +400,7 @@ module toe_sched
       packet_tag         <= '0;
       packet_block_last  <= 1'b0;
       packet_address_low <= '0;
-    end else begin
+    end else if (issue) begin
       if (packet_active) begin
         packet_beat <= packet_beat + 4'd1;
         if (body_final) begin
@@ -525,22 +487,10 @@ module toe_sched
     push_entry.slot   = stage2_beat.slot;
   end
 
-  logic carry_load;
-  logic carry_clk;
-
-  assign carry_load = stage2_valid & stage2_beat.use_low;
-
-  toe_clock_gate u_carry_gate (
-    .clk         (clk),
-    .enable      (carry_load),
-    .test_enable (scan_enable),
-    .gated_clk   (carry_clk)
-  );
-
-  always_ff @(posedge carry_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       carry <= '0;
-    end else begin
+    end else if (stage2_valid && stage2_beat.use_low) begin
       carry <= payload_wire[15:0];
     end
   end
@@ -558,40 +508,21 @@ module toe_sched
     if (!rst_n) begin
       fifo_count   <= '0;
       phy_tx_valid <= 1'b0;
+      for (int i = 0; i < 4; i++) begin
+        fifo[i] <= '0;
+      end
     end else begin
       fifo_count   <= fifo_fill + {2'b0, stage2_valid};
       phy_tx_valid <= (fifo_fill != 3'd0) | stage2_valid;
-    end
-  end
-
-  // FIFO entries, a push wins over the shift
-  for (genvar i = 0; i < 4; i++) begin : g_fifo
-    logic      entry_clk;
-    logic      entry_push;
-    logic      entry_shift;
-    tx_entry_t entry;
-
-    assign entry_push  = stage2_valid && (fifo_fill[1:0] == 2'(i));
-    assign entry_shift = tx_pop && (i < 3);
-
-    toe_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (entry_push | entry_shift),
-      .test_enable (scan_enable),
-      .gated_clk   (entry_clk)
-    );
-
-    always_ff @(posedge entry_clk or negedge rst_n) begin
-      if (!rst_n) begin
-        entry <= '0;
-      end else if (entry_push) begin
-        entry <= push_entry;
-      end else begin
-        entry <= fifo[(i + 1) % 4];
+      if (tx_pop) begin
+        fifo[0] <= fifo[1];
+        fifo[1] <= fifo[2];
+        fifo[2] <= fifo[3];
+      end
+      if (stage2_valid) begin
+        fifo[fifo_fill[1:0]] <= push_entry;
       end
     end
-
-    assign fifo[i] = entry;
   end
 
   assign phy_tx_data = fifo[0].data;
