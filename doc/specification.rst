@@ -185,7 +185,9 @@ doubleword before it is written. Between two pieces that are ready, R waits at m
 idle cycle.
 
 The table port is shared: a response's X1 read first, then a table read for timeout
-status, then a request's R2 write. X2 completes a piece only while its entry still waits
+status, then a request's R2 write. The response's claim is decoded from the PHY inputs
+into a register of its own in X0 (``x0_response_header``), because decoded in X1 it
+set the longest path of release 1.0, through the R2 grant and the header ring select. X2 completes a piece only while its entry still waits
 with the same generation, so a duplicate header in the next cycle, or a timeout between
 X1 and X2, cannot complete it a second time.
 

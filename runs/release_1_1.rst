@@ -1,0 +1,173 @@
+=========================================================
+Release 1.1: one Liberty revision, clock tree and gating
+=========================================================
+
+Release 1.1 keeps the floorplan, the constraints and the ports of release 1.0
+(795128f). It changes the Liberty files that the sign-off command reads, the clock
+tree settings, one register at the response header, and the density fill of the GDS.
+The clock gating of every enabled register group was built and verified on the RTL, but
+its tree missed the insertion and skew limits and it is not in the release (section 5).
+The testbench is the locked one of 260e68d.
+
+1. Record at 260e68d
+====================
+
+``make signoff`` at 260e68d rebuilds the release 1.0 block to the digit, but its
+``record`` check failed on ``power_mw`` (72.52 against the recorded 70.19 mW). The
+bench checks added after 795128f drive noise on the idle PHY receive lines, so the
+sustained workload toggles more nets. ``signoff run signoff/toe.toml --record`` was run
+at 260e68d on the unchanged release database (run ``record 260e68d``). It ended with
+SIGNOFF PASS toe: 29 passed and wrote ``runs/signoff.csv`` again. Only the power moved,
+as the following table shows.
+
+======================== ================ ================
+Figure                   release 795128f  record 260e68d
+======================== ================ ================
+power_mw                 70.19            72.52
+clock_power_mw           34.40            34.40
+combinational_power_mw   4.23             5.79
+macro_power_mw           2.89             3.27
+setup / hold slack (ns)  +0.230 / +0.060  +0.230 / +0.060
+======================== ================ ================
+
+From then on a commit that moves a recorded figure is followed by a run that records
+it.
+
+2. Liberty files
+================
+
+The flow, the ECO, the hand-off views and the own reports read the restricted
+standard-cell views that ``flow/scripts/restrict_library.py`` derives from the kit
+(revision 0.1.4) and the kit's SRAM views. Up to release 1.0 the sign-off command read
+the flow platform's standard-cell copies (revision 0.1.3) and its patched copies of the
+1P SRAM views. ``signoff/toe.toml`` now gives the command the same files, through
+``[[corner]]`` ``lib`` for the standard cells and ``[[macro]]`` ``lib`` for the three
+SRAM macros. ``make liberty-inventory`` lists what each reader read in a build, by
+path, revision and hash, and fails on any file that is not on the flow's list. On the
+build of release 1.0 it fails on the command's twelve platform files, as expected.
+Section 8 gives its output for release 1.1.
+
+The release 1.0 database, timed by the command on the kit's revision (run ``lib1``,
+same database and extraction as release 795128f), is the starting point of this
+release. Its figures are given in the following table.
+
+================================= ================== ==================
+Figure                            release 795128f    lib1 (rev. 0.1.4)
+================================= ================== ==================
+setup, func, slow                 +0.230 ns          +0.032 ns
+hold, func, fast                  +0.060 ns          +0.023 ns
+setup, func, typical              +1.852 ns          +1.736 ns
+clk insertion / skew, slow        1.795 / 0.583 ns   1.794 / 0.582 ns
+power, sustained workload         72.52 mW           73.21 mW
+clock power                       34.40 mW           34.93 mW
+================================= ================== ==================
+
+Run ``lib1`` otherwise failed only on ``drc`` (the density rules, section 6) and on
+``record``.
+
+3. Worst setup path of release 1.0
+==================================
+
+``make trace-path TRACE_FROM='u_response.x0_sop*/Q'`` on the release 1.0 database with
+the command's slow SPEF and revision 0.1.4 reports the path from ``u_response.x0_sop``
+to ``u_sched.u_header`` A_ADDR[0] at +0.032 ns, 31 cells from 2.499 to 9.242 ns. The
+script also lists the registers in the fanin of each stage, which places each stage in
+the RTL. The stages are given in the following table.
+
+=============== =========================================================== ==============
+Arrival (ns)    RTL signal (unit)                                           Cells
+=============== =========================================================== ==============
+1.885 to 2.499  ``x0_sop`` clock to output (response, X0 register)          1
+2.499 to 3.883  ``header_beat = x0_valid & x0_sop`` (response)              4, 2 of them hold buffers
+3.883 to 4.345  ``rx_response``, the FTYPE compare of ``x0_data[51:48]``,
+                into ``table_header_read`` (response)                       3
+4.345 to 4.673  ``table_write_grant``, with ``timeout_pending`` (response)  2
+4.673 to 5.472  ``alloc_valid = r2_allocate && table_write_grant`` and
+                ``header_valid`` (request, with ``u_order.check_hold``)     4
+5.472 to 8.482  ``fetch`` and ``fetch_queue`` of the header rings, which
+                yield to ``header_valid`` (scheduler, with credits,
+                watermarks, ring counts)                                    12
+8.482 to 8.543  ``header_address`` select (scheduler)                       1
+8.543 to 9.242  four buffers to the macro pin, three of them hold buffers   4
+=============== =========================================================== ==============
+
+Seven hold buffers on this path add 1.55 ns. The first two sit on ``x0_sop`` itself,
+whose other loads are the X2 registers one short step away. The response header's claim
+on the table port (``table_header_read``) is now decoded at the PHY port into a register
+of its own (``x0_response_header``, commit b3cec92), which takes the first two stages
+off the path. The bench passes unchanged, because the claim still falls in the same
+cycle.
+
+4. Clock tree
+=============
+
+The tree settings and their derivation from the flop density are in
+``runs/clock_tree.rst``. At the tree stage of the release 1.0 placement the new
+settings give 1,450 tree buffers (130 buf_2, 890 buf_4, 428 buf_8, 2 buf_16) against
+1,632 buf_16, no dummy loads against 747, and a third of the tree area. Section 8 gives
+the routed figures of release 1.1.
+
+5. Clock gating
+===============
+
+Every register group that loads under an enable was put behind ``toe_clock_gate``, with
+the test enable on ``scan_en`` as before (commit d7c356a, specification section 8.1 at
+that commit). ``flow/scripts/gated_flops.py`` counts the flops behind a gate in the
+synthesized netlist, as the following table shows.
+
+========================= ============== ==============
+Figure                    260e68d        d7c356a
+========================= ============== ==============
+flops                     7,389          7,388
+flops behind a gate       2,431 (32.9%)  6,187 (83.7%)
+clock gates               34             96
+synthesized cells         49,350         43,353
+========================= ============== ==============
+
+The locked bench, coverage (99.87% and 99.34%) and both mutant draws passed on the
+gated RTL. The second draw (``--seed 2``) caught 27 of 30 over all modules, against 29
+at 260e68d, because two mutants of a held value take effect only when another event
+opens the gate (``runs/mutants.rst``, section 6).
+
+The gated RTL was placed and its tree built with the settings of section 4 (run
+``gated cts``, on the tree-stage database with placement parasitics). Each gated net
+gets a tree of its own, three to four levels of buffers behind the gate, and the
+builder delays the parent branches to match. The registers of the slow corner spread
+from 2.27 to 3.17 ns, as the following table shows.
+
+=============================================== ============= =============
+Tree settings on the gated RTL                  Insertion     Register skew
+=============================================== ============= =============
+section 4 settings                              3.016 ns      0.743 ns
+release 1.0 settings (buf_16, dummy loads)      2.753 ns      0.723 ns
+section 4 with buf_16 tree and root buffers     2.796 ns      0.720 ns
+section 4 with ``-delay_buffer_derate 0``       3.016 ns      0.743 ns
+section 4 with ``-no_insertion_delay``          3.051 ns      1.265 ns
+limit (slow corner)                             2.7 ns        0.6 ns
+=============================================== ============= =============
+
+The latest registers are the 27 flops of the RX data tracking (``u_rx_data_gate``),
+behind two delay buffers that the builder put in front of their gate, and then the
+entries of the ordering unit. Release 1.0 gained about 0.25 ns of skew between the
+tree stage and the routed block, so none of these trees could meet the limits. Release
+1.1 therefore keeps the gating of release 1.0 (pending-entry array, order lists and
+register file), together with the response-header register of section 3. The gated
+RTL stays at d7c356a for a tree that balances gated nets, which the flow does not yet
+have. The gated share and the clock power aims are listed in ``signoff/pending``.
+
+6. Density fill
+===============
+
+The kit's density rules are checked on the final GDS. The fill and its figures are in
+``runs/density_fill.rst``. The global TopMetal2 density (TM2.c) stays at 0% because
+TopMetal2 is the chip's layer, and that item is listed in ``signoff/pending``.
+
+7. Power
+========
+
+POWER
+
+8. Release run
+==============
+
+RELEASE
