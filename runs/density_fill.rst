@@ -58,7 +58,34 @@ The fill run's own estimate of the worst window was 34.15% on Activ and 35.53% t
 4. Verdicts
 ===========
 
-LVS passed (12 of 12 items). The density deck flagged only TM2.c. The kit's extra rules flagged the added filler: on Metal2 to Metal5 986, 473, 214 and 58 markers of MxFil.a1 (width under 1.0 um) and 638, 214 and 11 of MxFil.b (space under 0.42 um) on Metal2 to Metal4, and 6 of AFil.a1 and 7 of AFil.b on Activ. The filler of that run was made of free-form pieces of the free area, whose notches and necks break these rules. The script now places rectangles on a grid instead, as a first run without the target did (Metal1 to Metal5 at 39.8 to 41.6%, worst window 35.8%), and that version has not yet been checked by the sign-off command. The main deck's back-end tables were still running when this record was written.
+The first filler (run ``after`` above) was cut as free-form pieces of the free area.
+LVS passed (12 of 12 items) and the density deck flagged only TM2.c, but the kit's extra
+rules flagged the pieces' notches and necks: on Metal2 to Metal5 986, 473, 214 and 58
+markers of MxFil.a1 (width under 1.0 um), 638, 214 and 11 of MxFil.b (space under
+0.42 um) on Metal2 to Metal4, and 6 of AFil.a1 and 7 of AFil.b on Activ.
+
+The script now places rectangles on a grid, from 5 x 5 um down to 1 x 1 um, which keeps
+the width and space rules by construction. ``make density-fill FLOW_THREADS=3`` on the
+same GDS, then ``signoff run signoff/toe.toml --only drc -j 3`` (run ``rectangles``,
+87 minutes beside other runs) flagged only TM2.c, over the main rules, the extra rules
+and the density deck. Its densities are given in the following table.
+
+========== ============ ============
+Layer      rectangles   Rule
+========== ============ ============
+Activ      35.27%       35 to 55%
+Metal1     44.42%       35 to 60%
+Metal2     35.86%       35 to 60%
+Metal3     35.88%       35 to 60%
+Metal4     40.68%       35 to 60%
+Metal5     41.02%       35 to 60%
+TopMetal1  40.00%       25 to 70%
+TopMetal2  0.00%        25 to 70%
+========== ============ ============
+
+Activ, Metal2 and Metal3 pass with less than 0.9 points of margin, so a database with
+more free area in the core can fall under 35%. The release run gives the figures of the
+release database.
 
 5. Not checked
 ==============
