@@ -235,3 +235,24 @@ that value is taken in the next cycle. Behind the gate it is taken only when ano
 opens the gate, such as an allocation or a completion, and the runs give no such event
 in time. The gate enables are supersets of the loads, and the design was not changed to
 expose the two mutants.
+
+7. Release 1.1 RTL
+==================
+
+Release 1.1 keeps the gating of release 1.0 and adds the response-header register
+(section 3 of the release 1.1 run record). Both draws were run again on that RTL
+(9bb8ef8), with the results in the following table.
+
+=======  =============  ================  ==========================================
+Draw     All modules    Control logic     Survivors
+=======  =============  ================  ==========================================
+default  27 of 30       19 of 20          ``w_generation`` never reset,
+                                          ``u_axi_reset_sync.first_stage`` never
+                                          reset, clock of one entry gate inverted,
+                                          ``check_first`` never reset
+seed 2   29 of 30       19 of 20          ``!release_select[t]`` stuck at 1,
+                                          ``apb_psel`` stuck at 1 in ``stranded``
+=======  =============  ================  ==========================================
+
+Coverage on the same RTL is 99.9% of lines and 99.4% of branches. The survivors are
+those of sections 3 and 5. The bench is locked, so no check was added.
