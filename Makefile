@@ -11,13 +11,15 @@ THREADS ?= 8
 all: place
 
 # Function
-bench:
+# The sign-off configuration names the restricted Liberty views, so they are
+# cut first.
+bench: lib
 	signoff run $(CONFIG) --only lock,design,bench --out build/signoff/bench
 
-coverage:
+coverage: lib
 	signoff run $(CONFIG) --only coverage --out build/signoff/coverage
 
-mutants:
+mutants: lib
 	signoff run $(CONFIG) --only mutants --out build/signoff/mutants
 
 pytest:
