@@ -485,11 +485,14 @@ floorplan, placement, clock tree, routing, fill and the finished routed block, e
 round and the delivered netlists. Every stage holds none of the removed cells.
 
 The restricted views are cut from the kit's Liberty, ``sg13g2_stdcell`` revision 0.1.4.
-The timing abstracts, the SDC and every own timing figure of this datasheet were made
-with it. The sign-off command times the block with revision 0.1.3, the copy that the
-flow platform carries, whose input pin capacitances differ. The chip should time the
-block with the revision that it uses for its own cells, and the release figures of both
-revisions are given in the release run record.
+The SRAM macros are timed with the kit's own views (``sg13g2_sram``, revision 1.0.4 for
+the 1P macros and 1.0.0 for the 2P macro, corners ``slow_1p08V_125C``,
+``typ_1p20V_25C`` and ``fast_1p32V_m55C``). From release 1.1 the flow, the ECO, the
+sign-off command, the timing abstracts and every own timing figure read these same
+files, which ``make liberty-inventory`` lists by path, revision and hash for a build.
+Release 1.0 was signed off by a command that read the flow platform's copies
+(standard cells revision 0.1.3), and its figures on both revisions are given in the
+release 1.1 run record.
 
 11. Not checked and open
 ========================
