@@ -33,3 +33,7 @@ pdn_metal5 m5,2026-12-22,e5c5b23+worktree (ae502e9 netlist),global route,-0.044,
 release 7e7d083,2026-12-22,7e7d083 (clean clone beside the checkout),make signoff (command: electrical failed on one pin),0.230,0.000,0.059,0,0,942915,54552
 work e0cf0b5,2026-12-23,e0cf0b5 (work clone of 7e7d083: last ECO round again),last ECO round and sign-off (SIGNOFF PASS; own clock check failed),0.230,0.000,0.060,0,0,942916,54552
 release 795128f,2026-12-23,795128f (clean clone beside the checkout),make signoff (SIGNOFF PASS toe: 29 passed; every own check passed; exit 0),0.230,0.000,0.060,0,0,942916,54552
+record 260e68d,2026-12-23,260e68d (release 1.0 database; signoff run --record),sign-off command only (SIGNOFF PASS toe: 29 passed; power_mw 72.52),0.230,0.000,0.060,0,0,942916,54552
+lib1,2026-12-23,2210ce6 configuration on the release 1.0 database,sign-off command only on the kit's Liberty 0.1.4 (failed drc density and record),0.032,0.000,0.023,0,TM2.c and six density rules,942916,54552
+gated cts,2026-12-23,d7c356a+b3cec92 (gated RTL),clock tree (slow insertion 3.016 ns; skew 0.743 ns),,,,,,,
+rectangles,2026-12-23,3d7374f fill on the release 1.0 GDS,signoff --only drc (TM2.c only),,,,,1,,
