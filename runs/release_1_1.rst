@@ -165,9 +165,36 @@ TopMetal2 is the chip's layer, and that item is listed in ``signoff/pending``.
 7. Power
 ========
 
-POWER
+The command's power comes from the sustained workload run (``+test=workload``).
+``signoff/toe_light.toml`` takes the activity of the ``apb`` run instead, in which
+registers are read and written while the data path is idle, and
+``signoff run signoff/toe_light.toml --only power`` gives the power of that lightly
+loaded run. The figures are given in the following table.
+
+=========================== ============================ ============================
+Figure                      release 1.0 database (lib1)  release 1.1
+=========================== ============================ ============================
+power, sustained workload   73.21 mW                     section 8
+clock part                  34.93 mW                     section 8
+power, ``apb`` run          66.82 mW                     not run
+clock part                  34.07 mW                     not run
+=========================== ============================ ============================
+
+In release 1.0 the clock part barely changes between the two runs, because only 32.9%
+of the registers sit behind a gate and the tree itself toggles every cycle.
 
 8. Release run
 ==============
 
-RELEASE
+``make signoff THREADS=12 SIGNOFF_FLAGS=--record`` was started at 15:52 UTC in a clean
+clone of 9bb8ef8 beside the project checkout, with an empty build folder (run
+``release 9bb8ef8``). Two earlier starts of this release, at 0e05cfe and 65d8a26, were
+stopped before routing: the first for the filler of section 6, the second for the
+gated tree of section 5.
+
+The following figures were read from the run while it went on. At the tree stage the
+register skew at the slow corner is 0.307 ns and the largest insertion 2.368 ns (a
+table macro clock pin), on placement parasitics. On the routed base the ECO's first
+round read a worst setup slack of +0.059 ns and a worst hold slack of -0.116 ns on the
+command's extraction, and +0.146 and +0.080 ns after its repair, before the changed
+nets were routed.
