@@ -10,13 +10,8 @@ set clock_port  clk
 set corner_name [expr {[info exists ::env(CLOCK_CORNER)] ? $::env(CLOCK_CORNER) : "slow"}]
 
 # Constraints and parasitics
-set ::clock_tree_built 1
-set list_file [open [file join $::env(TOE_PROJECT_ROOT) constraints func.list]]
-foreach sdc [split [string trim [read $list_file]] "\n"] {
-  read_sdc [file join $::env(TOE_PROJECT_ROOT) $sdc]
-}
-close $list_file
-set_propagated_clock [all_clocks]
+source [file join $::env(TOE_PROJECT_ROOT) flow scripts read_mode_sdc.tcl]
+read_mode_sdc func
 
 if {[get_scenes] ne [list $corner_name]} {
   puts "CLOCK FAIL  needs exactly corner $corner_name loaded, found: [get_scenes]"

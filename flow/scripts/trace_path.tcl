@@ -8,13 +8,8 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(REPORT_ODB)
 
-set ::clock_tree_built 1
-set list_file [open [file join $::env(TOE_PROJECT_ROOT) constraints func.list]]
-foreach sdc [split [string trim [read $list_file]] "\n"] {
-  read_sdc [file join $::env(TOE_PROJECT_ROOT) $sdc]
-}
-close $list_file
-set_propagated_clock [all_clocks]
+source [file join $::env(TOE_PROJECT_ROOT) flow scripts read_mode_sdc.tcl]
+read_mode_sdc func
 
 set spef $::env(TRACE_SPEF)
 if {![file readable $spef] || [catch {read_spef $spef} message]} {
