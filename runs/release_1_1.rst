@@ -197,4 +197,5 @@ register skew at the slow corner is 0.307 ns and the largest insertion 2.368 ns 
 table macro clock pin), on placement parasitics. On the routed base the ECO's first
 round read a worst setup slack of +0.059 ns and a worst hold slack of -0.116 ns on the
 command's extraction, and +0.146 and +0.080 ns after its repair, before the changed
-nets were routed.
+nets were routed. The second round read +0.135 and +0.034 ns on the extraction of the
+first round's database, and +0.111 and +0.080 ns after its repair.
