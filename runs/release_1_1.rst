@@ -174,8 +174,8 @@ loaded run. The figures are given in the following table.
 =========================== ============================ ============================
 Figure                      release 1.0 database (lib1)  release 1.1
 =========================== ============================ ============================
-power, sustained workload   73.21 mW                     section 8
-clock part                  34.93 mW                     section 8
+power, sustained workload   73.21 mW                     51.91 mW
+clock part                  34.93 mW                     14.00 mW
 power, ``apb`` run          66.82 mW                     not run
 clock part                  34.07 mW                     not run
 =========================== ============================ ============================
@@ -192,10 +192,53 @@ clone of 9bb8ef8 beside the project checkout, with an empty build folder (run
 stopped before routing: the first for the filler of section 6, the second for the
 gated tree of section 5.
 
-The following figures were read from the run while it went on. At the tree stage the
-register skew at the slow corner is 0.307 ns and the largest insertion 2.368 ns (a
-table macro clock pin), on placement parasitics. On the routed base the ECO's first
-round read a worst setup slack of +0.059 ns and a worst hold slack of -0.116 ns on the
-command's extraction, and +0.146 and +0.080 ns after its repair, before the changed
-nets were routed. The second round read +0.135 and +0.034 ns on the extraction of the
-first round's database, and +0.111 and +0.080 ns after its repair.
+The sign-off command ended with **SIGNOFF FAIL toe: 26 passed; failed: antenna, drc,
+electrical** (not applicable: frozen, rebuilt, levels, faults, record). Its failures
+are given in the following table.
+
+============ ======================================================= ==================================
+Check        Item                                                    Cause
+============ ======================================================= ==================================
+antenna      3 nets on Metal3, ratios 200.09, 331.17 and 245.95      the ECO's one ``repair_antennas``
+             against 200 (at ``eco_buffer_826664``, ``place22196``,  pass left them, and its own
+             ``hold26253``)                                          ``check_antennas`` found the same 3
+                                                                     nets without failing the round
+electrical   ``hold26251/X`` (sg13g2_buf_1) drives 346.2 fF at slow  a chain of hold buffers; the ECO
+             and 309.9 fF at typical, against 300 fF                 sizes up by the estimate, which
+                                                                     read it under the limit
+drc          AFil.g, Activ 34.72% against 35%                        the filler of section 6 leaves
+                                                                     0.28 points short on this layout
+drc          TM2.c, TopMetal2 0% against 25%                         TopMetal2 is the chip's (pending)
+============ ======================================================= ==================================
+
+The release 1.1 figures against those of release 1.0 are given in the following table.
+
+=================================== ================== ==================
+Figure                              release 795128f    release 9bb8ef8
+=================================== ================== ==================
+Liberty, standard cells             0.1.3 (platform)   0.1.4 (kit)
+setup, func, slow                   +0.230 ns          +0.082 ns
+setup, shift, slow                  +4.607 ns          +4.744 ns
+hold, fast                          +0.060 ns          +0.058 ns
+clk latency / skew (command, slow)  1.795 / 0.583 ns   1.917 / 0.370 ns
+power, sustained workload           70.19 mW           51.91 mW
+clock power                         34.40 mW           14.00 mW
+IR drop, worst rail                 0.085%             0.059%
+cells as placed                     54,552             53,486
+cell area                           942,916 um2        881,350 um2
+die area                            2,907,119 um2      2,908,056 um2
+Activ / Metal2 / Metal3 density     not checked        34.72 / 35.90 / 36.11%
+=================================== ================== ==================
+
+Release 1.0 read 72.52 mW with the bench of 260e68d, which release 1.1 uses, so the
+power falls by 20.6 mW, and the clock part by 20.4 mW. The clock gating is that of
+release 1.0, so the whole of the fall comes from the tree of section 4 and its sizes.
+The clock power aim of 20 mW is met without the gating of section 5. The register skew
+of the command (0.370 ns) is within the aim of 0.45 ns at the slow corner. The ECO's
+first round still added two clock buffers for slew, against none aimed for.
+
+The run wrote ``runs/signoff.csv``, which is committed as written. Release 1.1 is not
+signed off. The fixes are a loop of ``repair_antennas`` until ``check_antennas`` is
+clean, a capacitance repair on the extracted parasitics, and more Activ filler. None of
+them was run, because no time was left for another run. The hand-off
+views and own checks of this run were still being written when this record was made.

@@ -37,3 +37,4 @@ record 260e68d,2026-12-23,260e68d (release 1.0 database; signoff run --record),s
 lib1,2026-12-23,2210ce6 configuration on the release 1.0 database,sign-off command only on the kit's Liberty 0.1.4 (failed drc density and record),0.032,0.000,0.023,0,TM2.c and six density rules,942916,54552
 gated cts,2026-12-23,d7c356a+b3cec92 (gated RTL),clock tree (slow insertion 3.016 ns; skew 0.743 ns),,,,,,,
 rectangles,2026-12-23,3d7374f fill on the release 1.0 GDS,signoff --only drc (TM2.c only),,,,,1,,
+release 9bb8ef8,2026-12-23,9bb8ef8 (clean clone beside the checkout),make signoff (SIGNOFF FAIL toe: 26 passed; failed antenna drc electrical),0.082,0.000,0.058,0,2,881350,53486

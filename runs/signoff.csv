@@ -6,16 +6,16 @@ toe,bench_header_interval_cycles,2
 toe,bench_rx_mbytes_per_s,1096
 toe,bench_single_flow_mbytes_per_s,197
 toe,bench_tx_mbytes_per_s,1041
-toe,cell_area_um2,942916
+toe,cell_area_um2,881350
 toe,core_area_um2,2.83078e+06
-toe,die_area_um2,2.90712e+06
-toe,excepted_endpoints,14832
+toe,die_area_um2,2.90806e+06
+toe,excepted_endpoints,14874
 toe,exceptions,10
-toe,hold_slack_ns,0.059583
+toe,hold_slack_ns,0.058412
 toe,max_delays_ns,47.299
 toe,period_ns,7.299
-toe,power_mw,72.5205
-toe,setup_slack_ns,0.230162
-toe,synth_cells,49350
-toe,timed_endpoints,45549
-toe,wire_length_um,3.40433e+06
+toe,power_mw,51.9072
+toe,setup_slack_ns,0.081828
+toe,synth_cells,49408
+toe,timed_endpoints,45575
+toe,wire_length_um,3.35845e+06

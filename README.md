@@ -28,7 +28,14 @@ Release 1.1 is built from commit 9bb8ef8. It times the block with the Liberty fi
 that the flow reads (the kit's standard-cell revision 0.1.4 through the restricted
 views, and the kit's SRAM views), builds the clock tree from its loads without dummy
 loads, registers the response header's table-port claim at the PHY port, checks the
-kit's density rules and adds Activ and metal filler to the GDS. Its `make signoff` run from a clean clone is recorded in section 8 of the run record.
+kit's density rules and adds Activ and metal filler to the GDS. `make signoff THREADS=12 SIGNOFF_FLAGS=--record` in a clean clone of 9bb8ef8 beside the
+checkout ended with **SIGNOFF FAIL toe: 26 passed; failed: antenna, drc, electrical**:
+three Metal3 antenna ratios over 200 left by the ECO, one hold buffer at 346 fF against
+300 fF, Activ density 34.72% against 35%, and TopMetal2 (pending). Release 1.1 is
+therefore **not signed off**. Its other figures: setup +0.082 ns and hold +0.058 ns on
+the kit's revision, register skew 0.370 ns (command, slow), and 51.9 mW at the
+sustained workload with 14.0 mW in the clock, against 72.5 and 34.4 mW for release 1.0
+with the same bench (`runs/release_1_1.rst`, section 8).
 The gating of every enabled register group (commit d7c356a, 83.7% of the flops behind
 96 gates) passed the locked bench, coverage and both mutant bars, but its tree missed
 the insertion and skew limits at the slow corner (3.016 and 0.743 ns at the tree stage),
