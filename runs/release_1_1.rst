@@ -237,6 +237,14 @@ The clock power aim of 20 mW is met without the gating of section 5. The registe
 of the command (0.370 ns) is within the aim of 0.45 ns at the slow corner. The ECO's
 first round still added two clock buffers for slew, against none aimed for.
 
+``make liberty-inventory`` on the build of this run lists, for the flow, the ECO, the
+hand-off views and the command, only the restricted standard-cell views of
+``build/lib`` (revision 0.1.4) and the kit's SRAM views (1.0.4 for the 1P macros,
+1.0.0 for the 2P macro). The command's patched power copies of the SRAM views trace to
+the kit's files. No reader names a file of the flow platform. The inventory first took
+the block's own timing views for files read, which its script now leaves out, and it
+failed on the own clock reports, which had not yet run when it was made.
+
 The run wrote ``runs/signoff.csv``, which is committed as written. Release 1.1 is not
 signed off. The fixes are a loop of ``repair_antennas`` until ``check_antennas`` is
 clean, a capacitance repair on the extracted parasitics, and more Activ filler. None of

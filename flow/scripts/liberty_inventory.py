@@ -69,7 +69,9 @@ def main():
         for name in files:
             with open(name, errors="replace") as handle:
                 paths.update(LIB_PATH.findall(handle.read()))
-        paths = {p for p in paths if os.path.isfile(p)}
+        # The block's own timing views are written, not read
+        results = os.path.realpath(os.path.join(args.build, "flow", "results"))
+        paths = {p for p in paths if os.path.isfile(p) and not os.path.realpath(p).startswith(results + "/")}
         if not paths:
             failures.append(f"{reader}: no Liberty file is named in {pattern}")
             continue
