@@ -248,5 +248,9 @@ failed on the own clock reports, which had not yet run when it was made.
 The run wrote ``runs/signoff.csv``, which is committed as written. Release 1.1 is not
 signed off. The fixes are a loop of ``repair_antennas`` until ``check_antennas`` is
 clean, a capacitance repair on the extracted parasitics, and more Activ filler. None of
-them was run, because no time was left for another run. The hand-off
-views and own checks of this run were still being written when this record was made.
+them was run, because no time was left for another run. The run then wrote the hand-off views and ran
+every own check, and each passed: cells, hold buffers (1.72% of cell area), outline,
+clock, scan, four-state, LEF and Liberty abstracts. The own clock report reads 2.506 ns
+of largest insertion (the table macro's clock pin) and 0.367 ns of register skew at the
+slow corner, and 1.058 and 0.160 ns at the fast corner, against 2.7 and 0.6 ns. The run
+ended at 19:36 UTC (224 minutes) and ``make`` exited 2, because the command failed.

@@ -31,7 +31,7 @@ loads, registers the response header's table-port claim at the PHY port, checks 
 kit's density rules and adds Activ and metal filler to the GDS. `make signoff THREADS=12 SIGNOFF_FLAGS=--record` in a clean clone of 9bb8ef8 beside the
 checkout ended with **SIGNOFF FAIL toe: 26 passed; failed: antenna, drc, electrical**:
 three Metal3 antenna ratios over 200 left by the ECO, one hold buffer at 346 fF against
-300 fF, Activ density 34.72% against 35%, and TopMetal2 (pending). Release 1.1 is
+300 fF, Activ density 34.72% against 35%, and TopMetal2 (pending). Every own check passed, and `make` exited 2 on the command's verdict. Release 1.1 is
 therefore **not signed off**. Its other figures: setup +0.082 ns and hold +0.058 ns on
 the kit's revision, register skew 0.370 ns (command, slow), and 51.9 mW at the
 sustained workload with 14.0 mW in the clock, against 72.5 and 34.4 mW for release 1.0
