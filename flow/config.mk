@@ -178,3 +178,13 @@ export ECO_MACRO_SLEW         = 0.45
 # once the changed nets were extracted.
 export ECO_DESIGN_MARGIN      = 20
 export ECO_HOLD_MARGIN        = 0.08
+
+# After the last hold repair, capacitance is repaired once more to 30%
+# inside the limit: a hold buffer that the estimate left under the 20%
+# margin read 346 fF against 300 fF once extracted.
+export ECO_FINAL_CAP_MARGIN   = 30
+
+# Antenna repair passes, each followed by a detailed route, until
+# check_antennas finds no net; a round that needs more stops.
+export ECO_ANTENNA_ROUNDS     = 5
+export ECO_ANTENNA_MARGIN     = 10

@@ -206,6 +206,14 @@ repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 repair_design {*}$design_margins -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 
+# The last hold repair strings new buffers on estimated nets, and in the
+# release 1.1 run one of them (a sg13g2_buf_1) read 346 fF once extracted
+# against its limit of 300 fF. Capacitance is therefore repaired once more
+# after it, to a wider margin, so that an estimate 30% low still stays
+# inside the limit. Hold repair aims 0.08 ns above zero, and a driver sized
+# up here gives back less than that.
+repair_design -slew_margin $::env(ECO_DESIGN_MARGIN) -cap_margin $::env(ECO_FINAL_CAP_MARGIN) -verbose
+
 # A driver still over its capacitance limit is sized up one step. The last
 # hold repair left a hold buffer at 301 fF against 300, which repair_design
 # counted but did not mend.
@@ -276,16 +284,38 @@ puts "eco: $added cells added, [dict size $changed_nets] nets changed, $destroye
 
 # Routing of the changed nets
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
-  -output_maze $::env(RESULTS_DIR)/eco_maze.log -droute_end_iter 64 -verbose 1
-if {[repair_antennas]} {
+proc toe_detailed_route {} {
   detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
     -output_maze $::env(RESULTS_DIR)/eco_maze.log -droute_end_iter 64 -verbose 1
 }
-check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+toe_detailed_route
+
+# Antennas
+# Diodes and the routes to them are repaired until check_antennas finds no
+# net, as the stock flow does after its detailed route. In the release 1.1
+# run one pass of repair_antennas left three Metal3 nets over the ratio,
+# which check_antennas reported and the sign-off command failed. A round
+# that still finds a net after ECO_ANTENNA_ROUNDS passes stops here.
+set antenna_round 0
+while {[set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log]]} {
+  if {$antenna_round >= $::env(ECO_ANTENNA_ROUNDS)} {
+    error "eco: $antenna_nets antenna nets left after $antenna_round repair passes"
+  }
+  incr antenna_round
+  puts "eco: antenna repair pass $antenna_round for $antenna_nets nets"
+  repair_antennas -ratio_margin $::env(ECO_ANTENNA_MARGIN)
+  toe_detailed_route
+}
+puts "eco: no antenna nets after $antenna_round repair passes"
 
 # Fill and supplies
+# In the last round, filler cells away from the logic become decap cells,
+# which carry more Activ (decaps.tcl).
 filler_placement $::env(FILL_CELLS)
+if {[info exists ::env(ECO_DENSITY_FILL)] && $::env(ECO_DENSITY_FILL)} {
+  source $::env(FLOW_SCRIPTS)/decaps.tcl
+  puts "eco: [toe_place_decaps] filler cells replaced by decap cells"
+}
 global_connect
 check_placement -verbose
 
