@@ -238,6 +238,45 @@ foreach iterm $sink_pins {
 }
 puts "flops per tile      [spread [dict values $tiles]] over [dict size $tiles] tiles"
 
+# Clock wire length by layer
+# Every net marked CLOCK (the clk and pclk trees), from the detailed routes of
+# a routed database; a placed database has none, so it is left out there.
+if {$parasitics ne "placement"} {
+  set clock_nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK"} { lappend clock_nets [$net getName] }
+  }
+  set wire_file $::env(REPORTS_DIR)/clock_wire_[file rootname $::env(REPORT_ODB)].txt
+  report_wire_length -net $clock_nets -detailed_route -verbose -file $wire_file
+  set stream [open $wire_file]
+  set header [split [string trim [gets $stream]]]
+  set totals [dict create]
+  set routed 0
+  while {[gets $stream line] >= 0} {
+    set fields [split [string trim $line]]
+    if {[lindex $fields 0] ne "drt:"} continue
+    incr routed
+    foreach name [lrange $header 2 end] value [lrange $fields 2 end] {
+      if {![string match *_wl $name] || $name eq "total_wl"} continue
+      set layer [string range $name 0 end-3]
+      if {![dict exists $totals $layer]} { dict set totals $layer 0.0 }
+      dict set totals $layer [expr {[dict get $totals $layer] + $value}]
+    }
+  }
+  close $stream
+  if {$routed != [llength $clock_nets]} {
+    puts "CLOCK FAIL  wire length read for $routed of [llength $clock_nets] clock nets"
+    exit 1
+  }
+  set line "clock wire um        "
+  set sum 0.0
+  dict for {layer length} $totals {
+    append line [format " %s %.0f" $layer $length]
+    set sum [expr {$sum + $length}]
+  }
+  puts [format "%s, total %.0f over %d nets" $line $sum $routed]
+}
+
 # Power by group
 # Activities are the tool defaults (inputs 0.1), not a workload.
 report_power -corner $corner_name
