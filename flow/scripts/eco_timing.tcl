@@ -206,13 +206,16 @@ repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 repair_design {*}$design_margins -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 
-# The last hold repair strings new buffers on estimated nets, and in the
-# release 1.1 run one of them (a sg13g2_buf_1) read 346 fF once extracted
-# against its limit of 300 fF. Capacitance is therefore repaired once more
-# after it, to a wider margin, so that an estimate 30% low still stays
-# inside the limit. Hold repair aims 0.08 ns above zero, and a driver sized
-# up here gives back less than that.
+# Hold buffers go on estimated nets, and in the release run at 9bb8ef8 one of
+# them (a sg13g2_buf_1) read 346 fF once extracted against its limit of
+# 300 fF. Capacitance is therefore repaired once more to a wider margin. That
+# repair took 8 ps of hold from an SRAM data input in the run at 146a960, so hold
+# is repaired after it with sg13g2_buf_1 left out, since every larger buffer
+# is allowed 600 fF.
 repair_design -slew_margin $::env(ECO_DESIGN_MARGIN) -cap_margin $::env(ECO_FINAL_CAP_MARGIN) -verbose
+set_dont_use sg13g2_buf_1
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+unset_dont_use sg13g2_buf_1
 
 # A driver still over its capacitance limit is sized up one step. The last
 # hold repair left a hold buffer at 301 fF against 300, which repair_design
