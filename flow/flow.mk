@@ -57,6 +57,28 @@ finish: route
 	$(ORFS) finish
 
 # =============================================================================
+# Clock gates cloned on the placed database
+# =============================================================================
+# The base placement is copied into a variant of its own, where every clock
+# gate is split into clones of at most CLONE_GROUP_SIZE sinks within
+# CLONE_GROUP_SPAN um (box width plus height), so that do-cts can then run
+# there.
+CLONE_VARIANT    ?= clone
+CLONE_RESULTS     = $(FLOW_WORK)/results/ihp-sg13g2/toe/$(CLONE_VARIANT)
+CLONE_GROUP_SIZE ?= 8
+CLONE_GROUP_SPAN ?= 150
+
+.PHONY: clone-gates
+
+clone-gates:
+	mkdir -p $(CLONE_RESULTS)
+	cp $(FLOW_RESULTS)/3_place.odb $(CLONE_RESULTS)/3_place_uncloned.odb
+	cp $(FLOW_RESULTS)/3_place.sdc $(CLONE_RESULTS)/3_place.sdc
+	$(call ORFS_VARIANT,$(CLONE_VARIANT)) run RUN_SCRIPT=$(abspath flow/scripts/clone_clock_gates.tcl) \
+	  RUN_LOG_NAME_STEM=3_6_clone_gates CLONE_SOURCE_ODB=3_place_uncloned.odb \
+	  CLONE_GROUP_SIZE=$(CLONE_GROUP_SIZE) CLONE_GROUP_SPAN=$(CLONE_GROUP_SPAN) CLONE_GATE_CELLS=sg13g2_slgcp_1
+
+# =============================================================================
 # Timing ECO on the routed database
 # =============================================================================
 # Two rounds. In each, the sign-off command extracts the routed block of the

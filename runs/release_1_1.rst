@@ -155,6 +155,34 @@ register file), together with the response-header register of section 3. The gat
 RTL stays at d7c356a for a tree that balances gated nets, which the flow does not yet
 have. The gated share and the clock power aims are listed in ``signoff/pending``.
 
+A fifth trial split every gate into clones of at most eight flops that lie close
+together (``make clone-gates``, ``flow/scripts/clone_clock_gates.tcl``), on the placement
+of the gated RTL at b3cec92 with the flow of f0a8f0c, before the tree stage, so that no
+gated net needs a deep tree of its own (runs ``gated``, ``clone`` and ``clone_s150``, at
+three threads). The figures at the slow corner on the tree stage, with placement
+parasitics and the tool's default activities, are given in the following table.
+
+=============================== ============ ============ =====================
+Figure                          gated        clone        clone_s150 (150 um)
+=============================== ============ ============ =====================
+clock gates                     96           813          1,006
+insertion, slow                 3.016 ns     2.696 ns     2.697 ns
+register skew, slow             0.743 ns     0.433 ns     0.451 ns
+register skew, typical / fast   0.481/0.274  0.271/0.191  0.260/0.145 ns
+tree buffers                    1,998        3,058        3,678
+tree area with the gates        35,308 um2   71,422 um2   86,338 um2
+clock power, typical            16.14 mW     26.04 mW     29.90 mW
+hold buffers after the tree     898          1,130        1,361
+=============================== ============ ============ =====================
+
+The clones bring the tree inside both limits, but with 3 ps of insertion to spare on
+the tree stage, where release 1.0 later gained about 0.25 ns of skew, and with 1.6 to
+1.9 times the clock power of the gated tree. Each clone still gets a small tree of a
+root and two leaves, because sg13g2_slgcp_1 cannot drive eight flops within the sink
+slew (5,361 sinks over 0.15 ns when the gates were made leaves). Enable timing of the
+moved gates on a routed block was not checked. Cloning therefore does not bring the
+clock power under that of the release 1.1 tree, and it was not taken into the release.
+
 6. Density fill
 ===============
 
