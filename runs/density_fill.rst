@@ -87,7 +87,21 @@ Activ, Metal2 and Metal3 pass with less than 0.9 points of margin, so a database
 more free area in the core can fall under 35%. The release run gives the figures of the
 release database.
 
-5. Not checked
+5. Decap cells
+==============
+
+On the release 1.1 layout at 9bb8ef8 the same filler left Activ at 34.72%, because that
+layout has fewer logic cells, and the filler rectangles fit only outside every cell box.
+The filler cells themselves carry 37% Activ (sg13g2_fill_8) and the decap cells 50%
+(sg13g2_decap_8), so the last ECO round now turns a filler cell into a decap cell
+wherever both of its neighbours in the row are filler or decap cells
+(``flow/scripts/decaps.tcl``). No decap cell then abuts a logic cell, whose routed pins
+could come within the Metal1 spacing of the decap cell's fingers. In the run at 146a960
+the round placed 51,811 decap cells, the GDS filler added 37,163 um2 of Activ, and the
+command's density deck read 37.27% Activ and flagged only TM2.c. Its main and extra
+rules found no marker (``runs/release_1_1.rst``, section 9).
+
+6. Not checked
 ==============
 
 The filler added to the GDS is not in the database. The sign-off command's extraction, the timing checks and the hand-off SPEF and Liberty views therefore leave out its coupling. On Metal1 to Metal5 it lies 0.42 um from signal wires, closer than the 1.0 um of the database's fill, so the block's real wire capacitance is somewhat higher than the one timed. This was not measured.

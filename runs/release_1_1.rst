@@ -282,3 +282,59 @@ clock, scan, four-state, LEF and Liberty abstracts. The own clock report reads 2
 of largest insertion (the table macro's clock pin) and 0.367 ns of register skew at the
 slow corner, and 1.058 and 0.160 ns at the fast corner, against 2.7 and 0.6 ns. The run
 ended at 19:36 UTC (224 minutes) and ``make`` exited 2, because the command failed.
+
+9. Fixes after the release run at 9bb8ef8
+=========================================
+
+The three failures of section 8 were mended in the ECO and in the last round's fill.
+
+* Antennas. ``repair_antennas`` and a detailed route now repeat until
+  ``check_antennas`` finds no net, and the round stops with an error after five passes.
+* Capacitance. After the last hold repair, ``repair_design`` runs once more with a
+  capacitance margin of 30% (``ECO_FINAL_CAP_MARGIN``), since the estimate of a hold
+  buffer's net had read up to 15% low.
+* Activ. Filler cells whose neighbours in the row are filler or decap cells become
+  decap cells (``flow/scripts/decaps.tcl``), sg13g2_fill_4 as sg13g2_decap_4 and
+  sg13g2_fill_8 as sg13g2_fill_1 with sg13g2_decap_8. The decap cells carry 50% Activ
+  against 37% in sg13g2_fill_8. Their Metal1 fingers come within 0.13 um of their edges,
+  so none is placed beside a logic cell, whose routed pins could then break M1.b. On the
+  stock gcd design of the flow, placed and routed on the kit, the swap passed
+  ``check_placement`` and the kit's main deck found no marker.
+
+``make signoff THREADS=12 SIGNOFF_FLAGS=--record`` in a clean clone of 146a960 (run
+``release 146a960``, 21:12 to 23:17 UTC) ended with **SIGNOFF FAIL toe: 27 passed;
+failed: slack; open: drc**. Antenna, electrical and the density deck passed. The one
+open drc item is TM2.c, now held by a pending row whose reason starts with ``tool:``,
+because the command applies the kit's TopMetal2 minimum to a block whose limits leave
+TopMetal2 to the chip. The outline check (no TopMetal2 shape in the final database) and
+the LEF check (no TopMetal2 pin or obstruction in the abstract) stand in for it. The
+densities of that run are given in the following table.
+
+========== ============ ============
+Layer      146a960      Rule
+========== ============ ============
+Activ      37.27%       35 to 55%
+GatPoly    22.60%       at least 15%
+Metal1     40.78%       35 to 60%
+Metal2     35.88%       35 to 60%
+Metal3     36.15%       35 to 60%
+Metal4     40.67%       35 to 60%
+Metal5     40.98%       35 to 60%
+TopMetal1  39.99%       25 to 70%
+TopMetal2  0.00%        25 to 70%
+========== ============ ============
+
+The ECO placed 51,811 decap cells in place of filler cells. The slack check failed on
+one endpoint, hold at the fast corner in both modes::
+
+    fail hold/func/fast_1p32V_m40C: -0.007072 ns (at least 0), u_response.rx_carry[14]$_DFFE_PN0P_/Q
+         to u_response.u_rbuf0.u_macro/A_DIN[6]; 1 of 15322 endpoints miss
+
+The ECO's own report had shown it (worst hold -0.008 ns after repair, against +0.009 ns
+before). The wide-margin capacitance repair, which came after the last hold repair,
+sped up the path through ``place22212`` and the slew buffer at the SRAM pin. Hold is now
+repaired once more after it, with sg13g2_buf_1 left out so that the new hold buffers are
+allowed 600 fF. Repeating that last ECO round on a copy of the run's build, with the
+run's extraction of the first round (run ``eco test``), gave a worst hold of +0.080 ns in
+the ECO's view, and ``signoff run --only slack,electrical,antenna`` passed all three, with setup
++0.132 ns and hold +0.062 ns. That round ran at four threads, the release run at twelve.

@@ -38,3 +38,6 @@ lib1,2026-12-23,2210ce6 configuration on the release 1.0 database,sign-off comma
 gated cts,2026-12-23,d7c356a+b3cec92 (gated RTL),clock tree (slow insertion 3.016 ns; skew 0.743 ns),,,,,,,
 rectangles,2026-12-23,3d7374f fill on the release 1.0 GDS,signoff --only drc (TM2.c only),,,,,1,,
 release 9bb8ef8,2026-12-23,9bb8ef8 (clean clone beside the checkout),make signoff (SIGNOFF FAIL toe: 26 passed; failed antenna drc electrical),0.082,0.000,0.058,0,2,881350,53486
+release 146a960,2026-12-23,146a960 (clean clone beside the checkout),make signoff (SIGNOFF FAIL toe: 27 passed; failed slack; open drc TM2.c),0.131,0.000,-0.007,0,1,881729,53505
+eco test,2026-12-23,9fb8845 last ECO round on a copy of the 146a960 build,signoff --only slack electrical antenna (all pass),0.132,0.000,0.062,,,,
+gate clone,2026-12-23,f0a8f0c flow with b3cec92 RTL (clone_s150),clock tree (slow insertion 2.697 ns; skew 0.451 ns; 1006 gates),,,,,,,

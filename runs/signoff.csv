@@ -6,16 +6,16 @@ toe,bench_header_interval_cycles,2
 toe,bench_rx_mbytes_per_s,1096
 toe,bench_single_flow_mbytes_per_s,197
 toe,bench_tx_mbytes_per_s,1041
-toe,cell_area_um2,881350
+toe,cell_area_um2,881778
 toe,core_area_um2,2.83078e+06
 toe,die_area_um2,2.90806e+06
-toe,excepted_endpoints,14874
+toe,excepted_endpoints,14876
 toe,exceptions,10
-toe,hold_slack_ns,0.058412
+toe,hold_slack_ns,0.055961
 toe,max_delays_ns,47.299
 toe,period_ns,7.299
-toe,power_mw,51.9072
-toe,setup_slack_ns,0.081828
+toe,power_mw,51.9372
+toe,setup_slack_ns,0.113682
 toe,synth_cells,49408
-toe,timed_endpoints,45575
-toe,wire_length_um,3.35845e+06
+toe,timed_endpoints,45576
+toe,wire_length_um,3.35706e+06

@@ -244,7 +244,9 @@ puts "flops per tile      [spread [dict values $tiles]] over [dict size $tiles] 
 if {$parasitics ne "placement"} {
   set clock_nets {}
   foreach net [$block getNets] {
-    if {[$net getSigType] eq "CLOCK"} { lappend clock_nets [$net getName] }
+    # The report looks names up as patterns, which must not carry the
+    # database's escapes
+    if {[$net getSigType] eq "CLOCK"} { lappend clock_nets [string map {\\ {}} [$net getName]] }
   }
   set wire_file $::env(REPORTS_DIR)/clock_wire_[file rootname $::env(REPORT_ODB)].txt
   report_wire_length -net $clock_nets -detailed_route -verbose -file $wire_file

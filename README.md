@@ -24,23 +24,28 @@ commit and is the block that is signed off. At 260e68d the command was run again
 receive lines (`runs/release_1_1.rst`, section 1). A commit that moves a recorded
 figure is followed by a run that records it.
 
-Release 1.1 is built from commit 9bb8ef8. It times the block with the Liberty files
-that the flow reads (the kit's standard-cell revision 0.1.4 through the restricted
-views, and the kit's SRAM views), builds the clock tree from its loads without dummy
-loads, registers the response header's table-port claim at the PHY port, checks the
-kit's density rules and adds Activ and metal filler to the GDS. `make signoff THREADS=12 SIGNOFF_FLAGS=--record` in a clean clone of 9bb8ef8 beside the
-checkout ended with **SIGNOFF FAIL toe: 26 passed; failed: antenna, drc, electrical**:
-three Metal3 antenna ratios over 200 left by the ECO, one hold buffer at 346 fF against
-300 fF, Activ density 34.72% against 35%, and TopMetal2 (pending). Every own check passed, and `make` exited 2 on the command's verdict. Release 1.1 is
-therefore **not signed off**. Its other figures: setup +0.082 ns and hold +0.058 ns on
-the kit's revision, register skew 0.370 ns (command, slow), and 51.9 mW at the
-sustained workload with 14.0 mW in the clock, against 72.5 and 34.4 mW for release 1.0
-with the same bench (`runs/release_1_1.rst`, section 8).
+Release 1.1 is commit 9fb8845. It times the block with the Liberty files that the flow
+reads (the kit's standard-cell revision 0.1.4 through the restricted views, and the
+kit's SRAM views), builds the clock tree from its loads without dummy loads, registers
+the response header's table-port claim at the PHY port, checks the kit's density rules,
+places decap cells in place of filler cells away from the logic, and adds Activ and
+metal filler to the GDS. `make signoff THREADS=12 SIGNOFF_FLAGS=--record` in a clean
+clone of 9fb8845 beside the checkout (22:42 to 00:43 UTC, 121 minutes) ended with
+**SIGNOFF OPEN toe: 28 passed; open: drc** (not applicable: frozen, rebuilt, levels,
+faults, record). The one open item is the kit's global TopMetal2 density (TM2.c), which
+the command applies to the block although its limits leave TopMetal2 to the chip. It is
+held by a `tool:` row in `signoff/pending`, and the outline and LEF checks, which find
+nothing on TopMetal2, stand in for it. Every own check passed and `make` exited 0.
+Release 1.1 is therefore **not signed off** by the command's verdict, and release 1.0
+stays the signed-off block. Against release 1.0 with the same bench it reads 51.9 mW at
+the sustained workload with 14.0 mW in the clock, against 72.5 and 34.4 mW, and register
+skew 0.365 ns at the slow corner (`runs/release_1_1.rst`, sections 8 to 10). Two earlier
+release runs, at 9bb8ef8 and 146a960, failed on ECO faults that 9fb8845 mends.
 The gating of every enabled register group (commit d7c356a, 83.7% of the flops behind
 96 gates) passed the locked bench, coverage and both mutant bars, but its tree missed
-the insertion and skew limits at the slow corner (3.016 and 0.743 ns at the tree stage),
-so release 1.1 keeps the gating of release 1.0. The run record is
-`runs/release_1_1.rst`.
+the insertion and skew limits at the slow corner, and cloning its gates met them only
+by raising the clock power, so release 1.1 keeps the gating of release 1.0
+(`runs/release_1_1.rst`, section 5).
 
 RTL freeze: commit b2cf451. After it the register read was registered in two stages
 (commits 916ed85 and df64c6c), with the reason from the sign-off report in each commit
@@ -61,36 +66,39 @@ chip team's datasheet of the block.
 
 ## Targets and results
 
-"release 795128f" is `make signoff THREADS=8 SIGNOFF_FLAGS=--record` in a fresh clone
-of 795128f beside the project checkout, with an empty `build/` (234 minutes, beside other runs on the machine).
-Timing is the sign-off command's, with its extracted parasitics and 5% OCV. The run
-record is `runs/make_signoff.rst`, section 8.
+"release 9fb8845" is `make signoff THREADS=12 SIGNOFF_FLAGS=--record` in a fresh clone
+of 9fb8845 beside the project checkout, with an empty `build/`, and "release 795128f"
+the same at 795128f with `THREADS=8`. Timing is the sign-off command's, with its
+extracted parasitics and 5% OCV. Release 1.0 read the flow platform's Liberty files
+(revision 0.1.3), and release 1.1 reads the kit's (0.1.4). The run records are
+`runs/release_1_1.rst`, section 10, and `runs/make_signoff.rst`, section 8.
 
-| Target                                   | Limit              | Measured                 | Run |
-|------------------------------------------|--------------------|--------------------------|-----|
-| TX / RX throughput, sustained workload   | at least 1000 MB/s | 1041 / 1096 MB/s         | release 795128f, bench `workload` |
-| Header interval                          | at most 2.0 cycles | 2.00                     | release 795128f, bench `workload` |
-| First R beat after a response header     | at most 7 cycles   | 7                        | release 795128f, bench `model_cases` |
-| APB wait states (interface datasheet 2.4)| 5 to 6             | 5 in every access        | release 795128f, bench, every run |
-| Setup, every mode, slow corner           | 0 ns or better     | +0.230 ns (func)         | release 795128f |
-| Setup of the routed base, before the ECO | aim -0.15 ns or better | +0.273 ns            | release 795128f, command's extraction of the base |
-| Hold, every mode and corner              | 0 ns or better     | +0.060 ns (fast)         | release 795128f |
-| Slew, capacitance, fanout, port buffers  | within limits      | pass                     | release 795128f |
-| Clock insertion / register skew, slow    | at most 2.7 / 0.6 ns | 2.348 / 0.591 ns (command: 0.583) | release 795128f, `final-clock` |
-| Hold buffers                             | under 8% of cell area | 2.00%                 | release 795128f, `final-hold-buffers` |
-| Outline / utilization at floorplan       | 3:2 / 52%          | 1.5035 / 52.65%          | release 795128f, `final-outline` |
-| Die area (goal)                          | at most 2,925,000 um2 | 2,907,119 um2         | release 795128f |
-| Excluded cells, synthesis to final       | 0                  | 0 at every stage and round | release 795128f, `final-cells` |
-| Scan shift through the eight chains      | no wrong bit       | pass, 3019 bits          | release 795128f, `final-scan` |
-| Four-state reset simulation              | no unknown control output | pass              | release 795128f, `final-fourstate` |
-| Static IR drop, VDD / VSS                | at most 2% per rail | 0.085% / 0.078%         | release 795128f |
-| DRC / LVS                                | clean              | clean / clean            | release 795128f |
-| LEF abstract against the database        | exact              | pass                     | release 795128f, `final-lef` |
-| Liberty abstracts against flat timing    | 20 ps per port group | within 8 ps at slow, typ, fast | release 795128f, `final-abstract` |
-| Cells as placed                          | about 55,000 (corrected plan; first estimate about 31,000) | 54,552 | release 795128f |
-| Line and branch coverage                 | at least 90%       | 99.9% / 99.4%            | release 795128f |
-| Mutants, all / control                   | locked bars        | 90% / 95%                | release 795128f |
-| Power, sustained workload                | none               | 70.2 mW (34.4 mW clock)  | release 795128f |
+| Target                                   | Limit              | Release 1.1 (9fb8845)    | Release 1.0 (795128f) | Run of 1.1 |
+|------------------------------------------|--------------------|--------------------------|-----------------------|-----|
+| TX / RX throughput, sustained workload   | at least 1000 MB/s | 1041 / 1096 MB/s         | 1041 / 1096 MB/s      | bench `workload` |
+| Header interval                          | at most 2.0 cycles | 2.00                     | 2.00                  | bench `workload` |
+| First R beat after a response header     | at most 7 cycles   | 7                        | 7                     | bench `model_cases` |
+| APB wait states (interface datasheet 2.4)| 5 to 6             | 5 in every access        | 5 in every access     | bench, every run |
+| Setup, every mode, slow corner           | 0 ns or better     | +0.114 ns (func)         | +0.230 ns (func)      | command |
+| Hold, every mode and corner              | 0 ns or better     | +0.056 ns (fast)         | +0.060 ns (fast)      | command |
+| Slew, capacitance, fanout, port buffers  | within limits      | pass                     | pass                  | command |
+| Clock insertion / register skew, slow    | at most 2.7 / 0.6 ns | 2.487 / 0.361 ns (command: 0.365) | 2.348 / 0.591 ns | `final-clock` |
+| Hold buffers                             | under 8% of cell area | 1.74%                 | 2.00%                 | `final-hold-buffers` |
+| Outline / utilization at floorplan       | 3:2 / 52%          | 1.5035 / 52.67%          | 1.5035 / 52.65%       | `final-outline` |
+| Die area (goal)                          | at most 2,925,000 um2 | 2,908,056 um2         | 2,907,119 um2         | command |
+| Excluded cells, synthesis to final       | 0                  | 0 at every stage and round | 0                   | `final-cells` |
+| Scan shift through the eight chains      | no wrong bit       | pass, 3018 bits          | pass, 3019 bits       | `final-scan` |
+| Four-state reset simulation              | no unknown control output | pass              | pass                  | `final-fourstate` |
+| Static IR drop, VDD / VSS                | at most 2% per rail | 0.105% / 0.054%         | 0.085% / 0.078%       | command |
+| DRC / LVS                                | clean              | TM2.c open (tool row) / clean | clean / clean    | command |
+| Density, Activ and Metal1 to Metal5      | kit's rules        | pass (Activ 37.26%)      | not checked           | command |
+| LEF abstract against the database        | exact              | pass                     | pass                  | `final-lef` |
+| Liberty abstracts against flat timing    | 20 ps per port group | within 7 ps at slow, typ, fast | within 8 ps   | `final-abstract` |
+| Cells as placed                          | about 55,000 (corrected plan; first estimate about 31,000) | 53,502 | 54,552 | command |
+| Line and branch coverage                 | at least 90%       | 99.9% / 99.4%            | 99.9% / 99.4%         | command |
+| Mutants, all / control                   | locked bars        | 90% / 95%                | 90% / 95%             | command |
+| Power, sustained workload                | none (clock aim 20 mW) | 51.9 mW (14.0 mW clock) | 70.2 mW (34.4 mW clock); 72.5 mW with the bench of 260e68d | command |
+| Registers behind a clock gate            | aim 75%            | 2,431, 33.2% (pending)   | 2,431                 | `clock-stats` |
 
 ## Test command
 
@@ -140,16 +148,25 @@ Debian's packages) for `make model`.
 
 ## Status
 
-Open in `signoff/pending`: the cell count against the first estimate (54,552 at
-release 1.0 against about 31,000, with `PENDING_ENTRIES` at its lowest value; the plan
-is corrected to about 55,000 cells in the specification, section 12.1), and the kit's
-global TopMetal2 density (TM2.c, 0% against 25%), since TopMetal2 is the chip's layer
-and the block's LEF leaves it free. The added GDS filler is not in the database, so the
-command's extraction and the timing views leave out its coupling
-(`runs/density_fill.rst`). The clock gating of every enabled register group waits for a
-tree that balances gated nets (`runs/release_1_1.rst`, section 5). The second mutant
-draw (`--seed 2`) catches 29 of 30 on the release 1.1 RTL (`runs/mutants.rst`,
-section 7). The run records are `runs/release_1_1.rst`, `runs/clock_tree.rst`,
-`runs/density_fill.rst`, `runs/make_signoff.rst`, `runs/rc_correlation.rst`,
-`runs/pdn_metal5.rst` and `runs/size_and_buffers.rst`; `runs/runs.csv` is the table of
-runs.
+Open in `signoff/pending`:
+- the cell count against the first estimate (53,502 in release 1.1 against about
+  31,000, with `PENDING_ENTRIES` at its lowest value; the plan is corrected to about
+  55,000 cells in the specification, section 12.1),
+- the kit's global TopMetal2 density (TM2.c, 0% against 25%). This is a `tool:` row:
+  the sign-off command applies the rule to a block whose limits and requirements leave
+  TopMetal2 to the chip, so no block within its limits can pass it. The own outline
+  check (no TopMetal2 shape in the final database) and LEF check (no TopMetal2 pin or
+  obstruction) stand in for it. With this row the best verdict is SIGNOFF OPEN, and
+  `make signoff` exits 0 on an OPEN verdict only when every open item stands under a
+  `tool:` row,
+- the share of registers behind a clock gate (33.2% against the aim of 75%), whose
+  gated RTL missed the tree limits, or met them with cloned gates at a higher clock
+  power (`runs/release_1_1.rst`, section 5).
+
+The added GDS filler is not in the database, so the command's extraction and the
+timing views leave out its coupling (`runs/density_fill.rst`). The ECO's first round
+still adds two clock buffers for slew. The second mutant draw (`--seed 2`) catches 29
+of 30 on the release 1.1 RTL (`runs/mutants.rst`, section 7). The run records are
+`runs/release_1_1.rst`, `runs/clock_tree.rst`, `runs/density_fill.rst`,
+`runs/make_signoff.rst`, `runs/rc_correlation.rst`, `runs/pdn_metal5.rst` and
+`runs/size_and_buffers.rst`, and `runs/runs.csv` is the table of runs.
