@@ -9,14 +9,16 @@ Stawell-TOE integration datasheet
 1. Overview
 ===========
 
-The block ``toe`` is handed to chip integration as release 1.0, a flat hard block in
+The block ``toe`` is handed to chip integration as release 1.1, a flat hard block in
 IHP SG13G2 closed at 137 MHz. Every view is written from the final database of the
 signed-off run, that of the second timing ECO round. The chip places the block as a
 macro, joins its supply from TopMetal2, drives its ports within the budgets of section 7
 and times it with the abstracts or with the netlist and its parasitics.
 
-Figures are measured on the release database, that of ``make signoff`` at 795128f,
-unless a section names another run. Ports and registers are described in the Stawell-TOE interface
+Figures are measured on the release database, that of ``make signoff`` at 9fb8845,
+unless a section names another run. The sign-off command ended that run with SIGNOFF
+OPEN, whose one open item is the kit's TopMetal2 density rule (section 11), so release
+1.0 (795128f) remains the block that the command signed off. Ports and registers are described in the Stawell-TOE interface
 datasheet, and the design in the Stawell-TOE specification.
 
 2. Views
@@ -242,17 +244,17 @@ may pass on TopMetal1 over the block.
 
 The specification allows a static drop of at most 2% on VDD and on VSS. The sign-off
 command measures the block's own drop with ideal supplies on its TopMetal1 pins, under
-the power of the sustained workload (70.2 mW). Table 4-2 gives the figures of release
-1.0 (``make signoff`` at 795128f). The chip's own drop from its supply to the block's
+the power of the sustained workload (51.9 mW). Table 4-2 gives the figures of release
+1.1 (``make signoff`` at 9fb8845). The chip's own drop from its supply to the block's
 pins comes on top and must stay within the rest of the 2%, about 1.9%.
 
 =======================================  ===================  ===================
 Item                                     VDD                  VSS
 =======================================  ===================  ===================
 Limit of the specification               2% (24 mV)           2% (24 mV)
-Measured static drop inside the block    0.085% (1.02 mV)     0.078% (0.93 mV)
-Worst point                              a clock dummy load,  a clock buffer,
-                                         (563.5, 558.9) um    (720.7, 630.9) um
+Measured static drop inside the block    0.105% (1.26 mV)     0.054% (0.65 mV)
+Worst point                              a hold buffer,       a clock buffer,
+                                         (824.6, 801.2) um    (1262.8, 782.2) um
 =======================================  ===================  ===================
 
 5. Clocks
@@ -270,18 +272,18 @@ view's clock tree path. With a buffer of the stated strength that sum is the fla
 insertion. A different buffer changes it by the difference between its delay into the
 lumped pin capacitance and into the pin's 0.0755 pF of wire up to the first clock buffer,
 which is not known from the views. Table 5-1 gives the insertion and the register skew of
-``clk`` in release 1.0 (``make signoff`` at 795128f), from the own clock report on the
-command's SPEF of each corner, without derating and behind the ``sg13g2_buf_8`` of the
-constraints. The minimum is the earliest register, the maximum the latest clock pin,
-macros included (the table macro's ``A_CLK`` at slow and typical), and the skew is taken
-over registers alone.
+``clk`` in release 1.1 (``make signoff`` at 9fb8845), from the abstract check and the
+own clock report on the command's SPEF of each corner, without derating and behind the
+``sg13g2_buf_8`` of the constraints. The minimum is the earliest clock pin, the maximum
+the latest (the table macro's ``A_CLK`` at every corner), and the skew is taken over
+registers alone.
 
 ======  ===================  ==================  ===============
 Corner  Insertion min (ns)   Insertion max (ns)  Skew (ns)
 ======  ===================  ==================  ===============
-slow    1.616                2.348               0.591
-typ     1.063                1.567               0.467
-fast    0.757                1.150               0.393
+slow    1.720                2.487               0.361
+typ     1.090                1.557               0.226
+fast    0.739                1.049               0.154
 ======  ===================  ==================  ===============
 
 The specification allows at most 2.7 ns of ``clk`` insertion and 0.6 ns of skew. The
@@ -368,14 +370,14 @@ bounded to 7.299 ns.
 ============
 
 Eight chains are stitched in layout. Table 8-1 gives their lengths as traced on the
-final netlist by the scan check of release 1.0, which shifted 3,019 bits through them
+final netlist by the scan check of release 1.1, which shifted 3,018 bits through them
 without an error.
 
 =======  =====  ======  ================
 Chain    Clock  Flops   Ports
 =======  =====  ======  ================
 0 to 5   clk    1,045   scan_in[n], scan_out[n]
-6        clk    1,042   scan_in[6], scan_out[6]
+6        clk    1,043   scan_in[6], scan_out[6]
 7        pclk   77      scan_in[7], scan_out[7]
 =======  =====  ======  ================
 
@@ -426,18 +428,18 @@ cell, and this comparison guards the steps that write the views rather than the 
 of boundary.
 
 Table 9-2 gives the abstract minus flat slack of each port group (positive is
-optimistic), from ``make handoff`` and the abstract check of release 1.0 (``make
-signoff`` at 795128f). Every group is within 8 ps.
+optimistic), from ``make handoff`` and the abstract check of release 1.1 (``make
+signoff`` at 9fb8845). Every group is within 7 ps.
 
 ======  =========  ==========  =========  ==========  =========  =========  =========
 Corner  Check      axi_in      phy_in     apb_in      axi_out    phy_out    apb_out
 ======  =========  ==========  =========  ==========  =========  =========  =========
-slow    setup      -0.008      -0.008     -0.002      +0.001     +0.001     +0.001
-slow    hold       -0.006      -0.006     -0.000      -0.001     -0.000     -0.001
-typ     setup      -0.005      -0.005     -0.001      +0.000     +0.001     +0.000
-typ     hold       -0.003      -0.001     -0.000      -0.001     -0.000     -0.001
-fast    setup      -0.003      -0.003     -0.001      +0.000     +0.001     +0.000
-fast    hold       -0.002      -0.000     +0.000      -0.000     -0.000     -0.000
+slow    setup      -0.007      -0.007     -0.001      +0.000     +0.001     +0.001
+slow    hold       -0.005      -0.005     +0.001      -0.001     -0.001     -0.001
+typ     setup      -0.004      -0.004     -0.001      +0.000     +0.000     +0.001
+typ     hold       -0.003      -0.003     +0.001      -0.000     -0.000     -0.000
+fast    setup      -0.002      -0.002     -0.000      +0.000     +0.000     +0.000
+fast    hold       -0.002      -0.002     +0.001      -0.000     -0.000     -0.000
 ======  =========  ==========  =========  ==========  =========  =========  =========
 
 Table 9-3 gives the same for ``irq`` and ``scan_out``, and the difference of the
@@ -447,9 +449,9 @@ agrees to within 1 ps at every corner.
 ======  ===========  ===========  ===============  ===============  ===============
 Corner  irq setup    irq hold     scan_out setup   scan_out hold    clk insertion
 ======  ===========  ===========  ===============  ===============  ===============
-slow    +0.002       -0.002       +0.002           -0.000           +0.000, -0.000
-typ     +0.001       -0.001       +0.000           -0.000           +0.000, +0.000
-fast    +0.000       -0.001       +0.000           -0.000           +0.000, +0.000
+slow    +0.002       -0.001       +0.002           -0.001           +0.000, -0.000
+typ     +0.001       -0.001       -0.001           -0.001           +0.000, +0.000
+fast    +0.001       -0.000       -0.001           -0.001           -0.000, +0.000
 ======  ===========  ===========  ===============  ===============  ===============
 
 10. Restricted cell list
@@ -497,7 +499,7 @@ release 1.1 run record.
 11. Not checked and open
 ========================
 
-The following are not checked by the project, or stay open at release 1.0.
+The following are not checked by the project, or stay open at release 1.1.
 
 * The clock arcs of the views are exact only for a clock driver of the strength of
   ``sg13g2_buf_8``. The error for another driver, or for a chip wire ahead of the pin,
@@ -506,19 +508,22 @@ The following are not checked by the project, or stay open at release 1.0.
   functional and shift modes are signed off.
 * The LEF gives no partial metal area, so the chip's antenna check sees the block's gate
   and diffusion areas but not its own wiring up to the pin.
-* The GDS holds filler cells in every row, the metal fill of the platform's rules
+* The GDS holds filler cells in every row, decap cells in place of filler cells that
+  are not beside a logic cell, the metal fill of the platform's rules
   (``density_fill``) on Metal1 to TopMetal1 from the last ECO round, and the filler
   that ``make density-fill`` adds to the streamed GDS alone: Metal1 to Metal5 up to
   40% in each 100 um tile, and Activ outside every cell. The fill that
   ``density_fill`` puts on TopMetal2 is removed, since that layer is the chip's, so
-  the block fails the kit's TopMetal2 density rule (TM2.c) at 0%. The filler added
+  the block fails the kit's TopMetal2 density rule (TM2.c) at 0%. The sign-off command
+  applies that rule to the block although its limits leave TopMetal2 to the chip, and
+  the item stays open under a ``tool:`` row of the pending list. The filler added
   to the GDS is not in the database, so the extraction of the sign-off command and
   the timing views do not see its coupling.
 * The chip's LVS against ``toe_pwr.v`` and the block's GDS in the chip, and a DRC of the
   block in the chip context, are left to the chip.
-* The register skew of ``clk`` is 0.591 ns at the slow corner against the limit of
-  0.6 ns, measured without derating (the command's own figure is 0.583 ns). With the
-  constraints' 5% late derate on every arrival it would read 0.621 ns.
-* The cell count is 54,552 against the first estimate of about 31,000. The planned size
+* The register skew of ``clk`` is 0.361 ns at the slow corner against the limit of
+  0.6 ns, measured without derating (the command's own figure is 0.365 ns). The ECO's
+  first round still adds two clock buffers for slew.
+* The cell count is 53,502 against the first estimate of about 31,000. The planned size
   is corrected to about 55,000 in the specification (section 12.1), and the row stays in
   the pending list against the first estimate.

@@ -338,3 +338,110 @@ allowed 600 fF. Repeating that last ECO round on a copy of the run's build, with
 run's extraction of the first round (run ``eco test``), gave a worst hold of +0.080 ns in
 the ECO's view, and ``signoff run --only slack,electrical,antenna`` passed all three, with setup
 +0.132 ns and hold +0.062 ns. That round ran at four threads, the release run at twelve.
+
+10. Release run at 9fb8845
+==========================
+
+``make signoff THREADS=12 SIGNOFF_FLAGS=--record`` was started at 22:42 UTC in a clean
+clone of 9fb8845 beside the project checkout, with an empty build folder (run
+``release 9fb8845``). It ended at 00:43 UTC (121 minutes) with **SIGNOFF OPEN toe: 28
+passed; open: drc** (not applicable: frozen, rebuilt, levels, faults, record). The open
+item is TM2.c, under its ``tool:`` row. Every own check passed, and ``make`` exited 0::
+
+    signoff-run          pass
+    handoff-views        pass
+    final-cells          pass
+    ...
+    final-abstract       pass
+    verdict              SIGNOFF OPEN toe (not signed off): 28 passed; open: drc; ...
+    open items under tool rows only: not signed off
+
+The ECO rounds reported the following.
+
+======================================= ================== ==================
+Item                                    round eco1         round eco
+======================================= ================== ==================
+worst hold in the ECO's view, after     +0.080 ns          +0.080 ns
+clock / macro input / port buffers      2 / 49 / 7         0 / 13 / 0
+cells added, nets changed               509, 1,896         61, 446
+antenna repair passes (nets)            2 (24, then 2)     1 (4)
+filler cells made decap cells           none               51,807
+======================================= ================== ==================
+
+The release figures of the command and of the own checks are given in the following
+table, beside those of the release 1.0 run.
+
+=================================== ================== ==================
+Figure                              release 795128f    release 9fb8845
+=================================== ================== ==================
+Liberty, standard cells             0.1.3 (platform)   0.1.4 (kit)
+setup, func, slow                   +0.230 ns          +0.114 ns
+setup, shift, slow                  +4.607 ns          +4.646 ns
+hold, fast                          +0.060 ns          +0.056 ns
+clk latency / skew (command, slow)  1.795 / 0.583 ns   1.910 / 0.365 ns
+power, sustained workload           70.19 mW           51.94 mW
+clock power                         34.40 mW           13.99 mW
+IR drop, VDD / VSS                  0.085 / 0.078%     0.105 / 0.054%
+cells as placed                     54,552             53,502
+cell area                           942,916 um2        881,778 um2
+die area                            2,907,119 um2      2,908,056 um2
+hold buffers (own check)            2.00%              1.74%
+Activ density                       not checked        37.26% (fill run)
+=================================== ================== ==================
+
+The abstract check and the own clock report give the ``clk`` insertion at each corner
+on the command's SPEF, as the following table shows. The minimum and maximum are the
+abstract check's earliest and latest flat arrival at a clock pin (the latest is the
+table macro's), and the skew is the own clock report's, over registers alone. The typical corner was run afterwards with ``make clock-report
+CLOCK_CORNER=typ`` on the same database.
+
+======  ================  ================  ===============
+Corner  Insertion min     Insertion max     Register skew
+======  ================  ================  ===============
+slow    1.720 ns          2.487 ns          0.361 ns
+typ     1.090 ns          1.557 ns          0.226 ns
+fast    0.739 ns          1.049 ns          0.154 ns
+======  ================  ================  ===============
+
+Every corner is within the aims of 0.45 ns of skew and 2.7 ns of insertion. The ECO's
+first round still added two clock buffers for slew, as at 9bb8ef8. ``make clock-stats``
+at the slow corner on the final database counts 1,452 tree buffers (133 sg13g2_buf_2,
+897 sg13g2_buf_4, 420 sg13g2_buf_8 and the 2 sg13g2_buf_16 of the ECO), no dummy load,
+25,273 um2 of tree area, and 2,431 of 7,313 flops behind a gate. The clock nets of both
+clocks are routed as follows (um)::
+
+    clock wire um   Metal1 0 Metal2 51320 Metal3 65876 Metal4 49960 Metal5 54343, total 221500 over 1507 nets
+
+The light-load power was taken with ``signoff run signoff/toe_light.toml --only power``
+on the same database, with the activity of the bench run ``apb``: 46.07 mW, of which
+13.68 mW in the clock, against 51.94 and 13.99 mW at the sustained workload.
+
+The ten worst setup endpoints (func, slow) and hold endpoints (func, fast) of ``make
+worst-endpoints`` on the release database are given below with their causes. That
+report times the ports with the flow's SDC, so its worst hold (+0.024 ns at the PHY
+receive data inputs) is lower than the command's (+0.056 ns).
+
+::
+
+     1 +0.114  u_response.table_header_read/Q -> u_sched.read_pointer[17]/D    22 stages
+     2 +0.146  u_response.table_header_read/Q -> u_sched.ring_count[23]/D      22 stages
+     3 +0.156  u_response.table_header_read/Q -> u_sched.ring_count[21]/D      21 stages
+     4 +0.167  u_response.table_header_read/Q -> u_sched.read_pointer[23]/D    22 stages
+     5 +0.176  u_request.check_signature[13]/Q -> u_order.check_hold/D         20 stages
+     6 +0.189  u_response.complete_valid/Q -> u_order.timeout_tag[4]/D        46 stages
+     7 +0.195  u_response.complete_valid/Q -> u_order.timeout_tag[2]/D        46 stages
+     8 +0.195  u_response.table_header_read/Q -> u_sched.read_pointer[22]/D    22 stages
+     9 +0.203  u_sched.in_flight[0]/Q -> u_sched.stage1_beat[18]/D             22 stages
+    10 +0.204  u_response.complete_valid/Q -> u_order.timeout_tag[3]/D        46 stages
+
+Endpoints 1 to 4 and 8 are the header ring refill of section 3, which now starts at the
+registered table claim (``table_header_read``) and ends at the ring pointers and counts.
+Endpoint 5 is the hit check of a new request against the pending entries. Endpoints 6,
+7 and 10 are the tag selection of a timeout after a completion, a 46-stage priority
+chain across the entries. Endpoint 9 is the payload read issue of the scheduler. The
+ten worst hold endpoints (+0.024 to +0.028 ns) are all ``phy_rx_data`` inputs into the
+first receive stage (``u_response.x0_data``), one to three cells from the port, which
+the port budget's minimum input delay of 0 ns leaves with the least margin.
+
+Release 1.1 is not signed off, because TM2.c stays open under its ``tool:`` row. The
+run wrote ``runs/signoff.csv``, which is committed as written.

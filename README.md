@@ -130,7 +130,10 @@ The project needs, as installed on the machine: the `signoff` command (the proje
 sign-off; only its SIGNOFF PASS signs the block off), OpenROAD-flow-scripts in
 `$FLOW_HOME` with OpenROAD and Yosys (with `read_slang`), the IHP SG13G2 kit in
 `$PDK_ROOT`, Verilator, Icarus Verilog, KLayout, Python 3 with pytest, and rumur (from
-Debian's packages) for `make model`.
+Debian's packages) for `make model`. Where the command judges something that it cannot
+judge right for this block, the item is listed in `signoff/pending` with a reason that
+starts with `tool:` and names the own check that stands in. The one such row is the
+kit's TopMetal2 density (TM2.c), for which the outline and LEF checks stand in.
 
 ## Layout of the repository
 
