@@ -417,9 +417,15 @@ on the same database, with the activity of the bench run ``apb``: 46.07 mW, of w
 13.68 mW in the clock, against 51.94 and 13.99 mW at the sustained workload.
 
 The ten worst setup endpoints (func, slow) and hold endpoints (func, fast) of ``make
-worst-endpoints`` on the release database are given below with their causes. That
-report times the ports with the flow's SDC, so its worst hold (+0.024 ns at the PHY
-receive data inputs) is lower than the command's (+0.056 ns).
+worst-endpoints`` on the release database are given below with their causes. At the
+release that report read its worst hold as +0.024 ns at the PHY receive data inputs,
+against the command's +0.056 ns over the block and +0.064 ns at ``phy_rx_data[47]``.
+It read the mode's SDC before the SPEF, so ``at_mean_arrival`` chose as the port
+reference ``u_order.g_entry[28].destination[0]/CLK``, whose clock arrives at 0.726 ns
+(early, fast corner) on the extracted tree, where the command, with the SPEF read
+first, chose ``u_axi_if.r_main[6]/CLK`` at 0.766 ns. The report now reads the SPEF
+before and after the SDC, and on the release database it gives the command's slack at
+every endpoint of both modes at the fast corner and of func at the slow one.
 
 ::
 
@@ -439,9 +445,11 @@ registered table claim (``table_header_read``) and ends at the ring pointers and
 Endpoint 5 is the hit check of a new request against the pending entries. Endpoints 6,
 7 and 10 are the tag selection of a timeout after a completion, a 46-stage priority
 chain across the entries. Endpoint 9 is the payload read issue of the scheduler. The
-ten worst hold endpoints (+0.024 to +0.028 ns) are all ``phy_rx_data`` inputs into the
-first receive stage (``u_response.x0_data``), one to three cells from the port, which
-the port budget's minimum input delay of 0 ns leaves with the least margin.
+worst hold endpoint (+0.056 ns) is an SRAM data input of the response table
+(``u_response.u_table.u_macro/A_DIN[48]``, from ``u_request.check_signature[14]``). The
+other nine (+0.064 to +0.068 ns) are ``phy_rx_data`` inputs into the first receive stage
+(``u_response.x0_data``), one to three cells from the port, which the port budget's
+minimum input delay of 0 ns leaves with the least margin.
 
 Release 1.1 is not signed off, because TM2.c stays open under its ``tool:`` row. The
 run wrote ``runs/signoff.csv``, which is committed as written.

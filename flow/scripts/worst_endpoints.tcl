@@ -1,13 +1,6 @@
 # -----------------------------------------------------------------------------
-# worst_endpoints.tcl  the ten worst setup or hold endpoints of one mode and
-# corner, on a routed database with the sign-off command's SPEF of that corner
+# worst_endpoints.tcl  ten worst setup or hold endpoints
 # -----------------------------------------------------------------------------
-# Environment: REPORT_ODB (in RESULTS_DIR), ENDPOINT_MODE (func or shift),
-# ENDPOINT_CHECK (setup or hold), ENDPOINT_CORNER (the one corner loaded by
-# CORNERS), ENDPOINT_SPEF, ENDPOINT_COUNT (default 10). Prints one line per
-# endpoint: slack, startpoint, endpoint, and the path's cells and wire delay
-# shares, and exits 1 when the SPEF is missing or unreadable or leaves a
-# driver on a reported path without parasitics.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -29,7 +22,19 @@ if {[llength [get_scenes]] != 1 || [lindex [get_scenes] 0] ne $corner} {
   stop "one corner a session: loaded [get_scenes], asked $corner"
 }
 
+# Parasitics
+if {$spef eq "" || ![file readable $spef] || [file size $spef] == 0} { stop "no readable SPEF '$spef'" }
+proc read_parasitics {} {
+  if {[catch {read_spef -corner $::corner $::spef} message]} { stop "read_spef $::spef: $message" }
+}
+read_parasitics
+
 # Constraints of the mode, on the built tree
+# The SPEF is read before the SDC, as the sign-off command does, because the
+# port budgets count from the register that at_mean_arrival finds nearest the
+# mean clock arrival. Without parasitics it picks another register; on release
+# 1.1 at the fast corner that one's clock came 40 ps early, and every
+# phy_rx_data hold lost those 40 ps.
 set ::clock_tree_built 1
 set list_name [file join $::env(TOE_PROJECT_ROOT) constraints $mode.list]
 if {![file readable $list_name]} { stop "no constraint list $list_name" }
@@ -40,8 +45,10 @@ foreach sdc [split [string trim [read $list_file]] "\n"] {
 close $list_file
 set_propagated_clock [all_clocks]
 
-if {$spef eq "" || ![file readable $spef] || [file size $spef] == 0} { stop "no readable SPEF '$spef'" }
-if {[catch {read_spef -corner $corner $spef} message]} { stop "read_spef $spef: $message" }
+# The timer keeps the nets it reduced for the first arrival query, so the
+# port loads set after it count only once the SPEF is read again; without
+# this read the irq output setup came out 13 ps better than the command's.
+read_parasitics
 with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
 set unannotated [dict create]
 foreach line [lrange [split $annotation "\n"] 1 end] {
