@@ -57,18 +57,25 @@ print-test-targets:
 # status, so that every check runs, and the summary fails if any missed.
 FINAL_ODB    = $(ECO_RESULTS)/6_final.odb
 FINAL_CHECKS = final-cells final-hold-buffers final-outline final-clock final-scan final-fourstate \
-               final-lef final-abstract
+               final-lef final-abstract final-fill-timing
 
-.PHONY: signoff handoff-views signoff-run final-checks $(FINAL_CHECKS)
+.PHONY: signoff handoff-views signoff-run signoff-fill after-run final-checks $(FINAL_CHECKS)
 
 define own_check
 	mkdir -p build/signoff
 	set -o pipefail; ( $(1) ) 2>&1 | tee build/signoff/$@.log; echo $$? > build/signoff/$@.status
 endef
 
+# The density run goes beside the views and own checks, which need only the
+# main run's extraction.
 signoff: eco
-	$(MAKE) --no-print-directory signoff-run handoff-views final-checks
-	bash flow/scripts/signoff_summary.sh build/signoff signoff-run handoff-views $(FINAL_CHECKS)
+	$(MAKE) --no-print-directory signoff-run
+	$(MAKE) --no-print-directory -j 2 signoff-fill after-run
+	bash flow/scripts/signoff_summary.sh build/signoff signoff-run signoff-fill handoff-views $(FINAL_CHECKS)
+
+after-run:
+	$(MAKE) --no-print-directory handoff-views
+	$(MAKE) --no-print-directory final-checks
 
 handoff-views:
 	$(call own_check,$(MAKE) --no-print-directory handoff)
@@ -79,6 +86,15 @@ SIGNOFF_FLAGS ?=
 
 signoff-run:
 	$(call own_check,signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/full)
+
+# The kit's density deck runs on the same GDS in a configuration of its own.
+# Its verdict is not the block's: every rule must pass but those under a
+# 'tool:' row of signoff/pending.
+DENSITY_CONFIG := signoff/toe_fill.toml
+
+signoff-fill:
+	$(call own_check,signoff run $(DENSITY_CONFIG) -j $(THREADS) --only drc --out build/signoff/fill; \
+	  python3 flow/scripts/density_run.py build/signoff/fill/report.json)
 
 final-checks: $(FINAL_CHECKS)
 
@@ -113,6 +129,9 @@ final-lef:
 
 final-abstract:
 	$(call own_check,$(MAKE) --no-print-directory handoff-abstract-check)
+
+final-fill-timing:
+	$(call own_check,$(MAKE) --no-print-directory fill-timing)
 
 clean:
 	rm -rf build/*

@@ -188,3 +188,7 @@ export ECO_FINAL_CAP_MARGIN   = 30
 # check_antennas finds no net; a round that needs more stops.
 export ECO_ANTENNA_ROUNDS     = 5
 export ECO_ANTENNA_MARGIN     = 10
+
+# The database takes fill on TopMetal1 only, from the platform's rules for
+# that layer. The GDS filler of Metal1 to Metal5 follows (density-fill).
+export ECO_FILL_RULES         = $(PROJECT_ROOT)/flow/fill_topmetal1.json

@@ -15,7 +15,7 @@ ORFS            = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                   FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(FLOW_THREADS) $(FLOW_ARGS)
 
 .PHONY: lib flow-sdc synth floorplan place check-cells check-floorplan early \
-        report-func layout-picture cts route finish eco1 eco density-fill handoff clock-report clock-stats clock-report-case \
+        report-func layout-picture cts route finish eco1 eco density-fill fill-timing handoff clock-report clock-stats clock-report-case \
         routed-picture
 
 # =============================================================================
@@ -120,18 +120,68 @@ eco: eco1
 # =============================================================================
 # Density fill of the final GDS
 # =============================================================================
-# The database's own fill leaves Activ and Metal1 to Metal5 short of the
-# kit's density rules, so more filler is added to the streamed GDS alone. It
-# reads the GDS that do-gds merged and writes 6_final.gds over its copy, so
-# that a second run starts from the same file. The sign-off extraction reads
-# the database and never sees this filler.
-DENSITY_TARGET ?= 0.40
-DENSITY_REPORT  = $(FLOW_WORK)/reports/ihp-sg13g2/toe/eco/density_fill.rpt
+# The database holds only TopMetal1 fill, so Activ and Metal1 to Metal5
+# filler is added to the streamed GDS alone (runs/density_fill.rst). It reads
+# the GDS that do-gds merged and writes 6_final.gds over its copy, so that a
+# second run starts from the same file. The filler keeps away from the clock
+# wires and from the nets of setup paths within FILL_CRITICAL_SLACK, found on
+# the sign-off command's extraction of the final database. That extraction
+# never sees the filler itself (fill-timing).
+DENSITY_REPORT      = $(FLOW_WORK)/reports/ihp-sg13g2/toe/eco/density_fill.rpt
+FILL_CRITICAL_SLACK = 0.5
+FILL_PARASITICS     = build/signoff/fill_parasitics
 
 density-fill:
 	mkdir -p $(dir $(DENSITY_REPORT))
-	$(KLAYOUT_PYTHON) flow/scripts/density_fill.py --gds $(ECO_RESULTS)/6_1_merged.gds \
-	  --out $(ECO_RESULTS)/6_final.gds --target $(DENSITY_TARGET) --jobs $(FLOW_THREADS) --report $(DENSITY_REPORT)
+	-signoff run $(SIGNOFF_CONFIG) -j $(FLOW_THREADS) -D variant=eco --only parasitics --out $(FILL_PARASITICS)
+	test -s $(FILL_PARASITICS)/parasitics/slow_1p08V_125C.spef
+	$(ORFS_ECO) run RUN_SCRIPT=$(abspath flow/scripts/critical_nets.tcl) RUN_LOG_NAME_STEM=critical_nets \
+	  REPORT_ODB=6_final.odb CORNERS=slow CRITICAL_SLACK=$(FILL_CRITICAL_SLACK) \
+	  CRITICAL_SPEF=$(abspath $(FILL_PARASITICS))/parasitics/slow_1p08V_125C.spef CRITICAL_OUT=$(ECO_RESULTS)/critical_nets.txt
+	KEEPOUT_ODB=$(ECO_RESULTS)/6_final.odb KEEPOUT_NETS=$(ECO_RESULTS)/critical_nets.txt \
+	  KEEPOUT_OUT=$(ECO_RESULTS)/keepout_shapes.txt openroad -python -no_init -no_splash -exit flow/scripts/keepout_shapes.py
+	$(DENSITY_FILL) || $(DENSITY_FILL) --critical-cover 0
+
+# Where a window can't reach its goal with the layers over and under the
+# critical wires kept clear, the filler is placed again without that cover.
+DENSITY_FILL = $(KLAYOUT_PYTHON) flow/scripts/density_fill.py --gds $(ECO_RESULTS)/6_1_merged.gds \
+               --out $(ECO_RESULTS)/6_final.gds --keepout-shapes $(ECO_RESULTS)/keepout_shapes.txt \
+               --jobs $(FLOW_THREADS) --report $(DENSITY_REPORT)
+
+# =============================================================================
+# Timing of the filled layout
+# =============================================================================
+# The extractor reads no fill shape, so a copy of the final database takes
+# every filler rectangle of the GDS as a VSS stripe, and the sign-off
+# command's extraction and timing run on that copy. Grounded filler bounds
+# the floating filler's coupling from above. The clock report reads both
+# extractions at every corner.
+FILL_VARIANT  = eco-fill
+FILL_RESULTS  = $(FLOW_WORK)/results/ihp-sg13g2/toe/$(FILL_VARIANT)
+FILL_SIGNOFF  = build/signoff/fill_timing
+PLAIN_SIGNOFF = build/signoff/full
+FILL_CLOCK    = $(CLOCK_REPORT) FLOW_VARIANT=eco REPORT_ODB=6_final.odb CLOCK_PARASITICS=spef
+FILL_SPEF     = slow=slow_1p08V_125C typ=typ_1p20V_25C fast=fast_1p32V_m40C
+
+fill-timing:
+	test -s $(PLAIN_SIGNOFF)/report.json
+	mkdir -p $(FILL_RESULTS) $(REPORT_WORK)
+	$(KLAYOUT_PYTHON) flow/scripts/fill_shapes.py --gds $(ECO_RESULTS)/6_final.gds --out $(FILL_RESULTS)/fill_shapes.txt
+	GROUND_FILL_ODB=$(ECO_RESULTS)/6_final.odb GROUND_FILL_SHAPES=$(FILL_RESULTS)/fill_shapes.txt \
+	  GROUND_FILL_OUT=$(FILL_RESULTS)/6_final.odb openroad -python -no_init -no_splash -exit flow/scripts/ground_fill.py
+	ln -sf $(ECO_RESULTS)/6_final.gds $(FILL_RESULTS)/6_final.gds
+	-signoff run $(SIGNOFF_CONFIG) -j $(FLOW_THREADS) -D variant=$(FILL_VARIANT) --only parasitics,slack,clocks \
+	  --out $(FILL_SIGNOFF)
+	for pair in $(FILL_SPEF); do corner=$${pair%%=*}; name=$${pair#*=}; \
+	  $(FILL_CLOCK) CLOCK_CORNER=$$corner CLOCK_SPEF=$(abspath $(PLAIN_SIGNOFF))/parasitics/$$name.spef \
+	    RUN_LOG_NAME_STEM=clock_report_plain_$$corner || exit 1; \
+	  $(FILL_CLOCK) CLOCK_CORNER=$$corner CLOCK_SPEF=$(abspath $(FILL_SIGNOFF))/parasitics/$$name.spef \
+	    RUN_LOG_NAME_STEM=clock_report_filled_$$corner || exit 1; \
+	done
+	$(FLOW_PYTHON) flow/scripts/fill_timing.py --plain $(PLAIN_SIGNOFF)/report.json --filled $(FILL_SIGNOFF)/report.json \
+	  --plain-clock $(foreach corner,slow typ fast,$(FLOW_WORK)/logs/ihp-sg13g2/toe/eco/clock_report_plain_$(corner).log) \
+	  --filled-clock $(foreach corner,slow typ fast,$(FLOW_WORK)/logs/ihp-sg13g2/toe/eco/clock_report_filled_$(corner).log) \
+	  --report $(REPORT_WORK)/fill_timing.rpt
 
 # =============================================================================
 # Hand-off views

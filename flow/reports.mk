@@ -8,7 +8,7 @@ OPENROAD_PYTHON  = openroad -python -no_init -no_splash -exit
 PICTURE_LIMIT    = 204800
 
 .PHONY: layout-pictures layout-picture-routed congestion-picture size-report size-report-placed \
-        buffer-chains worst-endpoints trace-path liberty-inventory
+        buffer-chains worst-endpoints trace-path liberty-inventory coupling-probe
 
 # =============================================================================
 # Pictures
@@ -103,3 +103,15 @@ liberty-inventory:
 	  | sed -n 's/^[A-Z_]*LIB_FILES: //p' | tr ' ' '\n' > $(REPORT_WORK)/flow_libs.txt
 	set -o pipefail; $(FLOW_PYTHON) flow/scripts/liberty_inventory.py --build build \
 	  --flow-list $(REPORT_WORK)/flow_libs.txt | tee $(REPORT_WORK)/liberty_inventory.txt
+
+# =============================================================================
+# Filler coupling
+# =============================================================================
+# Capacitance of a lone wire beside grounded filler, on the extraction rules
+# of the sign-off command (runs/density_fill.rst)
+PROBE_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+
+coupling-probe:
+	mkdir -p $(REPORT_WORK)
+	set -o pipefail; PROBE_TECH_LEF=$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef PROBE_RULES=$(PROBE_RULES) \
+	  $(OPENROAD_PYTHON) flow/scripts/coupling_probe.py | grep -v "^\[" | tee $(REPORT_WORK)/coupling_probe.txt

@@ -10,9 +10,6 @@ design  = "design.json"
 variant = "eco"
 sram    = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib"
 
-[decks]
-density = true
-
 [files]
 synth = "build/flow/results/ihp-sg13g2/toe/base/1_2_yosys.v"
 odb   = "build/flow/results/ihp-sg13g2/toe/$variant/6_final.odb"

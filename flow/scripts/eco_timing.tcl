@@ -322,19 +322,15 @@ if {[info exists ::env(ECO_DENSITY_FILL)] && $::env(ECO_DENSITY_FILL)} {
 global_connect
 check_placement -verbose
 
-# Metal density fill, in the last round only, because a round does not
-# remove the fill of its source. The platform's rules fill TopMetal2 too,
-# which belongs to the chip, so that fill is taken out again.
+# TopMetal1 density fill, in the last round only
+# Only TopMetal1 is filled here (ECO_FILL_RULES). Metal1 to Metal5 get their
+# filler in the GDS (density_fill.py), kept away from signal and clock wires,
+# because the extractor reads no fill shape of the database either.
 if {[info exists ::env(ECO_DENSITY_FILL)] && $::env(ECO_DENSITY_FILL)} {
-  density_fill -rules $::env(FILL_CONFIG)
-  set chip_fill 0
-  foreach fill [[ord::get_db_block] getFills] {
-    if {[[$fill getTechLayer] getName] eq "TopMetal2"} {
-      odb::dbFill_destroy $fill
-      incr chip_fill
-    }
-  }
-  puts "eco: [llength [[ord::get_db_block] getFills]] fill shapes, $chip_fill on TopMetal2 removed"
+  density_fill -rules $::env(ECO_FILL_RULES)
+  set layers [lsort -unique [lmap fill [[ord::get_db_block] getFills] {[$fill getTechLayer] getName}]]
+  if {$layers ne "TopMetal1"} { error "eco: fill on $layers, expected TopMetal1 only" }
+  puts "eco: [llength [[ord::get_db_block] getFills]] fill shapes on $layers"
 }
 
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
