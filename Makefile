@@ -43,7 +43,8 @@ include model/murphi/model.mk
 
 # Continuous integration
 TEST_TARGETS := bench coverage mutants pytest place check-cells check-floorplan early fourstate \
-                scan-shift scan-shift-case hold-buffers hold-buffers-case outline outline-case
+                scan-shift scan-shift-case hold-buffers hold-buffers-case outline outline-case \
+                density-run-case
 
 test: $(TEST_TARGETS)
 
@@ -59,7 +60,7 @@ FINAL_ODB    = $(ECO_RESULTS)/6_final.odb
 FINAL_CHECKS = final-cells final-hold-buffers final-outline final-clock final-scan final-fourstate \
                final-lef final-abstract final-fill-timing
 
-.PHONY: signoff handoff-views signoff-run signoff-fill after-run final-checks $(FINAL_CHECKS)
+.PHONY: signoff handoff-views signoff-run signoff-fill density-run-case after-run final-checks $(FINAL_CHECKS)
 
 define own_check
 	mkdir -p build/signoff
@@ -95,6 +96,13 @@ DENSITY_CONFIG := signoff/toe_fill.toml
 signoff-fill:
 	$(call own_check,signoff run $(DENSITY_CONFIG) -j $(THREADS) --only drc --out build/signoff/fill; \
 	  python3 flow/scripts/density_run.py build/signoff/fill/report.json)
+
+# The drc items of the density run on the GDS without its added filler
+# (signoff run signoff/toe_fill.toml --only drc, release 1.1 layout), where
+# Metal2 to Metal5 miss the kit's minimum, must fail the judgement.
+density-run-case:
+	! python3 flow/scripts/density_run.py tests/cases/density/unfilled_report.json
+	@echo "DENSITY RUN unfilled GDS rejected as expected"
 
 final-checks: $(FINAL_CHECKS)
 

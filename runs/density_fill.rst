@@ -101,9 +101,107 @@ the round placed 51,811 decap cells, the GDS filler added 37,163 um2 of Activ, a
 command's density deck read 37.27% Activ and flagged only TM2.c. Its main and extra
 rules found no marker (``runs/release_1_1.rst``, section 9).
 
-6. Not checked
+6. Filler designed for timing
+=============================
+
+6.1 What the extraction reads
+-----------------------------
+
+Up to release 1.1 the fill had two parts: OpenROAD ``density_fill`` in the database (2 x 5 um shapes, 1.0 um from other metal, on Metal1 to TopMetal1) and the GDS filler above, 0.42 um from drawn metal. The sign-off command's extraction (OpenRCX with the kit's ``IHP_rcx_patterns.rules``) reads neither. On the release 1.1 database, which holds 148,311 database fill shapes, it reported::
+
+    [INFO RCX-0045] Extract 53934 nets, 331016 rsegs, 331016 caps, 481644 ccs
+
+``make coupling-probe`` (``flow/scripts/coupling_probe.py``) extracts a lone wire of 500 um on each layer with the same rules. Two database fill shapes 0.42 um beside it add nothing on any layer, while the same rectangles drawn as VSS stripes double the wire's capacitance. The extraction therefore counts a filler shape only when it belongs to a net. Fill that the command's own timing includes is not available, so the filler's effect is bounded by a copy of the final database in which every filler rectangle of the GDS is a VSS stripe (``make fill-timing``). Grounded filler holds more charge than floating filler, so the copy's timing is the worse of the two.
+
+6.2 Coupling against spacing
+----------------------------
+
+The probe gives the capacitance that two 5 um filler stripes add to a minimum-width wire, one on each side over its whole length, and that a 10 um plate on the next layer adds. The following table gives the probe's figures in fF per um. The lone wire reads 0.074 to 0.086 fF/um.
+
+============== ======== ======== ======== ======== ========
+Filler         Metal1   Metal2   Metal3   Metal4   Metal5
+============== ======== ======== ======== ======== ========
+0.42 um        0.069    0.087    0.090    0.092    0.094
+0.60 um        0.043    0.057    0.058    0.062    0.063
+1.00 um        0.018    0.025    0.026    0.029    0.031
+1.50 um        0.009    0.011    0.013    0.014    0.015
+2.00 um        0.000    0.004    0.006    0.005    0.006
+3.00 um        0.000    0.000    0.000    0.000    0.000
+plate above    0.030    0.030    0.036    0.036    0.024
+plate below             0.036    0.019    0.019    0.019
+============== ======== ======== ======== ======== ========
+
+At the minimum spacing a wire's capacitance doubles. At 1.5 um the stripes add 11 to 21%, and beyond 3 um the extraction sees nothing. A plate on the next layer adds 25 to 47%, as much as stripes 0.8 um away, so the spacing on a wire's own layer alone does not bound the filler's effect.
+
+6.3 Room away from the wires
+----------------------------
+
+The routing leaves little room far from its wires. The fill script first places every rectangle that the rules allow, up to 65% of each 100 um tile, and then ranks them by their distance to drawn metal: at least 3 um, at least 1.0 um, and closer. The following table gives the density each layer would reach with the rectangles of each rank and the ranks before it, from the script's log on the release 1.1 GDS without its database fill (run ``kc`` below).
+
+========== ============ ============ ============ ===============
+Layer      3 um         1.0 um       0.42 um      Rule
+========== ============ ============ ============ ===============
+Metal1     35.76%       37.36%       42.59%       35%, window 25%
+Metal2     23.00%       27.18%       38.67%       35%, window 25%
+Metal3     26.60%       29.72%       39.16%       35%, window 25%
+Metal4     25.68%       32.35%       46.31%       35%, window 25%
+Metal5     24.18%       29.98%       45.53%       35%, window 25%
+========== ============ ============ ============ ===============
+
+A hard spacing of 1.0 um or more to every wire can't meet the kit's minimum of 35% on Metal2 to Metal5. With 0.6 um the worst Metal2 window of 800 um reached 22.99%, under the 25% of MFil.h. The signal spacing is therefore a ranking and not a rule. Only the clock nets and the nets of paths near the setup limit get a hard keep-out.
+
+6.4 Rules
+---------
+
+The database now takes fill on TopMetal1 only (``flow/fill_topmetal1.json``, the platform's rules for that layer). The GDS filler of Metal1 to Metal5 follows the rules of the following table.
+
+======================================= =============== ==========================================
+Rule                                    Value           Reason
+======================================= =============== ==========================================
+Space to drawn metal                    0.42 um         MFil.c, the kit's minimum
+Space between filler                    0.42 um         MFil.b, the kit's minimum
+Space to clock wires                    1.5 um          14 to 21% of a lone wire
+Clear over and under clock wires        0.5 um          plate coupling, 25 to 47% of a lone wire
+Space to critical wires                 1.0 um          31 to 42% of a lone wire, kept for density
+Clear over and under critical wires     0.5 um          as for clock wires
+Critical nets                           setup slack     the worst three paths to each endpoint,
+                                        under 0.5 ns    on the command's extraction
+Order of use                            3 um, 1.0 um,   least coupling first
+                                        0.42 um
+Layer target                            37%             kit's 35% and 2 points
+Window target                           25.5%           kit's 25% and 0.5 points
+Tile cap                                65%             under the kit's window maximum of 75%
+Macros                                  1.2 um clear    as before, not filled
+======================================= =============== ==========================================
+
+Each layer takes the lowest tile target that brings it to 37% and every window to 25.5%, first with rectangles of the first two ranks only. Only the tiles of windows that can't reach their goal that way take the closest rank too. The window margin is small because the Metal2 window beside the SRAM column reaches only 25.74% with every rectangle that the rules allow. Where even that is short, ``make density-fill`` places the filler again without the clear zones over and under the critical wires, which gave that window 26.11%.
+
+``make density-fill`` first runs the command's extraction on the final database, finds the critical nets there (``flow/scripts/critical_nets.tcl``) and writes the clock and critical wires (``flow/scripts/keepout_shapes.py``). On the release 1.1 database these were 1,507 clock nets with 222,318 um of wire and 1,308 critical nets with 74,624 um.
+
+6.5 Effect on timing
+--------------------
+
+The runs of the following table are ``signoff run signoff/toe.toml --only parasitics,slack,clocks`` on copies of the release 1.1 database (9fb8845) with each filler as VSS stripes. The run without filler is the release run itself. Each filler was placed on the release 1.1 GDS with its own database fill taken out, except that of release 1.1, which keeps both parts.
+
+============================== ========= ========= ========= ==========
+Filler                         Setup,    Hold,     clk       Register
+                               slow      fast      latency   skew
+============================== ========= ========= ========= ==========
+none (release run)             +0.114    +0.056    1.910     0.365
+release 1.1                    -0.129    n/a       n/a       n/a
+clock keep-out only            -0.055    +0.062    1.969     0.377
+critical 1.0 um, not clear     -0.017    +0.064    1.969     0.377
+critical 1.0 um, clear 0.5 um  +0.047    +0.062    1.970     0.377
+============================== ========= ========= ========= ==========
+
+Figures are in ns at the slow corner for setup, latency and skew, and at the fast corner for hold. The release 1.1 filler run stopped its report after the failed slack check, so its other figures are not given. The worst path of every run is ``u_request.check_signature[13]`` to ``u_order.check_hold``, whose nets gain 4 to 12% of capacitance in the run without clear zones. The clock latency grows by 60 ps in every run, mostly on the clock port's net (216 to 245 fF) and the tree's upper levels, which lie under the TopMetal1 fill of the database. Hold gains a little, since the data paths slow down more than the clock.
+
+6.6 Rules after the change
+--------------------------
+
+``signoff run signoff/toe_fill.toml --only drc`` on the release 1.1 GDS with the filler of the clock keep-out run (before the critical keep-out was added) found no marker of the main, extra or density rules but TM2.c. Its densities equal the script's to 0.01 points: Metal1 37.08%, Metal2 37.00%, Metal3 37.09%, Metal4 37.26%, Metal5 37.12%, Activ 37.27% and TopMetal1 39.99%. ``flow/scripts/density_run.py`` passed on its report, with TM2.c open under its ``tool:`` row.
+
+7. Not checked
 ==============
 
-The filler added to the GDS is not in the database. The sign-off command's extraction, the timing checks and the hand-off SPEF and Liberty views therefore leave out its coupling. On Metal1 to Metal5 it lies 0.42 um from signal wires, closer than the 1.0 um of the database's fill, so the block's real wire capacitance is somewhat higher than the one timed. This was not measured.
-
-TopMetal2 stays at 0%, under the 25% of TM2.c, because that layer is the chip's. The kit's filler widths and spacings that its decks do not check (for example MFil.b) were taken from the kit's own filler script and not checked separately.
+The filler is not in the extraction that the command's timing, the hand-off SPEF and the Liberty views use. Its effect is bounded by the grounded-filler copy (``make fill-timing``), whose figures are in the run record of each release. The kit's filler widths and spacings that its decks do not check (for example MFil.b) were taken from the kit's own filler script and not checked separately. TopMetal2 stays at 0%, under the 25% of TM2.c, because that layer is the chip's.

@@ -22,8 +22,9 @@ ground.setSpecial()
 stripes = odb.dbSWire_create(ground, "ROUTED")
 
 # One minimum-width wire of 500 um on each layer for each case, 20 um apart:
-# alone, between two 5 um filler stripes at each spacing, and under or over
-# a 10 um filler plate on the next layer (TopMetal1 above Metal5).
+# alone, between two 5 um filler stripes at each spacing, under or over a
+# 10 um filler plate on the next layer (TopMetal1 above Metal5), and between
+# two 5 um fill shapes of the database (dbFill) at 0.42 um.
 LENGTH  = 500000
 BOTTOM  = 50000
 SPACES  = [420, 600, 800, 1000, 1500, 2000, 3000]
@@ -35,7 +36,7 @@ for name in METALS:
     width = layer.getWidth()
     levels = {other.getRoutingLevel(): other for other in technology.getLayers()
               if other.getType() == "ROUTING" and other.getName() in METALS + ["TopMetal1"]}
-    for case in [None] + SPACES + ["above", "below"]:
+    for case in [None] + SPACES + ["above", "below", "fill"]:
         net = odb.dbNet_create(block, f"probe_{name}_{case}")
         encoder = odb.dbWireEncoder()
         encoder.begin(odb.dbWire_create(net))
@@ -50,6 +51,11 @@ for name in METALS:
                               BOTTOM + LENGTH, "STRIPE")
             odb.dbSBox_create(stripes, layer, x + width // 2 + case, BOTTOM, x + width // 2 + case + 5000,
                               BOTTOM + LENGTH, "STRIPE")
+        elif case == "fill":
+            odb.dbFill_create(block, False, 0, layer, x - width // 2 - 420 - 5000, BOTTOM, x - width // 2 - 420,
+                              BOTTOM + LENGTH)
+            odb.dbFill_create(block, False, 0, layer, x + width // 2 + 420, BOTTOM, x + width // 2 + 420 + 5000,
+                              BOTTOM + LENGTH)
         elif case is not None:
             other = levels.get(layer.getRoutingLevel() + (1 if case == "above" else -1))
             if other is None:
@@ -69,6 +75,7 @@ for name, case, net_name in cases:
     if case is None:
         alone[name] = value
     label = "none" if case is None else (f"{case / 1000:.2f} um" if isinstance(case, int) else case)
+    label = "dbFill 0.42" if case == "fill" else label
     added = value - alone[name]
     lines.append(f"{name:<8} {label:<12} {value:>10.4f} {added:>8.4f} {100 * added / alone[name]:>9.0f}%")
 print("\n".join(lines))

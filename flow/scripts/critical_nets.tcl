@@ -33,9 +33,9 @@ foreach path_end [find_timing_paths -path_delay max -slack_max $bound -group_pat
                     -endpoint_path_count 3] {
   incr ends
   foreach point [get_property $path_end points] {
-    # A port's own pin has no net object here
+    # A port's own pin gives no net object here
     set net [get_nets -quiet -of_objects [get_property $point pin]]
-    if {![catch {get_full_name $net} name]} { dict set nets $name 1 }
+    if {$net ne "" && $net ne "NULL"} { dict set nets [get_full_name $net] 1 }
   }
 }
 
