@@ -173,9 +173,9 @@ fill-timing:
 	-signoff run $(SIGNOFF_CONFIG) -j $(FLOW_THREADS) -D variant=$(FILL_VARIANT) --only parasitics,slack,clocks \
 	  --out $(FILL_SIGNOFF)
 	for pair in $(FILL_SPEF); do corner=$${pair%%=*}; name=$${pair#*=}; \
-	  $(FILL_CLOCK) CLOCK_CORNER=$$corner CLOCK_SPEF=$(abspath $(PLAIN_SIGNOFF))/parasitics/$$name.spef \
+	  $(FILL_CLOCK) CLOCK_CORNER=$$corner CORNERS=$$corner CLOCK_SPEF=$(abspath $(PLAIN_SIGNOFF))/parasitics/$$name.spef \
 	    RUN_LOG_NAME_STEM=clock_report_plain_$$corner || exit 1; \
-	  $(FILL_CLOCK) CLOCK_CORNER=$$corner CLOCK_SPEF=$(abspath $(FILL_SIGNOFF))/parasitics/$$name.spef \
+	  $(FILL_CLOCK) CLOCK_CORNER=$$corner CORNERS=$$corner CLOCK_SPEF=$(abspath $(FILL_SIGNOFF))/parasitics/$$name.spef \
 	    RUN_LOG_NAME_STEM=clock_report_filled_$$corner || exit 1; \
 	done
 	$(FLOW_PYTHON) flow/scripts/fill_timing.py --plain $(PLAIN_SIGNOFF)/report.json --filled $(FILL_SIGNOFF)/report.json \
