@@ -134,9 +134,11 @@ export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
 # Leaf buffers are then sized down to their load (size_clock_leaves.tcl).
 # Their sinks must see at most 0.15 ns at the slow corner once routed, or the
 # timing ECO buffers them. The limit at this stage keeps 20% of that for the
-# routed wire.
+# routed wire. The ECO also regroups any clock net over Liberty's fanout
+# limit of 8, so the tree's wider nets are regrouped here first.
 export CTS_LEAF_SLEW          = 0.12
 export CTS_LEAF_BUF_LIST      = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+export CTS_MAX_FANOUT         = 8
 
 # Port budgets follow the built tree, so the SDC is read again before repair.
 export SKIP_CTS_REPAIR_TIMING = 1
