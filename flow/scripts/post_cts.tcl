@@ -27,6 +27,24 @@ detailed_placement
 estimate_parasitics -placement
 repair_timing_helper -setup
 detailed_placement
+
+# Leaves over the limit after repair
+# Repair and legalization come after the leaves were sized, and on the
+# release 1.1 placement four sinks of gated trees then read up to 0.127 ns
+# against 0.12. Such leaves, and regrouping buffers, are sized again.
+estimate_parasitics -placement
+set resized 0
+foreach inst $regrouped {
+  lappend leaves [list $inst [[$inst findITerm X] getNet]]
+}
+foreach leaf $leaves {
+  lassign $leaf inst net
+  if {[toe_sink_slew $net] <= $slew_limit} continue
+  toe_size_leaf $inst $net $sizes $slew_limit
+  incr resized
+}
+puts "leaf and regrouping buffers over $slew_limit ns after repair, sized again: $resized"
+detailed_placement
 check_placement -verbose
 
 # Result
