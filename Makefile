@@ -44,7 +44,7 @@ include model/murphi/model.mk
 # Continuous integration
 TEST_TARGETS := bench coverage mutants pytest place check-cells check-floorplan early fourstate \
                 scan-shift scan-shift-case hold-buffers hold-buffers-case outline outline-case \
-                density-run-case
+                density-run-case fill-timing-case
 
 test: $(TEST_TARGETS)
 

@@ -15,7 +15,7 @@ ORFS            = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                   FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(FLOW_THREADS) $(FLOW_ARGS)
 
 .PHONY: lib flow-sdc synth floorplan place check-cells check-floorplan early \
-        report-func layout-picture cts route finish eco1 eco density-fill fill-timing handoff clock-report clock-stats clock-report-case \
+        report-func layout-picture cts route finish eco1 eco density-fill fill-timing fill-timing-case handoff clock-report clock-stats clock-report-case \
         routed-picture
 
 # =============================================================================
@@ -357,6 +357,18 @@ clock-stats:
 	  RUN_LOG_NAME_STEM=clock_stats_$(basename $(notdir $(or $(REPORT_ODB),6_final.odb)))_$(CLOCK_CORNER) \
 	  REPORT_ODB=$(or $(REPORT_ODB),6_final.odb) CLOCK_CORNER=$(CLOCK_CORNER) CORNERS=$(CLOCK_CORNER) \
 	  CLOCK_PARASITICS=$(or $(CLOCK_PARASITICS),spef) CLOCK_SPEF=$(CLOCK_SPEF)
+
+# The release 1.1 database with the filler of that release grounded misses
+# setup (-0.129 ns, figures of the sign-off command's runs on both), which
+# must fail the comparison. The clock lines are that database's own report.
+FILL_CASE = tests/cases/fill_timing
+
+fill-timing-case:
+	mkdir -p $(REPORT_WORK)
+	! $(FLOW_PYTHON) flow/scripts/fill_timing.py --plain $(FILL_CASE)/release_1_1.json \
+	  --filled $(FILL_CASE)/release_1_1_filler.json --plain-clock $(foreach corner,slow typ fast,$(FILL_CASE)/clock_$(corner).log) \
+	  --filled-clock $(foreach corner,slow typ fast,$(FILL_CASE)/clock_$(corner).log) --report $(REPORT_WORK)/fill_timing_case.rpt
+	@echo "FILL TIMING release 1.1 filler rejected as expected"
 
 # A source latency past the limit, an unreadable SPEF and a missing one must
 # each fail the report, to show that they can.
