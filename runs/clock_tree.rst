@@ -7,19 +7,20 @@ Clock tree sized to its loads
 
 The clk tree is built by TritonCTS from the placed database of release 1.0 (795128f), with the settings of the Clock tree section of ``flow/config.mk``. They are given in the following table.
 
-========================== ============== =====================================================
-Setting                    Value          Reason
-========================== ============== =====================================================
-CTS_CLUSTER_SIZE           8              Liberty fanout limit (default_max_fanout)
-CTS_CLUSTER_DIAMETER       100 um         eight flops at the median density, see below
-CTS_SINK_BUF               sg13g2_buf_4   drives a full cluster (about 50 fF) in 0.07 ns (typ)
-CTS_TREE_BUF               sg13g2_buf_8   H-tree levels and delay buffers
-CTS_ROOT_BUF               sg13g2_buf_8   also used on every gated net and the last H-tree level
-CTS_BUF_LIST               buf_2 to buf_8 buf_16 is kept out of the tree
-dummy loads                none           ``-dont_use_dummy_load``
-CTS_LEAF_SLEW              0.12 ns (slow) ECO buffers sinks over 0.15 ns, 20% kept for routing
+========================== =============== =====================================================
+Setting                    Value           Reason
+========================== =============== =====================================================
+CTS_CLUSTER_SIZE           8               Liberty fanout limit (default_max_fanout)
+CTS_CLUSTER_DIAMETER       100 um          eight flops at the median density, see below
+CTS_SINK_BUF               sg13g2_buf_4    drives a full cluster (about 50 fF) in 0.07 ns (typ)
+CTS_TREE_BUF               sg13g2_buf_8    H-tree levels and delay buffers
+CTS_ROOT_BUF               sg13g2_buf_8    also used on every gated net and the last H-tree level
+CTS_BUF_LIST               buf_2 to buf_8  buf_16 is kept out of the tree
+dummy loads                none            ``-dont_use_dummy_load``
+CTS_LEAF_SLEW              0.12 ns (slow)  ECO buffers sinks over 0.15 ns, 20% kept for routing
 CTS_LEAF_BUF_LIST          buf_2 to buf_16 sizes open to the leaf hook
-========================== ============== =====================================================
+CTS_MAX_FANOUT             8               Liberty fanout limit, which the ECO also regroups to
+========================== =============== =====================================================
 
 The cluster diameter follows from the flop density of the placement, counted in 100 x 100 um tiles over the 209 tiles that hold a clk flop::
 
@@ -30,7 +31,11 @@ At the median of 38 flops a tile, eight flops fill a square of 46 um side, 92 um
 After the tree is built, ``flow/scripts/size_clock_leaves.tcl`` runs at the start of ``post_cts.tcl``, before the SDC is read again for the port budgets. It finds the clock nets by signal type, so it needs no instance names and covers every gated net:
 
 1. A sink hung on a net that also drives tree cells gets a leaf buffer of its own. The builder leaves clusters of one sink there, and they saw the clock one stage early.
-2. Every leaf buffer (one whose loads pass no clock on) takes the smallest of buf_2, buf_4, buf_8 and buf_16 whose slowest sink edge over the loaded corners (slow and fast) is within 0.12 ns. A leaf that misses at every size keeps its cell.
+2. A clock net with more than CTS_MAX_FANOUT loads has them regrouped, in runs along the longer side of their box, under tree buffers of at most eight loads each. The pclk root drove its 16 leaf buffers, because the short levels of the pclk H-tree got no branch buffer.
+3. A leaf that misses 0.12 ns as a buf_8 keeps half of its sinks and moves to their centre, and a copy of it on the same parent net takes the other half. These are last-level H-tree buffers of small gated trees, which are not clustered.
+4. Every leaf buffer (one whose loads pass no clock on), and every regrouping buffer, takes the smallest of buf_2, buf_4, buf_8 and buf_16 whose slowest edge at its loads over the loaded corners (slow and fast) is within 0.12 ns. A leaf that misses at every size keeps its cell.
+
+After the setup and hold repair of ``post_cts.tcl``, leaves and regrouping buffers over 0.12 ns are sized again.
 
 2. Release 1.0 tree
 ===================
@@ -105,3 +110,41 @@ Most registers arrive within 0.1 ns of each other (5,967 of 7,312 between 2.10 a
 The trunk from the clk port at the southwest corner to the tree root at the die centre is one unbuffered net of 0.39 pF, with a 0.44 ns edge at the root at the slow corner. Buffering it with ``repair_clock_nets -max_wire_length 600`` was tried on the cts2 database alone and added 0.13 ns of insertion, so it was not kept.
 
 ``-balance_levels`` left the tree unchanged (cts3), and ``-delay_buffer_derate`` and ``-apply_ndr`` were not tried.
+
+6. Clock buffers of the first ECO round
+=======================================
+
+In the release 1.1 build (9fb8845) the first ECO round printed ``eco: 2 clock buffers inserted``. Both are sg13g2_buf_16 on one net, ``clknet_0_pclk``, and both come from the ECO's fanout rule, not from its slew rule: no clock sink read over 0.15 ns on the round's extraction (worst 0.131 ns, ``clknet_3_6__leaf_u_order.g_entry[7].gated_clk``). The net is the root of the pclk tree, driven by ``clkbuf_0_pclk`` (sg13g2_buf_8) and loaded by all 16 leaf buffers ``clkbuf_4_*__f_pclk``. TritonCTS built a four-level H-tree over the 77 pclk flops, which lie in a strip of 77 x 453 um on the west edge, but its segments of 18 to 108 um got no branch buffer (``Path depth 2 - 2``, ``Created 17 clock buffers``). The ECO regrouped the 16 loads in two groups of eight by height. The two sg13g2_buf_16 of the leaf sizing were the last-level buffers ``clkbuf_3_4__f_u_order.g_entry[2].gated_clk`` and ``clkbuf_3_4__f_u_order.g_entry[7].gated_clk``. The gated trees of 35 flops are not sink-clustered (``Leaf buffers 0``), so each of these drove five flops spread over about 550 um, where a buf_8 misses 0.12 ns.
+
+===================================== ================ ================ ================
+Net                                   clknet_0_pclk    3_4 leaf, [2]    3_4 leaf, [7]
+===================================== ================ ================ ================
+driver                                buf_8            buf_16           buf_16
+loads                                 16 buffers       5 flops          5 flops
+box of the pins (half perimeter)      429 um           558 um           545 um
+routed wire (Metal2 to Metal5)        517 um           586 um           575 um
+capacitance, estimate / extracted     149 / 119 fF     134 / 113 fF     132 / 108 fF
+worst load slew, estimate / extracted 0.135 / 0.119 ns 0.074 / 0.068 ns 0.073 / 0.066 ns
+===================================== ================ ================ ================
+
+Estimates are those of ``set_rc.tcl`` on the tree-stage database (4_cts.odb) at the slow corner, and extracted values are from the round's SPEF on the routed database (6_final.odb of the base variant), both with the flow SDC.
+
+The hook now regroups clock nets over CTS_MAX_FANOUT and splits leaves that need more than a buf_8 (section 1). On the release 1.1 placement, rerun from the tree stage with four threads:
+
+==================================== ======================== ==============================
+Figure                               release 9fb8845          this tree
+==================================== ======================== ==============================
+clknet_0_pclk loads                  16                       2 (two buf_8 of 8)
+leaf buffers, of them buf_16         1,085, 2                 1,087, 0
+insertion largest, slow / typ / fast 2.368 / 1.544 / 0.980 ns 2.368 / 1.544 / 0.980 ns
+register skew, slow / typ / fast     0.307 / 0.200 / 0.119 ns 0.306 / 0.199 / 0.119 ns
+worst sink slew, slow, estimate      0.127 ns                 0.121 ns (0.127 ns at 65bce0e)
+clock power, typ, tree stage         15.77 mW                 15.79 mW
+clock power, typ, routed             14.61 mW                 14.61 mW
+worst sink slew, slow, extracted     0.131 ns                 0.130 ns
+first ECO round, clock buffers       2                        0
+==================================== ======================== ==============================
+
+The tree-stage figures come from ``make clock-report`` and ``make clock-stats CLOCK_PARASITICS=placement``. The routed figures are on the base variant's 6_final.odb with the first round's extraction. The route, the extraction and the first ECO round ran at 65bce0e, which lacks only the resizing after repair. That round printed ``eco: 0 clock buffers inserted``. Before its repair that round read -0.092 ns of setup (TNS -0.399 ns) and -0.056 ns of hold, against +0.059 and -0.034 ns in release 1.1. The worst setup endpoints are ``u_regs.counter_held[15]`` (D, clk) and the scan_en paths to the SCE pins of ``u_apb.apb_prdata``, a max-delay group timed without clock latency, which read +0.15 and +0.06 ns in release 1.1. Neither is clocked through a changed net: the first runs from ``u_apb.reg_address[4]`` through a fanout buffer that reads 0.963 ns on this route, and the round repaired them to +0.008 ns of setup and +0.080 ns of hold on its estimates. The resizing after repair (worst sink 0.121 ns against 0.127 ns) was run through the tree stage only. One sink, under ``clkbuf_3_6_0_u_order.g_entry[26].gated_clk``, still reads 0.121 ns there after the last legalization, as in release 1.1.
+
+The ECO checks the slew at sinks only. Eleven tree nets read 0.12 to 0.18 ns at their loads on the estimate, the worst ``clknet_7_0__leaf_clk_regs`` (0.184 ns) and the config_clk root (0.161 ns), as in release 1.1. They were left alone.

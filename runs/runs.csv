@@ -42,3 +42,4 @@ release 146a960,2026-12-23,146a960 (clean clone beside the checkout),make signof
 eco test,2026-12-23,9fb8845 last ECO round on a copy of the 146a960 build,signoff --only slack electrical antenna (all pass),0.132,0.000,0.062,,,,
 gate clone,2026-12-23,f0a8f0c flow with b3cec92 RTL (clone_s150),clock tree (slow insertion 2.697 ns; skew 0.451 ns; 1006 gates),,,,,,,
 release 9fb8845,2026-12-24,9fb8845 (clean clone beside the checkout),make signoff (SIGNOFF OPEN toe: 28 passed; open drc TM2.c under a tool row; make exit 0),0.114,0.000,0.056,0,1,881778,53502
+clock slew,2026-12-24,65bce0e on a copy of the 9fb8845 build (tree stage onward),first ECO round (eco: 0 clock buffers inserted; slacks before its repair on its extraction),-0.092,-0.399,-0.056,,,,
