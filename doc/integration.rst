@@ -9,17 +9,18 @@ Stawell-TOE integration datasheet
 1. Overview
 ===========
 
-The block ``toe`` is handed to chip integration as release 1.1, a flat hard block in
+The block ``toe`` is handed to chip integration as release 1.2, a flat hard block in
 IHP SG13G2 closed at 137 MHz. Every view is written from the final database of the
 signed-off run, that of the second timing ECO round. The chip places the block as a
 macro, joins its supply from TopMetal2, drives its ports within the budgets of section 7
 and times it with the abstracts or with the netlist and its parasitics.
 
-Figures are measured on the release database, that of ``make signoff`` at 9fb8845,
-unless a section names another run. The sign-off command ended that run with SIGNOFF
-OPEN, whose one open item is the kit's TopMetal2 density rule (section 11), so release
-1.0 (795128f) remains the block that the command signed off. Ports and registers are described in the Stawell-TOE interface
-datasheet, and the design in the Stawell-TOE specification.
+Figures are measured on the release database, that of ``make signoff`` at 8844b54,
+unless a section names another run. The sign-off command signed that run off (SIGNOFF
+PASS). The kit's density deck, a chip-level check, was run on the same GDS apart from
+the sign-off and is open on the TopMetal2 minimum alone (section 11). Ports and
+registers are described in the Stawell-TOE interface datasheet, and the design in the
+Stawell-TOE specification.
 
 2. Views
 ========
@@ -245,16 +246,16 @@ may pass on TopMetal1 over the block.
 The specification allows a static drop of at most 2% on VDD and on VSS. The sign-off
 command measures the block's own drop with ideal supplies on its TopMetal1 pins, under
 the power of the sustained workload (51.9 mW). Table 4-2 gives the figures of release
-1.1 (``make signoff`` at 9fb8845). The chip's own drop from its supply to the block's
+1.2 (``make signoff`` at 8844b54). The chip's own drop from its supply to the block's
 pins comes on top and must stay within the rest of the 2%, about 1.9%.
 
 =======================================  ===================  ===================
 Item                                     VDD                  VSS
 =======================================  ===================  ===================
 Limit of the specification               2% (24 mV)           2% (24 mV)
-Measured static drop inside the block    0.105% (1.26 mV)     0.054% (0.65 mV)
-Worst point                              a hold buffer,       a clock buffer,
-                                         (824.6, 801.2) um    (1262.8, 782.2) um
+Measured static drop inside the block    0.102% (1.22 mV)     0.054% (0.65 mV)
+Worst point                              a register,          a clock buffer,
+                                         (838.7, 1126.0) um   (1262.8, 782.2) um
 =======================================  ===================  ===================
 
 5. Clocks
@@ -272,19 +273,20 @@ view's clock tree path. With a buffer of the stated strength that sum is the fla
 insertion. A different buffer changes it by the difference between its delay into the
 lumped pin capacitance and into the pin's 0.0755 pF of wire up to the first clock buffer,
 which is not known from the views. Table 5-1 gives the insertion and the register skew of
-``clk`` in release 1.1 (``make signoff`` at 9fb8845), from the abstract check and the
+``clk`` in release 1.2 (``make signoff`` at 8844b54), from the abstract check and the
 own clock report on the command's SPEF of each corner, without derating and behind the
 ``sg13g2_buf_8`` of the constraints. The minimum is the earliest clock pin, the maximum
 the latest (the table macro's ``A_CLK`` at every corner), and the skew is taken over
-registers alone.
+registers alone. The last two columns are the same report with the metal filler as
+grounded metal (section 11).
 
-======  ===================  ==================  ===============
-Corner  Insertion min (ns)   Insertion max (ns)  Skew (ns)
-======  ===================  ==================  ===============
-slow    1.720                2.487               0.361
-typ     1.090                1.557               0.226
-fast    0.739                1.049               0.154
-======  ===================  ==================  ===============
+======  ===================  ==================  ===============  ==================  ===============
+Corner  Insertion min (ns)   Insertion max (ns)  Skew (ns)        Max, filler (ns)    Skew, filler
+======  ===================  ==================  ===============  ==================  ===============
+slow    1.845                2.643               0.327            2.695               0.345
+typ     1.177                1.684               0.200            1.712               0.211
+fast    0.799                1.145               0.140            1.166               0.147
+======  ===================  ==================  ===============  ==================  ===============
 
 The specification allows at most 2.7 ns of ``clk`` insertion and 0.6 ns of skew. The
 chip's clock tree must allow for the insertion that the abstracts give.
@@ -370,7 +372,7 @@ bounded to 7.299 ns.
 ============
 
 Eight chains are stitched in layout. Table 8-1 gives their lengths as traced on the
-final netlist by the scan check of release 1.1, which shifted 3,018 bits through them
+final netlist by the scan check of release 1.2, which shifted 3,018 bits through them
 without an error.
 
 =======  =====  ======  ================
@@ -428,18 +430,19 @@ cell, and this comparison guards the steps that write the views rather than the 
 of boundary.
 
 Table 9-2 gives the abstract minus flat slack of each port group (positive is
-optimistic), from ``make handoff`` and the abstract check of release 1.1 (``make
-signoff`` at 9fb8845). Every group is within 7 ps.
+optimistic), from ``make handoff`` and the abstract check of release 1.2 (``make
+signoff`` at 8844b54). Every group is within 13 ps, and every difference over 1 ps is
+pessimistic.
 
 ======  =========  ==========  =========  ==========  =========  =========  =========
 Corner  Check      axi_in      phy_in     apb_in      axi_out    phy_out    apb_out
 ======  =========  ==========  =========  ==========  =========  =========  =========
-slow    setup      -0.007      -0.007     -0.001      +0.000     +0.001     +0.001
-slow    hold       -0.005      -0.005     +0.001      -0.001     -0.001     -0.001
-typ     setup      -0.004      -0.004     -0.001      +0.000     +0.000     +0.001
-typ     hold       -0.003      -0.003     +0.001      -0.000     -0.000     -0.000
-fast    setup      -0.002      -0.002     -0.000      +0.000     +0.000     +0.000
-fast    hold       -0.002      -0.002     +0.001      -0.000     -0.000     -0.000
+slow    setup      -0.009      -0.009     -0.001      -0.005     -0.005     +0.001
+slow    hold       -0.013      -0.012     +0.001      +0.000     +0.000     -0.001
+typ     setup      -0.005      -0.005     -0.001      -0.004     -0.004     +0.000
+typ     hold       -0.009      -0.008     +0.001      +0.000     +0.000     -0.001
+fast    setup      -0.003      -0.003     -0.000      -0.003     -0.003     +0.000
+fast    hold       -0.006      -0.006     +0.000      +0.000     +0.000     -0.000
 ======  =========  ==========  =========  ==========  =========  =========  =========
 
 Table 9-3 gives the same for ``irq`` and ``scan_out``, and the difference of the
@@ -449,9 +452,9 @@ agrees to within 1 ps at every corner.
 ======  ===========  ===========  ===============  ===============  ===============
 Corner  irq setup    irq hold     scan_out setup   scan_out hold    clk insertion
 ======  ===========  ===========  ===============  ===============  ===============
-slow    +0.002       -0.001       +0.002           -0.001           +0.000, -0.000
-typ     +0.001       -0.001       -0.001           -0.001           +0.000, +0.000
-fast    +0.001       -0.000       -0.001           -0.001           -0.000, +0.000
+slow    -0.003       -0.001       -0.006           -0.001           +0.001, +0.005
+typ     -0.003       -0.000       -0.003           -0.001           +0.001, +0.004
+fast    -0.003       +0.000       -0.003           -0.000           +0.000, +0.003
 ======  ===========  ===========  ===============  ===============  ===============
 
 10. Restricted cell list
@@ -496,10 +499,51 @@ Release 1.0 was signed off by a command that read the flow platform's copies
 (standard cells revision 0.1.3), and its figures on both revisions are given in the
 release 1.1 run record.
 
-11. Not checked and open
+11. Metal filler and timing
+===========================
+
+The GDS holds filler cells in every row, decap cells in place of filler cells that are
+not beside a logic cell, database fill on TopMetal1 (the platform's rules, 17,115
+shapes), and filler on Activ and Metal1 to Metal5 that ``make density-fill`` adds to
+the streamed GDS alone. The metal filler keeps 1.5 um from clock wires and 1.0 um from
+the wires of setup paths within 0.5 ns of the limit, and the layers over and under both
+stay clear for 0.5 um beyond their edges. Elsewhere it keeps the kit's 0.42 um, and
+rectangles 3 um or more from other metal are used first. Each metal layer is filled to
+37% and each 800 um window to at least 25.5%, against the kit's 35% and 25%. Nothing is
+drawn on TopMetal2, so the kit's density deck, run on the block's GDS, is open on its
+TopMetal2 minimum (TM2.c) alone, which the chip's TopMetal2 grid and fill must meet.
+
+The extraction that gives the SPEF and the timing abstracts reads no fill shape, so
+neither includes the filler's coupling. The filler's effect was bounded by timing a
+copy of the final database in which every filler rectangle, TopMetal1 fill included,
+is a grounded VSS shape, with the sign-off command's extraction and timing. Grounded
+filler couples more than the floating filler of the chip. Table 11-1 gives the result
+of release 1.2 (own check ``final-fill-timing`` of ``make signoff`` at 8844b54).
+
+=================================  ==============  ==============  ==============
+Figure                             Views (ns)      Filler (ns)     Change (ns)
+=================================  ==============  ==============  ==============
+Setup, func, slow                  +0.194          +0.114          -0.080
+Setup, func, typical               +1.829          +1.789          -0.040
+Hold, func, fast                   +0.053          +0.071          +0.018
+Hold, func, slow                   +0.264          +0.258          -0.006
+``clk`` insertion max, slow        2.643           2.695           +0.052
+``clk`` register skew, slow        0.327           0.345           +0.018
+``clk`` insertion max, fast        1.145           1.166           +0.021
+=================================  ==============  ==============  ==============
+
+The block meets its own timing with the filler bound. For the chip, the views are
+optimistic by at most the change of the table. A chip that times the block with the
+abstracts or the SPEF should allow 0.08 ns of setup inside the block's register paths
+at the slow corner, which the block keeps (+0.114 ns), and up to 0.052 ns more ``clk``
+insertion at the slow corner when it balances its tree to the block. Hold inside the
+block improves with the filler. The port paths lose at most the insertion change on
+their clock side.
+
+12. Not checked and open
 ========================
 
-The following are not checked by the project, or stay open at release 1.1.
+The following are not checked by the project, or stay open at release 1.2.
 
 * The clock arcs of the views are exact only for a clock driver of the strength of
   ``sg13g2_buf_8``. The error for another driver, or for a chip wire ahead of the pin,
@@ -508,22 +552,14 @@ The following are not checked by the project, or stay open at release 1.1.
   functional and shift modes are signed off.
 * The LEF gives no partial metal area, so the chip's antenna check sees the block's gate
   and diffusion areas but not its own wiring up to the pin.
-* The GDS holds filler cells in every row, decap cells in place of filler cells that
-  are not beside a logic cell, the metal fill of the platform's rules
-  (``density_fill``) on Metal1 to TopMetal1 from the last ECO round, and the filler
-  that ``make density-fill`` adds to the streamed GDS alone: Metal1 to Metal5 up to
-  40% in each 100 um tile, and Activ outside every cell. The fill that
-  ``density_fill`` puts on TopMetal2 is removed, since that layer is the chip's, so
-  the block fails the kit's TopMetal2 density rule (TM2.c) at 0%. The sign-off command
-  applies that rule to the block although its limits leave TopMetal2 to the chip, and
-  the item stays open under a ``tool:`` row of the pending list. The filler added
-  to the GDS is not in the database, so the extraction of the sign-off command and
-  the timing views do not see its coupling.
+* The filler's coupling is bounded by grounded metal (section 11), not extracted as
+  floating metal.
+* The largest ``clk`` insertion at the slow corner, at the table macro's clock pin, is
+  2.643 ns, and 2.695 ns with the filler bound, against the limit of 2.7 ns.
+* The kit's TopMetal2 density rule (TM2.c) is open in the block's density run at 0%,
+  under a ``tool:`` row of the pending list, because TopMetal2 is the chip's.
 * The chip's LVS against ``toe_pwr.v`` and the block's GDS in the chip, and a DRC of the
   block in the chip context, are left to the chip.
-* The register skew of ``clk`` is 0.361 ns at the slow corner against the limit of
-  0.6 ns, measured without derating (the command's own figure is 0.365 ns). The ECO's
-  first round still adds two clock buffers for slew.
-* The cell count is 53,502 against the first estimate of about 31,000. The planned size
+* The cell count is 53,629 against the first estimate of about 31,000. The planned size
   is corrected to about 55,000 in the specification (section 12.1), and the row stays in
   the pending list against the first estimate.

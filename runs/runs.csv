@@ -43,3 +43,10 @@ eco test,2026-12-23,9fb8845 last ECO round on a copy of the 146a960 build,signof
 gate clone,2026-12-23,f0a8f0c flow with b3cec92 RTL (clone_s150),clock tree (slow insertion 2.697 ns; skew 0.451 ns; 1006 gates),,,,,,,
 release 9fb8845,2026-12-24,9fb8845 (clean clone beside the checkout),make signoff (SIGNOFF OPEN toe: 28 passed; open drc TM2.c under a tool row; make exit 0),0.114,0.000,0.056,0,1,881778,53502
 clock slew,2026-12-24,65bce0e on a copy of the 9fb8845 build (tree stage onward),first ECO round (eco: 0 clock buffers inserted; slacks before its repair on its extraction),-0.092,-0.399,-0.056,,,,
+fill s1.0,2026-12-24,a5dfd4c density_fill.py on the 9fb8845 GDS without its database fill (clock keep-out only),signoff --only parasitics slack clocks on the grounded-filler copy,-0.055,,0.062,,,,
+fill kb,2026-12-24,a5dfd4c as fill s1.0 with critical nets 1.0 um (no clear zone),signoff --only parasitics slack clocks on the grounded-filler copy,-0.017,,0.064,,,,
+fill kc,2026-12-24,a5dfd4c as fill kb with clear zones 0.5 um over and under critical wires,signoff --only parasitics slack clocks on the grounded-filler copy,0.047,,0.062,,,,
+fill 1.1,2026-12-24,9fb8845 release filler (GDS and database fill) grounded,signoff --only parasitics slack clocks on the grounded-filler copy (slack failed),-0.129,,,,,,
+newfill drc,2026-12-24,a5dfd4c toe_fill.toml --only drc on the fill s1.0 GDS,density deck (open only TM2.c under its tool row),,,,,0,,
+nofill drc,2026-12-24,a5dfd4c toe_fill.toml --only drc on the 9fb8845 GDS without added filler,density deck (M2.j to M5.j and M2Fil.h to M4Fil.h fail),,,,,,,
+release 8844b54,2026-12-24,8844b54 (clean clone beside the checkout),make signoff (SIGNOFF PASS toe: 29 passed; density run open only TM2.c under its tool row; fill timing pass; make exit 0),0.194,0.000,0.053,0,0,882626,53629

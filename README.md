@@ -18,11 +18,27 @@ Release 1.0 is commit 795128f. `make signoff` in a clean clone of that commit be
 the project checkout, so that the sign-off command compared the locked limits, ended
 with **SIGNOFF PASS toe: 29 passed** (not applicable: frozen, rebuilt, levels, faults,
 record), every own check passed, and `make` exited 0. It stays buildable from its
-commit and is the block that is signed off. At 260e68d the command was run again with
+commit and was the signed-off block until release 1.2. At 260e68d the command was run again with
 `--record` on the unchanged database: SIGNOFF PASS, with `power_mw` moved from 70.19 to
 72.52 mW because the bench checks added after 795128f drive noise on the idle PHY
 receive lines (`runs/release_1_1.rst`, section 1). A commit that moves a recorded
 figure is followed by a run that records it.
+
+Release 1.2 is commit 8844b54. It checks the block as release 1.0 did, with the kit's
+main and extra rules and LVS, and runs the kit's density deck on the same GDS in a
+configuration of its own (`signoff/toe_fill.toml`), since that deck is a chip-level
+check whose TopMetal2 minimum concerns a layer the block may not draw. It keeps the
+database fill to TopMetal1, places GDS filler that keeps away from clock wires and from
+the nets of setup paths near the limit, and times the filled layout with the filler as
+grounded metal. The tree stage regroups clock nets over the fanout limit of 8, so that
+the ECO adds no clock buffer, and the endpoint report reads the ports as the command
+does. `make signoff THREADS=12 SIGNOFF_FLAGS=--record` in a clean clone of 8844b54
+beside the checkout (04:00 to 06:48 UTC, 168 minutes) ended with **SIGNOFF PASS toe: 29
+passed** (not applicable: frozen, rebuilt, levels, faults, record), and the density run
+with SIGNOFF PARTIAL toe-fill, open on TM2.c alone under its `tool:` row. Every own
+check passed and `make` exited 0. Release 1.2 is the signed-off block. With the
+filler as grounded metal, setup reads +0.114 ns and hold +0.071 ns, and the largest
+`clk` insertion 2.695 ns against 2.7 (`runs/release_1_2.rst`).
 
 Release 1.1 is commit 9fb8845. It times the block with the Liberty files that the flow
 reads (the kit's standard-cell revision 0.1.4 through the restricted views, and the
@@ -54,7 +70,7 @@ message.
 ## Hand-off views
 
 `make handoff` (run by `make signoff` after the sign-off command) writes into
-`build/flow/handoff`: the GDS with filler cells and metal and Activ density fill, the netlist for
+`build/flow/handoff`: the GDS with filler cells and metal and Activ filler, the netlist for
 timing (`toe.v`) and with supplies for LVS (`toe_pwr.v`), the LEF abstract (signal pins
 on Metal2 north and Metal3 east and west, VDD and VSS on TopMetal1 only, nothing on
 TopMetal2), late and early Liberty timing abstracts at the slow, typical and fast
@@ -66,39 +82,44 @@ chip team's datasheet of the block.
 
 ## Targets and results
 
-"release 9fb8845" is `make signoff THREADS=12 SIGNOFF_FLAGS=--record` in a fresh clone
-of 9fb8845 beside the project checkout, with an empty `build/`, and "release 795128f"
-the same at 795128f with `THREADS=8`. Timing is the sign-off command's, with its
-extracted parasitics and 5% OCV. Release 1.0 read the flow platform's Liberty files
-(revision 0.1.3), and release 1.1 reads the kit's (0.1.4). The run records are
-`runs/release_1_1.rst`, section 10, and `runs/make_signoff.rst`, section 8.
+"release 8844b54" is `make signoff THREADS=12 SIGNOFF_FLAGS=--record` in a fresh clone
+of 8844b54 beside the project checkout, with an empty `build/`, and "release 9fb8845"
+the same at 9fb8845. Timing is the sign-off command's, with its extracted parasitics and
+5% OCV, on the kit's Liberty files (revision 0.1.4). The run records are
+`runs/release_1_2.rst`, sections 5 and 6, and `runs/release_1_1.rst`, section 10.
 
-| Target                                   | Limit              | Release 1.1 (9fb8845)    | Release 1.0 (795128f) | Run of 1.1 |
+| Target                                   | Limit              | Release 1.2 (8844b54)    | Release 1.1 (9fb8845) | Run of 1.2 |
 |------------------------------------------|--------------------|--------------------------|-----------------------|-----|
 | TX / RX throughput, sustained workload   | at least 1000 MB/s | 1041 / 1096 MB/s         | 1041 / 1096 MB/s      | bench `workload` |
 | Header interval                          | at most 2.0 cycles | 2.00                     | 2.00                  | bench `workload` |
 | First R beat after a response header     | at most 7 cycles   | 7                        | 7                     | bench `model_cases` |
 | APB wait states (interface datasheet 2.4)| 5 to 6             | 5 in every access        | 5 in every access     | bench, every run |
-| Setup, every mode, slow corner           | 0 ns or better     | +0.114 ns (func)         | +0.230 ns (func)      | command |
-| Hold, every mode and corner              | 0 ns or better     | +0.056 ns (fast)         | +0.060 ns (fast)      | command |
+| Setup, every mode, slow corner           | 0 ns or better     | +0.194 ns (func)         | +0.114 ns (func)      | command |
+| Hold, every mode and corner              | 0 ns or better     | +0.053 ns (fast)         | +0.056 ns (fast)      | command |
+| Setup / hold with the filler grounded    | 0 ns or better     | +0.114 / +0.071 ns | -0.129 ns / not given (measured later) | `final-fill-timing` |
 | Slew, capacitance, fanout, port buffers  | within limits      | pass                     | pass                  | command |
-| Clock insertion / register skew, slow    | at most 2.7 / 0.6 ns | 2.487 / 0.361 ns (command: 0.365) | 2.348 / 0.591 ns | `final-clock` |
-| Hold buffers                             | under 8% of cell area | 1.74%                 | 2.00%                 | `final-hold-buffers` |
-| Outline / utilization at floorplan       | 3:2 / 52%          | 1.5035 / 52.67%          | 1.5035 / 52.65%       | `final-outline` |
-| Die area (goal)                          | at most 2,925,000 um2 | 2,908,056 um2         | 2,907,119 um2         | command |
-| Excluded cells, synthesis to final       | 0                  | 0 at every stage and round | 0                   | `final-cells` |
-| Scan shift through the eight chains      | no wrong bit       | pass, 3018 bits          | pass, 3019 bits       | `final-scan` |
+| Clock insertion / register skew, slow    | at most 2.7 / 0.6 ns | 2.643 / 0.327 ns (command: 0.329) | 2.487 / 0.361 ns | `final-clock` |
+| Clock buffers added by the ECO           | none               | 0                        | 2                     | ECO log |
+| Hold buffers                             | under 8% of cell area | 1.84%                 | 1.74%                 | `final-hold-buffers` |
+| Outline / utilization at floorplan       | 3:2 / 52%          | 1.5035 / 52.67%          | 1.5035 / 52.67%       | `final-outline` |
+| Die area (goal)                          | at most 2,925,000 um2 | 2,908,056 um2         | 2,908,056 um2         | command |
+| Excluded cells, synthesis to final       | 0                  | 0 at every stage and round| 0 at every stage and round | `final-cells` |
+| Scan shift through the eight chains      | no wrong bit       | pass, 3018 bits          | pass, 3018 bits       | `final-scan` |
 | Four-state reset simulation              | no unknown control output | pass              | pass                  | `final-fourstate` |
-| Static IR drop, VDD / VSS                | at most 2% per rail | 0.105% / 0.054%         | 0.085% / 0.078%       | command |
-| DRC / LVS                                | clean              | TM2.c open (tool row) / clean | clean / clean    | command |
-| Density, Activ and Metal1 to Metal5      | kit's rules        | pass (Activ 37.26%)      | not checked           | command |
+| Static IR drop, VDD / VSS                | at most 2% per rail | 0.102% / 0.054%         | 0.105% / 0.054%       | command |
+| DRC (main and extra rules) / LVS         | clean              | clean / clean            | TM2.c open (tool row) / clean | command |
+| Density deck, run on its own             | kit's rules        | open on TM2.c alone (tool row); Metal1 to Metal5 37.01 to 37.16%, Activ 37.26% | in the main run, TM2.c open | `signoff-fill` |
 | LEF abstract against the database        | exact              | pass                     | pass                  | `final-lef` |
-| Liberty abstracts against flat timing    | 20 ps per port group | within 7 ps at slow, typ, fast | within 8 ps   | `final-abstract` |
-| Cells as placed                          | about 55,000 (corrected plan; first estimate about 31,000) | 53,502 | 54,552 | command |
+| Liberty abstracts against flat timing    | 20 ps per port group | within 13 ps at slow, typ, fast| within 7 ps at slow, typ, fast | `final-abstract` |
+| Cells as placed                          | about 55,000 (corrected plan; first estimate about 31,000) | 53,629 | 53,502 | command |
 | Line and branch coverage                 | at least 90%       | 99.9% / 99.4%            | 99.9% / 99.4%         | command |
 | Mutants, all / control                   | locked bars        | 90% / 95%                | 90% / 95%             | command |
-| Power, sustained workload                | none (clock aim 20 mW) | 51.9 mW (14.0 mW clock) | 70.2 mW (34.4 mW clock); 72.5 mW with the bench of 260e68d | command |
-| Registers behind a clock gate            | aim 75%            | 2,431, 33.2% (pending)   | 2,431                 | `clock-stats` |
+| Power, sustained workload                | none (clock aim 20 mW) | 51.9 mW (14.0 mW clock) | 51.9 mW (14.0 mW clock) | command |
+| Registers behind a clock gate            | aim 75%            | 2,431, 33.2% (pending)   | 2,431, 33.2%          | `clock-stats` |
+
+The release 1.1 figure with the filler grounded is that of its database and filler,
+timed later in the same way (`runs/density_fill.rst`, section 6.5). The release 1.0
+figures are in `runs/release_1_1.rst`, section 10.
 
 ## Test command
 
@@ -110,19 +131,24 @@ which runs `signoff run signoff/toe.toml --only lock,design,bench`, the referenc
 tests (`python3 -m pytest -q tests/model`), the flow through detailed placement with its
 checks (unconstrained endpoints, constraints that match nothing, illegal macros,
 unconnected supplies), the excluded-cell count, the floorplan and scan check,
-`signoff run --early` on the placed database, and the four-state simulation.
+`signoff run --early` on the placed database, the four-state simulation, and the
+judgements of the density run and of the filler timing on recorded bad inputs.
 
 Other targets: `make model` runs the Murphi protocol models (outside CI), `make mutants`
 the mutant check, `make signoff` the full sign-off (from a clean checkout, about 110 to
 130 minutes on 8 threads with the machine to itself, 234 minutes for release 795128f
-beside other runs). `make layout-pictures` draws `runs/toe_layout.png` and
+beside other runs, and about 170 minutes for release 1.2 on 12 threads, density run included). `make layout-pictures` draws `runs/toe_layout.png` and
 `runs/toe_congestion.png`, and `make size-report` tabulates the final database by unit
 and cell class, and `make worst-endpoints` lists the ten worst setup and hold endpoints of
 the final database on the command's extraction. `make trace-path` lists the worst setup paths with their nets and the registers in
 the fanin of each stage, and `make liberty-inventory` lists the Liberty files that each tool read in a build,
 failing on any file that is not one of the flow's. `make signoff SIGNOFF_FLAGS=--record` also writes the run's
 figures to `runs/signoff.csv`, which the command's `record` check compares later runs with;
-the file is generated by that run and committed as written.
+the file is generated by that run and committed as written. `make fill-timing` times the
+final database with its GDS filler as grounded metal, `make coupling-probe` tabulates
+the capacitance that filler adds to a lone wire, and `make density-run-case` and `make
+fill-timing-case` show that the judgements of the density run and of the filler timing
+fail on a bad input.
 
 ## Tools
 
@@ -133,7 +159,8 @@ sign-off; only its SIGNOFF PASS signs the block off), OpenROAD-flow-scripts in
 Debian's packages) for `make model`. Where the command judges something that it cannot
 judge right for this block, the item is listed in `signoff/pending` with a reason that
 starts with `tool:` and names the own check that stands in. The one such row is the
-kit's TopMetal2 density (TM2.c), for which the outline and LEF checks stand in.
+kit's TopMetal2 density (TM2.c) in the separate density run (`toe-fill`), for which the
+outline and LEF checks stand in.
 
 ## Layout of the repository
 
@@ -151,25 +178,28 @@ kit's TopMetal2 density (TM2.c), for which the outline and LEF checks stand in.
 
 ## Status
 
-Open in `signoff/pending`:
-- the cell count against the first estimate (53,502 in release 1.1 against about
+Release 1.2 (8844b54) is signed off (SIGNOFF PASS toe: 29 passed). Open in
+`signoff/pending`:
+- the cell count against the first estimate (53,629 in release 1.2 against about
   31,000, with `PENDING_ENTRIES` at its lowest value; the plan is corrected to about
   55,000 cells in the specification, section 12.1),
-- the kit's global TopMetal2 density (TM2.c, 0% against 25%). This is a `tool:` row:
-  the sign-off command applies the rule to a block whose limits and requirements leave
-  TopMetal2 to the chip, so no block within its limits can pass it. The own outline
-  check (no TopMetal2 shape in the final database) and LEF check (no TopMetal2 pin or
-  obstruction) stand in for it. With this row the best verdict is SIGNOFF OPEN, and
-  `make signoff` exits 0 on an OPEN verdict only when every open item stands under a
-  `tool:` row,
+- the kit's global TopMetal2 density (TM2.c, 0% against 25%) in the density run
+  (`signoff/toe_fill.toml`), which is not the block's sign-off. This is a `tool:` row:
+  the deck can't be limited to the layers that a block draws, and the block's limits
+  and requirements leave TopMetal2 to the chip. The own outline check (no TopMetal2
+  shape in the final database) and LEF check (no TopMetal2 pin or obstruction) stand in
+  for it. Every other main, extra and density rule must pass in that run, and `make
+  signoff` fails when one doesn't,
 - the share of registers behind a clock gate (33.2% against the aim of 75%), whose
   gated RTL missed the tree limits, or met them with cloned gates at a higher clock
   power (`runs/release_1_1.rst`, section 5).
 
-The added GDS filler is not in the database, so the command's extraction and the
-timing views leave out its coupling (`runs/density_fill.rst`). The ECO's first round
-still adds two clock buffers for slew. The second mutant draw (`--seed 2`) catches 29
-of 30 on the release 1.1 RTL (`runs/mutants.rst`, section 7). The run records are
+The metal filler is not in the extraction, so its coupling is bounded with the filler
+as grounded metal (`make fill-timing`) and not extracted as floating metal. With that
+bound the largest `clk` insertion at the slow corner is 2.695 ns against 2.7 ns, at the
+response table SRAM's clock pin (`runs/release_1_2.rst`, section 8). The second mutant
+draw (`--seed 2`) catches 29 of 30 on the RTL of releases 1.1 and 1.2
+(`runs/mutants.rst`, section 7). The run records are `runs/release_1_2.rst`,
 `runs/release_1_1.rst`, `runs/clock_tree.rst`, `runs/density_fill.rst`,
 `runs/make_signoff.rst`, `runs/rc_correlation.rst`, `runs/pdn_metal5.rst` and
 `runs/size_and_buffers.rst`, and `runs/runs.csv` is the table of runs.
