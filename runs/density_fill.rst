@@ -194,12 +194,12 @@ critical 1.0 um, not clear     -0.017    +0.064    1.969     0.377
 critical 1.0 um, clear 0.5 um  +0.047    +0.062    1.970     0.377
 ============================== ========= ========= ========= ==========
 
-Figures are in ns at the slow corner for setup, latency and skew, and at the fast corner for hold. The release 1.1 filler run stopped its report after the failed slack check, so its other figures are not given. The worst path of every run is ``u_request.check_signature[13]`` to ``u_order.check_hold``, whose nets gain 4 to 12% of capacitance in the run without clear zones. The clock latency grows by 60 ps in every run, mostly on the clock port's net (216 to 245 fF) and the tree's upper levels, which lie under the TopMetal1 fill of the database. Hold gains a little, since the data paths slow down more than the clock.
+Figures are in ns at the slow corner for setup, latency and skew, and at the fast corner for hold. The release 1.1 filler run stopped its report after the failed slack check, so its other figures are not given. The worst path of every run is ``u_request.check_signature[13]`` to ``u_order.check_hold``, whose nets gain 4 to 12% of capacitance in the run without clear zones. The clock latency grows by 60 ps in every run, mostly on the clock port's net (216 to 245 fF) and the tree's upper levels, which lie under the TopMetal1 fill of the database. Hold gains a little, since the data paths slow down more than the clock. ``flow/scripts/fill_timing.py``, which judges ``make fill-timing``, fails on the figures of the release 1.1 filler run (``make fill-timing-case``).
 
 6.6 Rules after the change
 --------------------------
 
-``signoff run signoff/toe_fill.toml --only drc`` on the release 1.1 GDS with the filler of the clock keep-out run (before the critical keep-out was added) found no marker of the main, extra or density rules but TM2.c. Its densities equal the script's to 0.01 points: Metal1 37.08%, Metal2 37.00%, Metal3 37.09%, Metal4 37.26%, Metal5 37.12%, Activ 37.27% and TopMetal1 39.99%. ``flow/scripts/density_run.py`` passed on its report, with TM2.c open under its ``tool:`` row.
+``signoff run signoff/toe_fill.toml --only drc`` on the release 1.1 GDS with the filler of the clock keep-out run (before the critical keep-out was added) found no marker of the main, extra or density rules but TM2.c. Its densities equal the script's to 0.01 points: Metal1 37.08%, Metal2 37.00%, Metal3 37.09%, Metal4 37.26%, Metal5 37.12%, Activ 37.27% and TopMetal1 39.99%. ``flow/scripts/density_run.py`` passed on its report, with TM2.c open under its ``tool:`` row. On the release 1.1 GDS without its added filler (run ``nofill``) the same deck flagged M2.j to M5.j and M2Fil.h to M4Fil.h, and the script failed, as ``make density-run-case`` shows on those items. The release 1.2 run is in ``runs/release_1_2.rst``, section 6.
 
 7. Not checked
 ==============

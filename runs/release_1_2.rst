@@ -28,7 +28,7 @@ it. The density result is reported as open on TM2.c, not as a pass.
 
 The judgement was seen to fail on the density run of the release 1.1 GDS without its
 added filler (``signoff run signoff/toe_fill.toml --only drc``, run ``nofill``), which
-flagged eight rules besides TM2.c::
+flagged seven rules besides TM2.c::
 
     FAIL drc/rule/M2.j: 1 of '5.17. M2.j: Min. global Metal2 density [%]: 35.00.' ...
     FAIL drc/rule/M2Fil.h: 10 of '5.18. M2Fil.h: Min. Metal2 and Metal2:filler coverage ratio ...
