@@ -410,7 +410,12 @@ module toe_tb;
     u_score.set_window(window, enable, window_dest(window), window_high(window));
   endtask
 
+  // The PHY model takes the lower of the old and new watermark while the
+  // write crosses, since a held packet can start as soon as it lands.
   task automatic set_watermark(logic [15:0] value);
+    for (int q = 0; q < 4; q++)
+      if (value[4 * q +: 4] < u_phy.watermark[q])
+        u_phy.watermark[q] = value[4 * q +: 4];
     reg_write(REG_WATERMARK, {16'b0, value});
     for (int q = 0; q < 4; q++)
       u_phy.watermark[q] = value[4 * q +: 4];
@@ -1155,11 +1160,46 @@ module toe_tb;
   // Run: priority (credit starvation, posted-write floor)
   // ==========================================================================
 
+  // An SWRITE held by its watermark while a lower queue lowers the floor and
+  // its fence is answered. It is sent after the fence, so a read of its
+  // block must still be sent no higher than its queue, or the fabric can
+  // perform the read first.
+  task automatic posted_behind_fence();
+    int unsigned writes;
+    int unsigned reads;
+
+    u_phy.pass_enable = 1;
+    u_phy.low_priority_hold = 200;
+    set_watermark(16'h00F0);
+    writes = u_score.writes_done;
+    write_burst(1, axi_address(1, 32'h0000_1000), 7, 3, 4'b0001, 4);
+    wait_cycles(36);
+    write_burst(2, axi_address(1, 32'h0000_2000), 7, 3, 4'b0001, 0);
+    wait (u_score.writes_done > writes);
+    reads = u_score.reads_done;
+    read_burst(3, axi_address(1, 32'h0000_3000), 0, 3, 0);
+    wait (u_score.reads_done > reads);
+    if (u_score.sent_count(window_dest(1), rio_address(1, 32'h0000_1000)) != 0)
+      fail("bench set-up: the SWRITE of queue 1 was sent under a watermark of 15");
+    set_watermark(16'h0000);
+    wait (u_score.writes_done > writes + 1);
+    read_burst(4, axi_address(1, 32'h0000_1000), 0, 3, 12);
+    wait_quiet();
+
+    // a read in queue 1, which ends any floor left on the window
+    read_burst(5, axi_address(1, 32'h0000_1040), 0, 3, 4);
+    wait_quiet();
+    u_phy.pass_enable = 0;
+    u_phy.low_priority_hold = 0;
+    set_watermark(16'h0123);
+  endtask
+
   task automatic run_priority();
     int unsigned done;
 
     start(255);
     u_phy.latency = 60;
+    posted_behind_fence();
 
     // queue 0 starved of credits while queue 3 sends
     set_watermark(16'h0126);

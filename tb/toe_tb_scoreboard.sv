@@ -108,6 +108,15 @@ module toe_tb_scoreboard (
   logic [3:0]      floor_queues [16];
   int              waiting = 0;
 
+  // SWRITEs sent and not yet known to have arrived, by destination
+  typedef struct {
+    logic [33:0]     block;
+    int              queue;
+    longint unsigned sent_cycle;
+  } posted_t;
+
+  posted_t         unproven [int][$];
+
   longint unsigned release_cycle = 0;
   bit              released = 0;
   int              reset_edges = 0;
@@ -637,6 +646,36 @@ module toe_tb_scoreboard (
     end
   endfunction
 
+  // ==========================================================================
+  // Posted writes in the fabric
+  // ==========================================================================
+
+  // A packet never passes one of its own or a higher queue, so a response to
+  // a request sent after an SWRITE in a queue no higher than the SWRITE's
+  // shows that the SWRITE has arrived.
+  function automatic void prove_posted(tb_piece piece);
+    if (!unproven.exists(piece.dest))
+      return;
+    for (int i = unproven[piece.dest].size() - 1; i >= 0; i--)
+      if (unproven[piece.dest][i].queue >= piece.queue_sent &&
+          unproven[piece.dest][i].sent_cycle < piece.sent_cycle)
+        unproven[piece.dest].delete(i);
+  endfunction
+
+  // A later request to the block of an SWRITE that may still be in the
+  // fabric must not be sent in a higher queue, which could pass it.
+  function automatic void check_posted(tb_request request, int queue);
+    logic [33:0] block;
+    block = request.address & ~34'h3F;
+    if (!unproven.exists(request.dest))
+      return;
+    foreach (unproven[request.dest][i])
+      if (unproven[request.dest][i].block == block && unproven[request.dest][i].queue < queue)
+        fail($sformatf("%s to device 0x%02h at 0x%09h sent in queue %0d, above an SWRITE to its block sent in queue %0d at cycle %0d that no response has shown to have arrived",
+                       request.kind == KIND_NREAD ? "NREAD" : "NWRITE_R", request.dest, request.address, queue,
+                       unproven[request.dest][i].queue, unproven[request.dest][i].sent_cycle));
+  endfunction
+
   function automatic void take_request();
     tb_request       request;
     tb_piece         piece;
@@ -694,12 +733,19 @@ module toe_tb_scoreboard (
     if (queue != piece.burst.queue && !(queue < piece.burst.queue && floor_queues[piece.burst.window][queue]))
       fail($sformatf("%s of AXI QoS %0d sent in queue %0d", describe(piece), piece.burst.qos, queue));
     check_order(piece);
+    if (request.kind != KIND_SWRITE)
+      check_posted(request, queue);
     piece.sent_cycle = cycle;
 
     if (request.kind == KIND_SWRITE) begin
+      posted_t posted;
       piece.state = STATE_COMPLETE;
       piece.outcome = OKAY;
       floor_queues[piece.burst.window][queue] = 1'b1;
+      posted.block = request.address & ~34'h3F;
+      posted.queue = queue;
+      posted.sent_cycle = cycle;
+      unproven[request.dest].push_back(posted);
     end else begin
       if (request.tid[5:0] >= tags)
         fail($sformatf("transaction ID 0x%02h has tag %0d", request.tid, request.tid[5:0]));
@@ -770,6 +816,7 @@ module toe_tb_scoreboard (
     // matched
     tid_piece[tid] = null;
     waiting--;
+    prove_posted(piece);
     piece.state = STATE_COMPLETE;
     piece.outcome = status == 0 ? OKAY : SLVERR;
     count_response++;
@@ -843,6 +890,7 @@ module toe_tb_scoreboard (
     end
     for (int i = 0; i < 16; i++)
       floor_queues[i] = 0;
+    unproven.delete();
     waiting = 0;
     tx_bytes.delete();
     tx_open = 0;
