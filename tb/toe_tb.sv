@@ -760,6 +760,50 @@ module toe_tb;
   // Run: writes (cutting rules, local responses)
   // ==========================================================================
 
+  // The first piece of a block waits behind a fenced read in the floor's
+  // queue while the second is not yet launched. The fence's response clears
+  // the floor between the two, and forty writes then take the free payload
+  // slots before the first piece is sent. Each trial releases the response
+  // one cycle later.
+  task automatic split_block_slot();
+    int              dest;
+    int unsigned     writes;
+    int unsigned     reads;
+    longint unsigned offset;
+
+    dest = window_dest(4);
+    set_watermark(16'h0000);
+    for (int trial = 0; trial < 24; trial++) begin
+      offset = 32'h0008_0000 + 32'h4000 * trial;
+
+      // floor of window 4 at queue 1, and a read fenced in it
+      writes = u_score.writes_done;
+      write_burst(1, axi_address(4, offset + 32'h1000), 7, 3, 4'b0001, 4);
+      wait (u_score.writes_done > writes);
+      u_phy.add_rule(dest, rio_address(4, offset + 32'h2000), 0, KIND_NREAD, ACTION_DELAY, 20 + trial, 1);
+      read_burst(2, axi_address(4, offset + 32'h2000), 0, 3, 12);
+      wait_sent(4, offset + 32'h2000, 1);
+      set_watermark(16'h00F0);
+
+      // one byte at offset 7, then 56 bytes
+      writes = u_score.writes_done;
+      reads = u_score.reads_done;
+      u_axi.write_request(3, axi_address(4, offset + 32'h3000), 7, 3, 1, 4'b0000, 12, 0);
+      for (int beat = 0; beat < 8; beat++)
+        u_axi.write_beat(draw64(), beat == 0 ? 8'h80 : 8'hFF, 0);
+      wait (u_score.reads_done > reads);
+      wait_cycles(12);
+
+      // full blocks through other windows
+      for (int i = 0; i < 40; i++)
+        write_burst(4, axi_address(8 + i % 8, offset + 64 * i), 7, 3, 4'b0000, 0);
+      wait (u_score.writes_done >= writes + 40);
+      set_watermark(16'h0000);
+      wait_quiet();
+    end
+    set_watermark(16'h0123);
+  endtask
+
   task automatic run_writes();
     int id;
     int len;
@@ -871,6 +915,7 @@ module toe_tb;
         throttle(16);
       end
     wait_quiet();
+    split_block_slot();
     check_counters();
     check_idle_status();
   endtask

@@ -676,6 +676,31 @@ module toe_tb_scoreboard (
                        unproven[request.dest][i].queue, unproven[request.dest][i].sent_cycle));
   endfunction
 
+  // ==========================================================================
+  // Pieces of one block
+  // ==========================================================================
+
+  function automatic int block_offset(tb_piece piece);
+    return piece.first_dword * 8 + (piece.bytes < 8 ? piece.offset : 0);
+  endfunction
+
+  // The pieces of one block of a write burst go in one queue, in ascending
+  // address order.
+  function automatic void check_block_pieces(tb_piece piece, int queue);
+    foreach (piece.burst.pieces[i]) begin
+      tb_piece other;
+      other = piece.burst.pieces[i];
+      if (other == piece || other.axi_block != piece.axi_block)
+        continue;
+      if (other.state == STATE_UNSENT && block_offset(other) < block_offset(piece))
+        fail($sformatf("%s sent before %s of the same block of ID %0d", describe(piece), describe(other),
+                       piece.burst.id));
+      if (other.state != STATE_UNSENT && other.queue_sent != queue)
+        fail($sformatf("%s sent in queue %0d, %s of the same block of ID %0d in queue %0d", describe(piece),
+                       queue, describe(other), piece.burst.id, other.queue_sent));
+    end
+  endfunction
+
   function automatic void take_request();
     tb_request       request;
     tb_piece         piece;
@@ -735,6 +760,8 @@ module toe_tb_scoreboard (
     check_order(piece);
     if (request.kind != KIND_SWRITE)
       check_posted(request, queue);
+    if (request.kind != KIND_NREAD)
+      check_block_pieces(piece, queue);
     piece.sent_cycle = cycle;
 
     if (request.kind == KIND_SWRITE) begin
