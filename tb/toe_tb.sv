@@ -517,6 +517,7 @@ module toe_tb;
     #50;
     presetn = 1'b1;
     wait_cycles(10);
+    phy_reset_value = phy_outputs();
     #(period_ns * 0.4);
     rst_n = 1'b1;
     bring_up(prescale);
@@ -1351,6 +1352,125 @@ module toe_tb;
   endtask
 
   // ==========================================================================
+  // Port changes after rst_n falls
+  // ==========================================================================
+
+  logic [69:0] phy_reset_value;
+  bit          port_watch = 0;
+  realtime     port_edges [$];
+  realtime     port_change_time [$];
+  string       port_change_name [$];
+
+  function automatic logic [69:0] phy_outputs();
+    return {tx_valid, tx_sop, tx_eop, tx_half, tx_data, rx_ready, tx_init};
+  endfunction
+
+  function automatic void port_changed(string name);
+    if (port_watch) begin
+      port_change_time.push_back($realtime);
+      port_change_name.push_back(name);
+    end
+  endfunction
+
+  always @(tx_valid) port_changed("phy_tx_valid");
+  always @(tx_sop)   port_changed("phy_tx_sop");
+  always @(tx_eop)   port_changed("phy_tx_eop");
+  always @(tx_half)  port_changed("phy_tx_half");
+  always @(tx_data)  port_changed("phy_tx_data");
+  always @(rx_ready) port_changed("phy_rx_ready");
+  always @(tx_init)  port_changed("phy_tx_init");
+  always @(awready)  port_changed("axi_awready");
+  always @(wready)   port_changed("axi_wready");
+  always @(arready)  port_changed("axi_arready");
+  always @(bvalid)   port_changed("axi_bvalid");
+  always @(bid)      port_changed("axi_bid");
+  always @(bresp)    port_changed("axi_bresp");
+  always @(rvalid)   port_changed("axi_rvalid");
+  always @(rid)      port_changed("axi_rid");
+  always @(rdata)    port_changed("axi_rdata");
+  always @(rresp)    port_changed("axi_rresp");
+  always @(rlast)    port_changed("axi_rlast");
+  always @(irq)      port_changed("irq");
+
+  // A beat at an edge where phy_tx_init already shows the core in reset
+  // would be taken by logic in reset.
+  always @(posedge clk)
+    if (port_watch) begin
+      port_edges.push_back($realtime);
+      if (rx_ready && tx_init)
+        fail("phy_rx_ready is high at a clk edge at which phy_tx_init shows the core in reset");
+    end
+
+  // rst_n falls offset ns before a clk edge, with a request packet on
+  // phy_tx, its last beat or a response beat on phy_rx where traffic gives
+  // one. The neighbor samples the PHY outputs on clk with no synchronizer,
+  // so each may change only at a rising edge of clk.
+  task automatic reset_before_edge(real offset, bit response_beat);
+    realtime     edge_time;
+    realtime     step;
+    realtime     fall;
+    logic [69:0] value;
+    bit          found;
+
+    u_phy.tx_stall_permille = 500;
+    for (int i = 0; i < 24; i++)
+      random_burst(draw(2), draw(8), 0, 1024);
+    @(posedge clk);
+    edge_time = $realtime;
+    @(posedge clk);
+    step = $realtime - edge_time;
+    found = 0;
+    for (int i = 0; i < 4000 && !found; i++) begin
+      @(posedge clk);
+      edge_time = $realtime;
+      #0.01;
+      found = tx_valid && rx_ready && (i >= 3000 || (response_beat ? rx_valid : tx_eop));
+    end
+    if (!found)
+      fail("bench set-up: no request packet on phy_tx before the core reset");
+    #(edge_time + step - offset - $realtime);
+    fall = $realtime;
+    note($sformatf("rst_n falls %0.1f ns before a clk edge with phy_tx_valid %b, phy_tx_eop %b, phy_rx_valid %b",
+                   offset, tx_valid, tx_eop, rx_valid));
+    port_edges.delete();
+    port_change_time.delete();
+    port_change_name.delete();
+    port_watch = 1;
+    rst_n = 1'b0;
+
+    repeat (3) @(posedge clk);
+    #0.01;
+    value = phy_outputs();
+    if (tx_valid || rx_ready || !tx_init || value != phy_reset_value)
+      fail($sformatf("PHY outputs at the third clk edge after rst_n fell %0.1f ns before an edge: phy_tx_valid %b, phy_rx_ready %b, phy_tx_init %b, {valid, sop, eop, half, data, rx_ready, init} 0x%018h, reset value 0x%018h",
+                     offset, tx_valid, rx_ready, tx_init, value, phy_reset_value));
+    wait_cycles(7);
+    #(step * 0.4);
+    port_watch = 0;
+
+    foreach (port_change_time[i]) begin
+      bit      on_edge;
+      realtime next_edge;
+      on_edge = 0;
+      next_edge = 0;
+      foreach (port_edges[e]) begin
+        if (port_edges[e] > port_change_time[i] - 0.0005 && port_edges[e] < port_change_time[i] + 0.0005)
+          on_edge = 1;
+        if (next_edge == 0 && port_edges[e] > port_change_time[i])
+          next_edge = port_edges[e];
+      end
+      if (!on_edge)
+        fail($sformatf("%s changed %0.3f ns after rst_n fell %0.1f ns before a clk edge, %0.3f ns before the next rising edge",
+                       port_change_name[i], port_change_time[i] - fall, offset, next_edge - port_change_time[i]));
+    end
+
+    rst_n = 1'b1;
+    u_phy.tx_stall_permille = 0;
+    bring_up(1023);
+    wait_quiet();
+  endtask
+
+  // ==========================================================================
   // Run: core reset
   // ==========================================================================
 
@@ -1443,6 +1563,14 @@ module toe_tb;
     reg_expect(REG_UNEXPECTED_COUNT, u_score.count_unexpected, "UNEXPECTED_COUNT");
     if (u_axi.aw_handshakes != aw_before + 1)
       fail("the write presented in the first cycle after the reset was not taken once");
+    check_counters();
+    check_idle_status();
+
+    // resets at four points of a cycle with packets on the PHY ports
+    reset_before_edge(0.1, 0);
+    reset_before_edge(1.2, 1);
+    reset_before_edge(2.8, 0);
+    reset_before_edge(5.0, 1);
     check_counters();
     check_idle_status();
   endtask

@@ -939,10 +939,13 @@ module toe_tb_scoreboard (
   // Cycle
   // ==========================================================================
 
+  // The core enters reset at the second clk edge after rst_n falls, or the
+  // third within the synchronizer's setup and hold window, so the outputs
+  // are checked from the edge after that.
   always @(posedge clk) begin
     if (!rst_n) begin
       reset_edges++;
-      if (reset_edges >= 2) begin
+      if (reset_edges >= 4) begin
         if (awready || wready || arready || bvalid || rvalid || tx_valid || rx_ready)
           fail("a ready or valid output is high during the core reset");
         if (!tx_init)
