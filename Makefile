@@ -38,11 +38,14 @@ include flow/reports.mk
 # Scan shift, hold buffers and outline
 include tests/scan/scan.mk
 
+# APB reset against the core capture cycle
+include tests/apb_reset/apb_reset.mk
+
 # Protocol models (outside CI)
 include model/murphi/model.mk
 
 # Continuous integration
-TEST_TARGETS := bench coverage mutants pytest place check-cells check-floorplan early fourstate \
+TEST_TARGETS := bench apb-reset coverage mutants pytest place check-cells check-floorplan early fourstate \
                 scan-shift scan-shift-case hold-buffers hold-buffers-case outline outline-case \
                 density-run-case fill-timing-case
 
