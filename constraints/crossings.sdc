@@ -17,7 +17,7 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 # Asynchronous resets
 set_driving_cell -lib_cell sg13g2_buf_2 -pin X [get_ports {rst_n presetn}]
 
-# rst_n and presetn are asserted asynchronously and reach only their reset
+# rst_n and presetn can fall and rise at any time and reach only their reset
 # synchronizers. Each gets a zero delay on its own clock so that no input is
 # left without one, and the bound of one period of clk below replaces the
 # clocked check. The bound follows the mode: 7.299 ns in func, where the

@@ -86,7 +86,10 @@ module toe
   logic pclk_rst_n;
   logic core_presetn;
 
-  toe_reset_sync u_core_reset_sync (
+  // The core and the core side of the APB handshake enter reset at a clk
+  // edge, because the PHY neighbor samples the phy_* outputs without a
+  // synchronizer and the handshake must decide each capture at an edge.
+  toe_reset_sync #(.ASSERT_AT_EDGE(1'b1)) u_core_reset_sync (
     .clk       (clk),
     .rst_n_in  (rst_n),
     .test_mode (test_mode),
@@ -152,7 +155,7 @@ module toe
     .rst_n_out (pclk_rst_n)
   );
 
-  toe_reset_sync u_handshake_reset_sync (
+  toe_reset_sync #(.ASSERT_AT_EDGE(1'b1)) u_handshake_reset_sync (
     .clk       (clk),
     .rst_n_in  (presetn),
     .test_mode (test_mode),

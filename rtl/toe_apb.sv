@@ -151,6 +151,11 @@ module toe_apb
     .data_out (refusing_sync)
   );
 
+  // The core side enters reset at a clk edge, since its synchronizer samples
+  // presetn, so capture never changes between edges. An APB reset clears
+  // request_toggle only after presetn has fallen, and that change reaches
+  // request_sync no earlier than the edge at which the core side enters
+  // reset, so it is never captured as a request.
   assign capture = bridge_ready & ~reg_access & ~read_stage & (request_sync != last_seen);
 
   // An access that has started runs to its end through an APB reset, so

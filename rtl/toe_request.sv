@@ -251,10 +251,32 @@ module toe_request
   // Posted-write floors
   // --------------------------------------------------------------------------
 
+  // Each window records the queues that hold an SWRITE not yet shown to have
+  // arrived. A fence proves only the SWRITEs ahead of it in its own queue,
+  // because an SWRITE of a higher queue can still be unsent when the fence
+  // leaves, so an answered fence clears its own queue alone.
+  logic [3:0]           floor_pending [WINDOWS];
   logic [WINDOWS-1:0]   floor_valid;
   logic [1:0]           floor_queue [WINDOWS];
   logic [WINDOWS-1:0]   fence_valid;
+  logic [1:0]           fence_queue [WINDOWS];
   logic [TAG_WIDTH-1:0] fence_tag   [WINDOWS];
+
+  function automatic logic [1:0] lowest_queue(input logic [3:0] queues);
+    logic [1:0] lowest;
+    lowest = 2'd3;
+    for (int q = 3; q >= 0; q--) begin
+      if (queues[q]) begin
+        lowest = 2'(q);
+      end
+    end
+    return lowest;
+  endfunction
+
+  for (genvar v = 0; v < WINDOWS; v++) begin : g_floor
+    assign floor_valid[v] = |floor_pending[v];
+    assign floor_queue[v] = lowest_queue(floor_pending[v]);
+  end
 
   logic [3:0]           flight_window;
   logic                 flight_posted;
@@ -267,38 +289,62 @@ module toe_request
 
   logic [WINDOWS-1:0]   fence_answered;
   logic [WINDOWS-1:0]   fence_reused;
+  logic [WINDOWS-1:0]   posted_allocate;
 
   // A fence whose piece timed out is dropped when its tag is allocated again.
   for (genvar v = 0; v < WINDOWS; v++) begin : g_fence
-    assign fence_answered[v] = complete_valid && fence_valid[v] && (fence_tag[v] == complete_tag);
-    assign fence_reused[v]   = alloc_valid && fence_valid[v] && (fence_tag[v] == check_tag);
+    assign fence_answered[v]  = complete_valid && fence_valid[v] && (fence_tag[v] == complete_tag);
+    assign fence_reused[v]    = alloc_valid && fence_valid[v] && (fence_tag[v] == check_tag);
+    assign posted_allocate[v] = alloc_valid && flight_posted && (flight_window == 4'(v));
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      floor_valid <= '0;
       fence_valid <= '0;
       for (int v = 0; v < WINDOWS; v++) begin
-        floor_queue[v] <= '0;
-        fence_tag[v]   <= '0;
+        floor_pending[v] <= '0;
+        fence_queue[v]   <= '0;
+        fence_tag[v]     <= '0;
       end
     end else begin
       for (int v = 0; v < WINDOWS; v++) begin
-        if (alloc_valid && flight_posted && (flight_window == 4'(v))) begin
-          floor_valid[v] <= 1'b1;
-          floor_queue[v] <= (floor_valid[v] && !fence_answered[v] && (floor_queue[v] < flight.queue_index))
-                            ? floor_queue[v] : flight.queue_index;
-          fence_valid[v] <= 1'b0;
-        end else if (alloc_valid && flight_fenced && (flight_window == 4'(v))) begin
+        if (fence_answered[v]) begin
+          floor_pending[v][fence_queue[v]] <= 1'b0;
+        end
+        if (posted_allocate[v]) begin
+          floor_pending[v][flight.queue_index] <= 1'b1;
+        end
+
+        if (alloc_valid && flight_fenced && (flight_window == 4'(v))) begin
           fence_valid[v] <= 1'b1;
+          fence_queue[v] <= flight.queue_index;
           fence_tag[v]   <= check_tag;
-        end else if (fence_answered[v]) begin
-          floor_valid[v] <= 1'b0;
-          fence_valid[v] <= 1'b0;
-        end else if (fence_reused[v]) begin
+        end else if (fence_answered[v] || fence_reused[v]
+                     || (posted_allocate[v] && (flight.queue_index == fence_queue[v]))) begin
           fence_valid[v] <= 1'b0;
         end
       end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Block queue
+  // --------------------------------------------------------------------------
+
+  // The pieces of one write block share its payload slot, which is freed
+  // when the block's last piece is sent. They stay in the queue of the
+  // block's first piece, so that they leave in order, even when the floor
+  // rises between them.
+  logic       block_open;
+  logic [1:0] block_queue;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      block_open  <= 1'b0;
+      block_queue <= '0;
+    end else if (write_pop) begin
+      block_open  <= !flight.block_last;
+      block_queue <= flight.queue_index;
     end
   end
 
@@ -310,7 +356,9 @@ module toe_request
   logic [3:0] window;
   logic       window_open;
   logic       floor_set;
+  logic [3:0] floor_queues;
   logic [1:0] floor_level;
+  logic       block_continues;
 
   assign r2_leave    = r2_valid && (check_hold || table_write_grant);
   assign launch_open = !r1_valid && (!r2_valid || r2_leave);
@@ -370,12 +418,18 @@ module toe_request
     end
 
     // The floor includes an SWRITE that leaves R2 in this cycle.
-    floor_set   = r2_allocate && flight_posted && (flight_window == window);
-    floor_level = floor_queue[window];
-    if (floor_set && (!floor_valid[window] || (flight.queue_index < floor_level))) begin
-      floor_level = flight.queue_index;
+    floor_set    = r2_allocate && flight_posted && (flight_window == window);
+    floor_queues = floor_pending[window];
+    if (floor_set) begin
+      floor_queues[flight.queue_index] = 1'b1;
     end
-    if ((floor_valid[window] || floor_set) && (floor_level < launched.queue_index)) begin
+    floor_level = lowest_queue(floor_queues);
+    // The piece allocated from R2 in this cycle may have opened or closed
+    // the block.
+    block_continues = write_pop ? !flight.block_last : block_open;
+    if (!select_read && block_continues) begin
+      launched.queue_index = write_pop ? flight.queue_index : block_queue;
+    end else if ((|floor_queues) && (floor_level < launched.queue_index)) begin
       launched.queue_index = floor_level;
     end
 

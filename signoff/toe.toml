@@ -90,7 +90,7 @@ scheme = "reset"
 from   = ["rst_n"]
 to     = ["u_core_reset_sync.first_stage", "u_core_reset_sync.second_stage"]
 modes  = ["func"]
-reason = "core reset, asserted asynchronously and released through its synchronizer in clk"
+reason = "core reset, sampled in clk by its synchronizer for assertion and release"
 
 [[crossing]]
 scheme = "reset"
@@ -98,7 +98,7 @@ from   = ["presetn"]
 to     = ["u_apb_reset_sync.first_stage", "u_apb_reset_sync.second_stage",
           "u_handshake_reset_sync.first_stage", "u_handshake_reset_sync.second_stage"]
 modes  = ["func"]
-reason = "APB reset, released through one synchronizer in pclk and one in clk for the core side of the handshake"
+reason = "APB reset, asserted at once and released through one synchronizer in pclk, and sampled for assertion and release by one in clk for the core side of the handshake"
 
 # Inputs that the engine does not read (interface datasheet 2)
 [[allow]]
