@@ -122,7 +122,9 @@ phy_rx_ready     out    1
 
 A beat moves when valid and ready are both high at a rising edge of ``clk``. Once the
 first beat of a request packet has been presented, the block presents the following
-beats in consecutive cycles, waiting only while ``phy_tx_ready`` is low.
+beats in consecutive cycles, waiting only while ``phy_tx_ready`` is low. The neighbor may
+leave idle cycles between the beats of a response packet. Each ``clk`` cycle in which
+``phy_tx_credit`` is high returns one buffer, so pulses may follow back to back.
 
 2.4 APB slave
 -------------
@@ -179,7 +181,7 @@ Address bits [31:28] of an AXI request select one of 16 outbound windows (regist
 through a disabled window sends no packet and is answered DECERR in its ID's order,
 whatever its burst type. Two enabled windows must not give the same destination ID and
 ``ADDR_HIGH``, because ordering (section 4) is kept within one window's view of a block
-only.
+only. A window must not be changed while a request through it is pending.
 
 3.2 Pieces
 ----------
@@ -262,10 +264,11 @@ duplicate or late response to an earlier use of the tag therefore carries an old
 transaction ID.
 
 A tag is allocated from the piece's acceptance until its AXI response has been handed
-over. For a read piece that is its last R beat. For a write burst the tag of the first
-piece stays allocated until the B has been handed over, and the tags of the other pieces
-are freed as soon as each is complete. A tag that timed out stays out of allocation for
-one further timeout period, so that its late response finds no waiting transaction.
+over, that is until its last R beat or its B has entered the AXI output register, which
+can be before the master takes it. For a write burst the tag of the first piece stays
+allocated until the B has been handed over, and the tags of the other pieces are freed
+as soon as each is complete. A tag that timed out stays out of allocation for one
+further timeout period, so that its late response finds no waiting transaction.
 
 The tag, table row and read-buffer slot of a piece have the same index. The payload of
 a write is held in one of 32 payload slots of 64 bytes, taken at the first W beat of a
@@ -293,12 +296,14 @@ short response leaves out read as undefined data with the response's status.
 3.7 Timeouts
 ------------
 
-A tick is generated every ``TIMEOUT.PRESCALE`` + 1 cycles of ``clk``. The age of a piece
-starts at 0 when the PHY accepts the last beat of its packet and advances at each tick.
-A piece that is waiting when the fourth tick after its send arrives times out, so the
-timeout period lies between 3 and 4 tick periods. A piece never times out while it
-waits in its queue. ``LAST_TIMEOUT`` and ``LAST_TIMEOUT_ADDRESS`` record the last timeout,
-``TIMEOUT_COUNT`` counts them and ``IRQ_STATUS.TIMEOUT`` is set.
+A tick is generated every ``TIMEOUT.PRESCALE`` + 1 cycles of ``clk``. A new PRESCALE
+applies at once. When the cycles since the last tick already reach it, the next tick
+follows in the next cycle. The age of a piece starts at 0 when the PHY accepts the last
+beat of its packet and advances at each tick. A piece that is waiting when the fourth
+tick after its send arrives times out, so the timeout period lies between 3 and 4 tick
+periods. A piece never times out while it waits in its queue. ``LAST_TIMEOUT`` and
+``LAST_TIMEOUT_ADDRESS`` record the last timeout, ``TIMEOUT_COUNT`` counts them and
+``IRQ_STATUS.TIMEOUT`` is set.
 
 The system must answer every request within six tick periods of its send or never. A
 timed-out tag leaves quarantine between six and eight tick periods after its send, so a
@@ -355,9 +360,10 @@ order; the later one's data then waits in its read-buffer slot.
 ---------------------------------------
 
 With all *N* tags allocated a piece is held until a tag is freed. With all 32 payload
-slots taken, ``axi_wready`` stays low until a slot is freed. The table macro has one port.
-A response's table read has priority over a request's table write, so only the request
-pipeline waits on contention, for one cycle at a time.
+slots taken, the W skid register takes at most two more beats, and then ``axi_wready``
+stays low until a slot is freed. The table macro has one port. A response's table read
+has priority over a request's table write. Only the request pipeline waits, one cycle
+for each response header, so it waits while headers arrive in consecutive cycles.
 
 4.4 Posted writes and priority
 ------------------------------
@@ -435,8 +441,9 @@ RESPONSE without data         13, ttype 0    8                full
 RESPONSE with data            13, ttype 8    8 + 8 *k*        full
 ============================  =============  ===============  ============
 
-Table 5-3 gives the size and wdptr fields for NREAD and NWRITE_R. For multi-doubleword
-writes the size gives the largest payload, and the payload holds 1 to 8 doublewords.
+Table 5-3 gives the size and wdptr fields for NREAD and NWRITE_R. A multi-doubleword
+NWRITE_R carries 1 to 8 doublewords, and the size is the smallest of 8, 16, 32 and 64
+bytes that holds the payload.
 
 ==========================  ========  ======
 Bytes at offset             size      wdptr
@@ -521,9 +528,9 @@ cleared by any write. A clearing write takes precedence over an event in the sam
 which is then not counted. In ``IRQ_STATUS`` an event in the cycle of a clearing write
 stays set. Reserved bits read 0.
 
-=========  ======================  ======  ============  ===========================================
+=========  ======================  ======  ============  ==================================================================
 Address    Name                    Access  Reset         Fields
-=========  ======================  ======  ============  ===========================================
+=========  ======================  ======  ============  ==================================================================
 0x000      ID                      RO      0x544F_0100   Block identifier and version
 0x004      CONFIG                  RO      0x0000_2020   [6:0] PENDING_ENTRIES, [13:8] payload slots
 0x008      SOURCE_ID               RW      0x0000_0000   [7:0] own device ID
@@ -538,11 +545,11 @@ Address    Name                    Access  Reset         Fields
 0x02C      REQUEST_COUNT           RO/WC   0             Request packets sent
 0x030      RESPONSE_COUNT          RO/WC   0             Responses matched
 0x034      LAST_TIMEOUT            RO      0             [7:0] transaction ID, [11:8] AXI ID, [12] write, [16] valid
-0x038      LAST_TIMEOUT_ADDRESS    RO      0             AXI address of the piece
+0x038      LAST_TIMEOUT_ADDRESS    RO      0             AXI address of the first byte that the burst touches in the piece
 0x03C      LATENCY_LAST            RO      0             [13:0] cycles from allocation to response
 0x040      LATENCY_MAX             RO/WC   0             [13:0] largest latency since cleared
 0x080+4w   WINDOW0 to WINDOW15     RW      0             [0] ENABLE, [15:8] DEST_ID, [21:16] ADDR_HIGH
-=========  ======================  ======  ============  ===========================================
+=========  ======================  ======  ============  ==================================================================
 
 ``irq`` is high while any bit of ``IRQ_STATUS`` is set whose bit in ``IRQ_ENABLE`` is set.
 It follows both registers one ``clk`` cycle later.

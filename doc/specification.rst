@@ -97,9 +97,10 @@ byte mask. A byte-strobe mask of 64 bits is collected for the block being filled
 the burst's last beat in the block arrives, the block record (slot, mask, first and last
 doubleword, AW fields, first and last block of the burst) enters a queue of two block
 records, and the piece generator cuts it into pieces (section 3.2 of the interface
-datasheet) one piece per launch. ``axi_wready`` is low while no slot is free or the block
-queue is full. W beats of a burst through a disabled window, or of a FIXED or WRAP
-burst, are taken and dropped without a slot, and one local piece follows the last beat.
+datasheet) one piece per launch. The request unit's W ready (``w_ready``, behind the W
+skid register) is low while no slot is free or the block queue is full. W beats of a
+burst through a disabled window, or of a FIXED or WRAP burst, are taken and dropped
+without a slot, and one local piece follows the last beat.
 
 3.3 Read side
 -------------
@@ -177,12 +178,14 @@ X5     R output register
 =====  =============================================================================
 
 A response whose tag is at the head of its ID's read list gives its first R beat 5 cycles
-after its header beat is registered in X0. With the cycle of X0 itself and the AXI skid
-register, the first beat is at the port 7 cycles after the header beat is taken from the
-PHY, which is the bound (bench run ``model_cases``, figure ``first_beat_cycles``). The read buffer is written
-at the doubleword's index within the piece's aligned region. An R beat never reads a
-doubleword before it is written. Between two pieces that are ready, R waits at most one
-idle cycle.
+after its header beat is registered in X0, when the burst's first byte is in the first
+doubleword of the NREAD region. With the cycle of X0 itself and the AXI skid register,
+the first beat is at the port 7 cycles after the header beat, plus one cycle for each
+doubleword of the NREAD region before the one that holds the burst's first byte, which
+is the bound (bench run ``model_cases``, figure ``first_beat_cycles``). The read buffer
+is written at the doubleword's index within the piece's aligned region. An R beat never
+reads a doubleword before it is written. Between two pieces that are ready, R waits at
+most one idle cycle.
 
 The table port is shared: a response's X1 read first, then a table read for timeout
 status, then a request's R2 write. The response's claim is decoded from the PHY inputs

@@ -92,7 +92,7 @@ the same at 9fb8845. Timing is the sign-off command's, with its extracted parasi
 |------------------------------------------|--------------------|--------------------------|-----------------------|-----|
 | TX / RX throughput, sustained workload   | at least 1000 MB/s | 1041 / 1096 MB/s         | 1041 / 1096 MB/s      | bench `workload` |
 | Header interval                          | at most 2.0 cycles | 2.00                     | 2.00                  | bench `workload` |
-| First R beat after a response header     | at most 7 cycles   | 7                        | 7                     | bench `model_cases` |
+| First R beat after a response header     | at most 7 cycles, plus 1 for each doubleword of the NREAD region before the one that holds the burst's first byte | 7 (first byte in the region's first doubleword) | 7 | bench `model_cases` |
 | APB wait states (interface datasheet 2.4)| 5 to 6             | 5 in every access        | 5 in every access     | bench, every run |
 | Setup, every mode, slow corner           | 0 ns or better     | +0.194 ns (func)         | +0.114 ns (func)      | command |
 | Hold, every mode and corner              | 0 ns or better     | +0.053 ns (fast)         | +0.056 ns (fast)      | command |
