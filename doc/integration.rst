@@ -322,8 +322,9 @@ bypasses every synchronizer.
 --------------------
 
 The two resets may be released in either order, and either may be applied alone. After
-the core reset ends the block takes no AXI request for 8,192 ``clk`` cycles and drops
-every response in that time. The APB bridge is ready within 12 ``pclk`` cycles after
+the core reset is released the block takes no AXI request for 8,192 ``clk`` cycles and
+drops every response in that time. The interface datasheet (section 6.1) gives the edge
+at which the AXI ready outputs rise. The APB bridge is ready within 12 ``pclk`` cycles after
 the later of the two resets ends. Until then every access completes with PSLVERR, so
 software polls ``ID`` until it reads without PSLVERR.
 
@@ -333,8 +334,8 @@ software polls ``ID`` until it reads without PSLVERR.
 ``phy_tx_init`` is high while the core is in reset. It falls in the first ``clk`` cycle
 after the core reset is released, from the inverted output of a flop. When it falls, the
 neighboring PHY block must discard any partly received request packet and send one
-credit pulse on ``phy_tx_credit`` for each free link buffer. The block's credit count
-starts at 0.
+credit pulse on ``phy_tx_credit`` for each free link buffer. The neighbor sends no credit
+pulse while ``phy_tx_init`` is high. The block's credit count starts at 0.
 
 7. Port budgets
 ===============

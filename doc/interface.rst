@@ -479,19 +479,27 @@ registers return to their reset values. No AXI response is given for a transacti
 accepted before the reset, so the masters' AXI state must be reset with it. APB accesses
 complete at once with PSLVERR and no effect.
 
-When ``phy_tx_init`` falls, the neighbor must discard any partly received request packet
-and send one credit pulse for each free link buffer, then return credits as usual. The
-credit count starts at 0.
+The synchronizers release the core at the fourth rising edge of ``clk`` after ``rst_n``
+rises, or at the fifth when ``rst_n`` rises within the synchronizer's setup and hold
+window, and the edges below are counted in the same way. ``phy_rx_ready`` rises at that
+edge, one cycle before ``phy_tx_init`` falls. When ``phy_tx_init`` falls, the neighbor
+must discard any partly received request packet and send one credit pulse for each free
+link buffer, then return credits as usual. The neighbor sends no credit pulse while
+``phy_tx_init`` is high. The credit count starts at 0.
 
-After the core reset ends, the block accepts no AXI request for eight ticks at the reset
-value of ``TIMEOUT.PRESCALE`` (8,192 cycles), which is two timeout periods
-(``STATUS.QUARANTINE``). During that time ``phy_rx_ready`` is high and every response is
-dropped and counted as unexpected. No response to a transaction issued before the reset
-can therefore complete one issued after it, provided the targets answer within
-8,192 cycles. Software that raises ``TIMEOUT.PRESCALE`` to allow slower targets loses that
-guarantee across a core reset, because the quarantine is counted at the reset value. An AXI request presented in the first cycle
-after the reset ends waits until the quarantine is over. A response beat in that cycle is
-taken and dropped.
+After the release the block accepts no AXI request for eight ticks at the reset value of
+``TIMEOUT.PRESCALE`` (8,192 cycles), which is two timeout periods
+(``STATUS.QUARANTINE``). ``axi_awready``, ``axi_wready`` and ``axi_arready`` rise at the
+8,197th rising edge of ``clk`` after ``rst_n`` rises (the release at the fourth, the
+quarantine and one cycle in the ready register). An AXI request presented when ``rst_n``
+rises, or in the first cycle after the release, therefore waits and is taken at the
+8,198th. During the quarantine ``phy_rx_ready`` is high, and every response is dropped,
+counted in ``UNEXPECTED_COUNT`` and sets ``IRQ_STATUS.UNEXPECTED``. A response beat in
+the first cycle after the release is taken and dropped. No response to a transaction
+issued before the reset can therefore complete one issued after it, provided the targets
+answer within 8,192 cycles. Software that raises ``TIMEOUT.PRESCALE`` to allow slower
+targets loses that guarantee across a core reset, because the quarantine is counted at
+the reset value.
 
 6.2 APB reset alone
 -------------------
