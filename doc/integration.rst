@@ -297,26 +297,34 @@ chip's clock tree must allow for the insertion that the abstracts give.
 6.1 Reset synchronizers
 -----------------------
 
-Both resets are active low, asserted asynchronously and released inside the block. Table
-6-1 gives the synchronizers, each of two flops.
+Both resets are active low and may fall at any time, with no timing relation to either
+clock. Table 6-1 gives the synchronizers, each of two flops. Each releases at the second
+rising edge of its clock after its input rises. One that samples its input also asserts
+at the second edge after its input falls, and one that asserts at once does so without
+waiting for an edge.
 
-========================  ========  ===========  ===================================
-Synchronizer              Clock     Input        Releases
-========================  ========  ===========  ===================================
-u_core_reset_sync         clk       rst_n        the unit synchronizers below
-u_axi_reset_sync          clk       core reset   AXI interface
-u_request_reset_sync      clk       core reset   request pipeline
-u_order_reset_sync        clk       core reset   ordering
-u_sched_reset_sync        clk       core reset   scheduler and PHY transmit
-u_response_reset_sync     clk       core reset   response matching
-u_regs_reset_sync         clk       core reset   register file
-u_apb_reset_sync          pclk      presetn      APB side of the handshake
-u_handshake_reset_sync    clk       presetn      core side of the APB handshake
-========================  ========  ===========  ===================================
+========================  ========  ===========  ==========  ===================================
+Synchronizer              Clock     Input        Assertion   Resets
+========================  ========  ===========  ==========  ===================================
+u_core_reset_sync         clk       rst_n        sampled     the unit synchronizers below
+u_axi_reset_sync          clk       core reset   at once     AXI interface
+u_request_reset_sync      clk       core reset   at once     request pipeline
+u_order_reset_sync        clk       core reset   at once     ordering
+u_sched_reset_sync        clk       core reset   at once     scheduler and PHY transmit
+u_response_reset_sync     clk       core reset   at once     response matching
+u_regs_reset_sync         clk       core reset   at once     register file
+u_apb_reset_sync          pclk      presetn      at once     APB side of the handshake
+u_handshake_reset_sync    clk       presetn      sampled     core side of the APB handshake
+========================  ========  ===========  ==========  ===================================
 
-The core reset reaches every unit through its own synchronizer, so all units leave reset
-on the same ``clk`` edge, two cycles after the core synchronizer releases. ``test_mode``
-bypasses every synchronizer.
+The core enters reset just after the second rising edge of ``clk`` after ``rst_n`` falls,
+or the third when ``rst_n`` falls within the synchronizer's setup and hold window, and
+its outputs change only at ``clk`` edges. The chip must therefore keep ``clk`` running
+while ``rst_n`` is low and hold ``rst_n`` low for at least three rising edges of ``clk``,
+because a shorter pulse may be ignored. The core reset reaches every unit through its own
+synchronizer, so all units enter reset after the same edge and leave reset on the same
+``clk`` edge, two cycles after the core synchronizer releases. ``test_mode`` bypasses
+every synchronizer and drives the resets straight from the pins.
 
 6.2 Order of release
 --------------------
@@ -324,9 +332,9 @@ bypasses every synchronizer.
 The two resets may be released in either order, and either may be applied alone. After
 the core reset is released the block takes no AXI request for 8,192 ``clk`` cycles and
 drops every response in that time. The interface datasheet (section 6.1) gives the edge
-at which the AXI ready outputs rise. The APB bridge is ready within 12 ``pclk`` cycles after
-the later of the two resets ends. Until then every access completes with PSLVERR, so
-software polls ``ID`` until it reads without PSLVERR.
+at which the AXI ready outputs rise. The APB bridge is ready within 12 ``pclk`` cycles
+after the later of the two resets ends. Until then every access completes with PSLVERR,
+so software polls ``ID`` until it reads without PSLVERR.
 
 6.3 phy_tx_init
 ---------------
@@ -356,18 +364,20 @@ scan_in[6:0]     clk    0 to 25% of period   none                 sg13g2_buf_2  
 scan_out[6:0]    clk    none                 0 to 25% of period   none          20
 scan_in[7]       pclk   0 to 25% of period   none                 sg13g2_buf_2  none
 scan_out[7]      pclk   none                 0 to 25% of period   none          20
-rst_n            clk    0.0                  none                 sg13g2_buf_2  none
-presetn          pclk   0.0                  none                 sg13g2_buf_2  none
+rst_n            none   asynchronous         none                 sg13g2_buf_2  none
+presetn          none   asynchronous         none                 sg13g2_buf_2  none
 clk, pclk        none   none                 none                 sg13g2_buf_8  none
 ===============  =====  ===================  ===================  ============  =========
 
 A quarter of the period is 1.825 ns on ``clk`` and 5 ns on ``pclk`` in the functional
-mode, and 10 ns on both in shift. ``test_mode`` and ``scan_en`` are driven like the
-scan inputs and held constant by case analysis in both modes. The AXI, PHY and APB
-budgets hold in the shift mode as well. The resets are bounded by
-one ``clk`` period from the pin, without clock latency (7.299 ns in the functional mode,
-40 ns in shift), and have no hold check. Every path between ``clk`` and ``pclk`` is
-bounded to 7.299 ns.
+mode, and 10 ns on both in shift. ``test_mode`` and ``scan_en`` are driven like the scan
+inputs and held constant by case analysis in both modes. The AXI, PHY and APB budgets
+hold in the shift mode as well. The resets have no timing relation to either clock. The
+constraints give each a zero input delay on its own clock only so that no input is left
+unconstrained, and bound its path from the pin by one ``clk`` period without clock
+latency (7.299 ns in the functional mode, where it reaches only its synchronizers, and
+40 ns in shift), with no hold check. Every path between ``clk`` and ``pclk`` is bounded
+to 7.299 ns.
 
 8. Scan test
 ============

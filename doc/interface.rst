@@ -26,15 +26,17 @@ All sizes below are for the build as signed off, ``PENDING_ENTRIES`` = 32, which
 2.1 Clocks, resets and test
 ---------------------------
 
-The block has two clocks that are asynchronous to each other. Both resets are active
-low, asserted asynchronously and released inside the block through a two-flop
-synchronizer in their own domain.
+The block has two clocks that are asynchronous to each other. Both resets are active low
+and may fall or rise at any time, with no timing relation to either clock. Each is
+released inside the block through a two-flop synchronizer in its own domain. The core
+reset is sampled by its synchronizer for its assertion too, so the core enters reset only
+at a ``clk`` edge (section 6.1). The APB reset clears the APB side at once (section 6.2).
 
 =============  =====  ======  =============================================================
 Port           Dir    Width   Function
 =============  =====  ======  =============================================================
 clk            in     1       Core clock, 137 MHz (7.299 ns)
-rst_n          in     1       Core reset, active low
+rst_n          in     1       Core reset, active low, sampled in ``clk``
 pclk           in     1       APB clock, 50 MHz, asynchronous to ``clk``
 presetn        in     1       APB reset, active low
 test_mode      in     1       1 in scan test: bypasses the reset synchronizers
@@ -472,12 +474,23 @@ lanes. The other bytes of that doubleword are undefined.
 6.1 Core reset alone
 --------------------
 
-While ``rst_n`` is low, and until its synchronizer releases, every transaction is
-abandoned. ``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid``,
-``axi_rvalid``, ``phy_tx_valid`` and ``phy_rx_ready`` are low, ``phy_tx_init`` is high, and
-registers return to their reset values. No AXI response is given for a transaction
-accepted before the reset, so the masters' AXI state must be reset with it. APB accesses
-complete at once with PSLVERR and no effect.
+``rst_n`` may fall at any time, but it is sampled by the core reset synchronizer, a
+two-flop synchronizer in ``clk``, for its assertion as well as its release. Every
+``clk``-domain register that has a reset enters reset together just after the second
+rising edge of ``clk`` after ``rst_n`` falls, or the third when ``rst_n`` falls within
+the synchronizer's setup and hold window. Every ``clk``-domain output (the AXI outputs,
+the ``phy_*`` outputs and ``irq``) keeps its value until that edge and then takes its
+reset value, and none changes between ``clk`` edges. ``clk`` must therefore run while
+``rst_n`` is low, and ``rst_n`` must stay low for at least three rising edges of ``clk``,
+because a shorter pulse may be ignored. With ``test_mode`` at 1 the resets are driven
+straight from the pins.
+
+From that edge until the synchronizers release, every transaction is abandoned.
+``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid``, ``axi_rvalid``,
+``phy_tx_valid`` and ``phy_rx_ready`` are low, ``phy_tx_init`` is high, and registers
+hold their reset values. No AXI response is given for a transaction accepted before the
+reset, so the masters' AXI state must be reset with it. APB accesses complete at once
+with PSLVERR and no effect.
 
 The synchronizers release the core at the fourth rising edge of ``clk`` after ``rst_n``
 rises, or at the fifth when ``rst_n`` rises within the synchronizer's setup and hold

@@ -42,7 +42,7 @@ Module               Function
 ``toe_sram_2p``      Wrapper of one 256x32 two-port macro
 ``toe_clock_gate``   Wrapper of ``sg13g2_slgcp_1``
 ``toe_sync``         Two-flop synchronizer
-``toe_reset_sync``   Reset synchronizer, asynchronous assertion, with test bypass
+``toe_reset_sync``   Reset synchronizer, sampled or asynchronous assertion, test bypass
 ===================  ==================================================================
 
 Every SRAM wrapper registers the macro's DOUT in a flop with no logic between, so a read
@@ -293,12 +293,15 @@ array, the order lists and the register file.
 ----------
 
 Three reset synchronizers are used: ``rst_n`` in ``clk`` (core reset), ``presetn`` in
-``pclk`` (APB side), and ``presetn`` in ``clk`` (core side of the APB handshake). Each
-asserts asynchronously and releases after two edges of its clock. ``test_mode`` bypasses
-them. The synchronized core reset then feeds one more synchronizer pair for each unit
-(``u_axi_reset_sync`` and the like), so that every unit leaves reset on the same edge,
-two cycles later. The pairs carry a keep attribute, because synthesis would otherwise
-merge them into one flop that drives the reset pins of the whole core. ``phy_tx_init`` is the
+``pclk`` (APB side), and ``presetn`` in ``clk`` (core side of the APB handshake). The two
+in ``clk`` sample their input for its assertion as well as its release, so the core and
+the core side of the handshake enter reset only at a ``clk`` edge, the second after the
+input falls. The one in ``pclk`` asserts asynchronously. Each releases after two edges of
+its clock. ``test_mode`` bypasses them. The synchronized core reset then feeds one more
+synchronizer pair for each unit (``u_axi_reset_sync`` and the like), which asserts at
+once from it and releases two cycles later, so that every unit enters and leaves reset on
+the same edge. The pairs carry a keep attribute, because synthesis would otherwise merge
+them into one flop that drives the reset pins of the whole core. ``phy_tx_init`` is the
 inverted output of a flop that the core reset clears and that sets in the first cycle
 after the release.
 
