@@ -518,26 +518,33 @@ the reset value.
 -------------------
 
 While ``presetn`` is low, and until its synchronizer in ``pclk`` releases, ``apb_pready``
-is low and no access completes. The core keeps running and its registers keep their
-values. The core side of the APB handshake sees ``presetn`` through its own synchronizer
-in ``clk`` and restarts from the request toggle without executing anything.
-``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` are 0 from the start of the APB reset.
+is low and no access completes. ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` clear
+at once when ``presetn`` falls. The core keeps running and its registers keep their
+values.
+
+The core side of the APB handshake samples ``presetn`` through its own two-flop
+synchronizer in ``clk``, for its assertion as well as its release. It enters reset at the
+second rising edge of ``clk`` after ``presetn`` falls, or the third when ``presetn`` falls
+within the synchronizer's setup and hold window, and the registers that decide whether an
+access is taken change only at ``clk`` edges. An access that the core side has taken at
+or before that edge is executed whole, and any other access is not executed. After the
+release the core side restarts from the request toggle without executing anything.
 
 6.3 APB accesses around resets
 ------------------------------
 
 The APB bridge is ready when neither domain is in reset and the two sides of the
 handshake agree. While it is not ready, an access completes in its first access cycle
-with PSLVERR and no effect. The bridge is ready within 12 ``pclk`` cycles after the later of the
-two resets ends, so an access whose setup phase starts 12 or more cycles after that is
-taken. An access in the
-first cycle after ``presetn`` rises waits with ``apb_pready`` low until the APB side
-leaves reset and then completes with PSLVERR. Polling ``ID`` until it reads without
-PSLVERR is the way to find that the bridge is ready.
+with PSLVERR and no effect. The bridge is ready within 12 ``pclk`` cycles after the later
+of the two resets ends, so an access whose setup phase starts 12 or more cycles after
+that is taken. An access in the first cycle after ``presetn`` rises waits with
+``apb_pready`` low until the APB side leaves reset and then completes with PSLVERR.
+Polling ``ID`` until it reads without PSLVERR is the way to find that the bridge is
+ready.
 
-A reset of either domain during an access can let the access take effect or not, but a
-write either lands whole in its own register or not at all, and a read returns either
-PSLVERR or the value of the register it addressed.
+A reset of either domain during an access can let the access take effect or not (for an
+APB reset, as section 6.2 states), but a write either lands whole in its own register or
+not at all, and a read returns either PSLVERR or the value of the register it addressed.
 
 7. Registers
 ============

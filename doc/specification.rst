@@ -336,10 +336,11 @@ data are held in registers without reset, stable while the toggles cross.
   request toggle, without executing anything, and sets the flag. The APB side accepts
   accesses only while its synchronized copy of the flag is set.
 
-Table 8-2 gives the reset of each part of the core side. An access that has reached
-``reg_access`` runs to its end through an APB reset, because the asynchronous assertion
-of the copy of ``presetn`` could otherwise cut a write short in the middle of a cycle.
-The core reset stops it, and resets ``toe_regs`` at the same time.
+Table 8-2 gives the reset of each part of the core side. The copy of ``presetn`` changes
+only at a ``clk`` edge, so the ready flag and the last seen toggle, which decide whether
+a request is taken, change only at edges. An access that has reached ``reg_access`` runs
+to its end through an APB reset and is executed whole. The core reset stops it, and
+resets ``toe_regs`` at the same time.
 
 .. list-table:: Table 8-2
    :header-rows: 1
