@@ -234,6 +234,11 @@ For example strobes 0x5A give four one-byte NWRITE_R pieces at offsets 1, 3, 4 a
 and strobes 0xFE give one seven-byte piece at offset 1. A write never writes a byte
 whose strobe is clear.
 
+All pieces of one 64-byte block of a write burst are allocated to one queue and sent in
+ascending address order. Pieces of different blocks of one burst can be placed in
+different queues, when the posted-write floor (section 4.4) changes between them, and
+are then sent in queue order, not in address order.
+
 3.3 Priority
 ------------
 
@@ -341,11 +346,11 @@ piece of an earlier AXI request
 * has the same flow key (same-flow hit), or
 * has the same destination ID and the same signature (overlap hit).
 
-Pieces of one burst never hold each other, since their blocks are disjoint and RapidIO
-keeps their order inside a flow. Equal signatures of different blocks hold
-conservatively and never reorder. The outcome is that two requests to the same block of
-the same destination are performed at the target in the order of acceptance, whatever
-their AXI IDs and channels.
+Pieces of one burst never hold each other, since the pieces of one block share a queue,
+in which RapidIO keeps their order, and different blocks are disjoint. Equal signatures
+of different blocks hold conservatively and never reorder. The outcome is that two
+requests to the same block of the same destination are performed at the target in the
+order of acceptance, whatever their AXI IDs and channels.
 
 A held piece lets the other channel's next piece be checked (AW against AR), so a held
 read does not stop writes and the reverse. Pieces of one channel keep their order.

@@ -113,7 +113,8 @@ AR requests wait in a queue of four and are cut into one piece per block.
 ``toe_request`` keeps for each window a floor valid bit and a floor queue. An SWRITE
 allocated in R2 sets the floor of its window to the lower of its queue and the current
 floor. R0 computes a piece's queue as the lower of its requested queue and its window's
-floor, including a floor set in the same cycle. When an allocated non-posted piece is in
+floor, including a floor set in the same cycle, but the later pieces of a write block
+take the queue of the block's first piece. When an allocated non-posted piece is in
 the floor's queue of its window, a fence bit is kept for its tag. When that piece's
 response is matched (DONE or ERROR) and the floor still has that queue, the floor is
 cleared.
