@@ -377,12 +377,17 @@ for each response header, so it waits while headers arrive in consecutive cycles
 
 An SWRITE has no response and is complete once the PHY has accepted it, but it can still
 be in the fabric, where RapidIO lets a packet of higher priority pass it. For each window
-the block therefore keeps a posted-write floor, the lowest queue of an SWRITE sent
-through that window and not yet followed by a response in its flow. While the floor is
-set, every later piece through that window is sent at no higher queue than the floor, and
-that queue is used in its flow key. A response (DONE or ERROR) to a piece that was
-allocated through that window in the floor's queue after the floor was set shows that the
-SWRITE has arrived, and clears the floor. A timeout does not clear it.
+the block therefore records, for each of the four queues, whether an SWRITE has been
+allocated through the window in that queue and not yet shown to have arrived. The
+posted-write floor of the window is the lowest such queue. While the floor is set, every
+later piece through that window is sent at no higher queue than the floor, and that
+queue is used in its flow key.
+
+A response (DONE or ERROR) to a piece allocated through that window in the floor's
+queue, after the last SWRITE allocated in that queue, shows that those SWRITEs have
+arrived. That queue is then cleared, and the floor rises to the next recorded queue, or
+is cleared when none is left. An SWRITE in a higher queue is cleared only by such a
+response in its own queue. A timeout clears nothing.
 
 4.5 Timeouts, late, duplicate and unexpected responses
 -------------------------------------------------------

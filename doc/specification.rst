@@ -110,14 +110,15 @@ AR requests wait in a queue of four and are cut into one piece per block.
 3.4 Posted-write floor
 ----------------------
 
-``toe_request`` keeps for each window a floor valid bit and a floor queue. An SWRITE
-allocated in R2 sets the floor of its window to the lower of its queue and the current
-floor. R0 computes a piece's queue as the lower of its requested queue and its window's
-floor, including a floor set in the same cycle, but the later pieces of a write block
-take the queue of the block's first piece. When an allocated non-posted piece is in
-the floor's queue of its window, a fence bit is kept for its tag. When that piece's
-response is matched (DONE or ERROR) and the floor still has that queue, the floor is
-cleared.
+``toe_request`` keeps for each window a bit for each queue that holds an SWRITE not yet
+shown to have arrived, and the floor is the lowest queue whose bit is set. An SWRITE
+allocated in R2 sets the bit of its queue. R0 computes a piece's queue as the lower of
+its requested queue and its window's floor, including an SWRITE that leaves R2 in the
+same cycle, but the later pieces of a write block take the queue of the block's first
+piece. A non-posted piece allocated in the floor's queue of its window becomes the
+window's fence, with its tag and queue. An SWRITE allocated later in the fence's queue,
+or a new allocation of the fence's tag after a timeout, drops the fence. When the fence's
+response is matched (DONE or ERROR), the bit of its queue is cleared.
 
 4. Ordering unit
 ================
