@@ -26,15 +26,17 @@ All sizes below are for the build as signed off, ``PENDING_ENTRIES`` = 32, which
 2.1 Clocks, resets and test
 ---------------------------
 
-The block has two clocks that are asynchronous to each other. Both resets are active
-low, asserted asynchronously and released inside the block through a two-flop
-synchronizer in their own domain.
+The block has two clocks that are asynchronous to each other. Both resets are active low
+and may fall or rise at any time, with no timing relation to either clock. Each is
+released inside the block through a two-flop synchronizer in its own domain. The core
+reset is sampled by its synchronizer for its assertion too, so the core enters reset only
+at a ``clk`` edge (section 6.1). The APB reset clears the APB side at once (section 6.2).
 
 =============  =====  ======  =============================================================
 Port           Dir    Width   Function
 =============  =====  ======  =============================================================
 clk            in     1       Core clock, 137 MHz (7.299 ns)
-rst_n          in     1       Core reset, active low
+rst_n          in     1       Core reset, active low, sampled in ``clk``
 pclk           in     1       APB clock, 50 MHz, asynchronous to ``clk``
 presetn        in     1       APB reset, active low
 test_mode      in     1       1 in scan test: bypasses the reset synchronizers
@@ -122,7 +124,9 @@ phy_rx_ready     out    1
 
 A beat moves when valid and ready are both high at a rising edge of ``clk``. Once the
 first beat of a request packet has been presented, the block presents the following
-beats in consecutive cycles, waiting only while ``phy_tx_ready`` is low.
+beats in consecutive cycles, waiting only while ``phy_tx_ready`` is low. The neighbor may
+leave idle cycles between the beats of a response packet. Each ``clk`` cycle in which
+``phy_tx_credit`` is high returns one buffer, so pulses may follow back to back.
 
 2.4 APB slave
 -------------
@@ -179,7 +183,7 @@ Address bits [31:28] of an AXI request select one of 16 outbound windows (regist
 through a disabled window sends no packet and is answered DECERR in its ID's order,
 whatever its burst type. Two enabled windows must not give the same destination ID and
 ``ADDR_HIGH``, because ordering (section 4) is kept within one window's view of a block
-only.
+only. A window must not be changed while a request through it is pending.
 
 3.2 Pieces
 ----------
@@ -230,6 +234,11 @@ For example strobes 0x5A give four one-byte NWRITE_R pieces at offsets 1, 3, 4 a
 and strobes 0xFE give one seven-byte piece at offset 1. A write never writes a byte
 whose strobe is clear.
 
+All pieces of one 64-byte block of a write burst are allocated to one queue and sent in
+ascending address order. Pieces of different blocks of one burst can be placed in
+different queues, when the posted-write floor (section 4.4) changes between them, and
+are then sent in queue order, not in address order.
+
 3.3 Priority
 ------------
 
@@ -262,10 +271,11 @@ duplicate or late response to an earlier use of the tag therefore carries an old
 transaction ID.
 
 A tag is allocated from the piece's acceptance until its AXI response has been handed
-over. For a read piece that is its last R beat. For a write burst the tag of the first
-piece stays allocated until the B has been handed over, and the tags of the other pieces
-are freed as soon as each is complete. A tag that timed out stays out of allocation for
-one further timeout period, so that its late response finds no waiting transaction.
+over, that is until its last R beat or its B has entered the AXI output register, which
+can be before the master takes it. For a write burst the tag of the first piece stays
+allocated until the B has been handed over, and the tags of the other pieces are freed
+as soon as each is complete. A tag that timed out stays out of allocation for one
+further timeout period, so that its late response finds no waiting transaction.
 
 The tag, table row and read-buffer slot of a piece have the same index. The payload of
 a write is held in one of 32 payload slots of 64 bytes, taken at the first W beat of a
@@ -293,12 +303,14 @@ short response leaves out read as undefined data with the response's status.
 3.7 Timeouts
 ------------
 
-A tick is generated every ``TIMEOUT.PRESCALE`` + 1 cycles of ``clk``. The age of a piece
-starts at 0 when the PHY accepts the last beat of its packet and advances at each tick.
-A piece that is waiting when the fourth tick after its send arrives times out, so the
-timeout period lies between 3 and 4 tick periods. A piece never times out while it
-waits in its queue. ``LAST_TIMEOUT`` and ``LAST_TIMEOUT_ADDRESS`` record the last timeout,
-``TIMEOUT_COUNT`` counts them and ``IRQ_STATUS.TIMEOUT`` is set.
+A tick is generated every ``TIMEOUT.PRESCALE`` + 1 cycles of ``clk``. A new PRESCALE
+applies at once. When the cycles since the last tick already reach it, the next tick
+follows in the next cycle. The age of a piece starts at 0 when the PHY accepts the last
+beat of its packet and advances at each tick. A piece that is waiting when the fourth
+tick after its send arrives times out, so the timeout period lies between 3 and 4 tick
+periods. A piece never times out while it waits in its queue. ``LAST_TIMEOUT`` and
+``LAST_TIMEOUT_ADDRESS`` record the last timeout, ``TIMEOUT_COUNT`` counts them and
+``IRQ_STATUS.TIMEOUT`` is set.
 
 The system must answer every request within six tick periods of its send or never. A
 timed-out tag leaves quarantine between six and eight tick periods after its send, so a
@@ -334,11 +346,11 @@ piece of an earlier AXI request
 * has the same flow key (same-flow hit), or
 * has the same destination ID and the same signature (overlap hit).
 
-Pieces of one burst never hold each other, since their blocks are disjoint and RapidIO
-keeps their order inside a flow. Equal signatures of different blocks hold
-conservatively and never reorder. The outcome is that two requests to the same block of
-the same destination are performed at the target in the order of acceptance, whatever
-their AXI IDs and channels.
+Pieces of one burst never hold each other, since the pieces of one block share a queue,
+in which RapidIO keeps their order, and different blocks are disjoint. Equal signatures
+of different blocks hold conservatively and never reorder. The outcome is that two
+requests to the same block of the same destination are performed at the target in the
+order of acceptance, whatever their AXI IDs and channels.
 
 A held piece lets the other channel's next piece be checked (AW against AR), so a held
 read does not stop writes and the reverse. Pieces of one channel keep their order.
@@ -355,21 +367,27 @@ order; the later one's data then waits in its read-buffer slot.
 ---------------------------------------
 
 With all *N* tags allocated a piece is held until a tag is freed. With all 32 payload
-slots taken, ``axi_wready`` stays low until a slot is freed. The table macro has one port.
-A response's table read has priority over a request's table write, so only the request
-pipeline waits on contention, for one cycle at a time.
+slots taken, the W skid register takes at most two more beats, and then ``axi_wready``
+stays low until a slot is freed. The table macro has one port. A response's table read
+has priority over a request's table write. Only the request pipeline waits, one cycle
+for each response header, so it waits while headers arrive in consecutive cycles.
 
 4.4 Posted writes and priority
 ------------------------------
 
 An SWRITE has no response and is complete once the PHY has accepted it, but it can still
 be in the fabric, where RapidIO lets a packet of higher priority pass it. For each window
-the block therefore keeps a posted-write floor, the lowest queue of an SWRITE sent
-through that window and not yet followed by a response in its flow. While the floor is
-set, every later piece through that window is sent at no higher queue than the floor, and
-that queue is used in its flow key. A response (DONE or ERROR) to a piece that was
-allocated through that window in the floor's queue after the floor was set shows that the
-SWRITE has arrived, and clears the floor. A timeout does not clear it.
+the block therefore records, for each of the four queues, whether an SWRITE has been
+allocated through the window in that queue and not yet shown to have arrived. The
+posted-write floor of the window is the lowest such queue. While the floor is set, every
+later piece through that window is sent at no higher queue than the floor, and that
+queue is used in its flow key.
+
+A response (DONE or ERROR) to a piece allocated through that window in the floor's
+queue, after the last SWRITE allocated in that queue, shows that those SWRITEs have
+arrived. That queue is then cleared, and the floor rises to the next recorded queue, or
+is cleared when none is left. An SWRITE in a higher queue is cleared only by such a
+response in its own queue. A timeout clears nothing.
 
 4.5 Timeouts, late, duplicate and unexpected responses
 -------------------------------------------------------
@@ -435,8 +453,9 @@ RESPONSE without data         13, ttype 0    8                full
 RESPONSE with data            13, ttype 8    8 + 8 *k*        full
 ============================  =============  ===============  ============
 
-Table 5-3 gives the size and wdptr fields for NREAD and NWRITE_R. For multi-doubleword
-writes the size gives the largest payload, and the payload holds 1 to 8 doublewords.
+Table 5-3 gives the size and wdptr fields for NREAD and NWRITE_R. A multi-doubleword
+NWRITE_R carries 1 to 8 doublewords, and the size is the smallest of 8, 16, 32 and 64
+bytes that holds the payload.
 
 ==========================  ========  ======
 Bytes at offset             size      wdptr
@@ -465,51 +484,77 @@ lanes. The other bytes of that doubleword are undefined.
 6.1 Core reset alone
 --------------------
 
-While ``rst_n`` is low, and until its synchronizer releases, every transaction is
-abandoned. ``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid``,
-``axi_rvalid``, ``phy_tx_valid`` and ``phy_rx_ready`` are low, ``phy_tx_init`` is high, and
-registers return to their reset values. No AXI response is given for a transaction
-accepted before the reset, so the masters' AXI state must be reset with it. APB accesses
-complete at once with PSLVERR and no effect.
+``rst_n`` may fall at any time, but it is sampled by the core reset synchronizer, a
+two-flop synchronizer in ``clk``, for its assertion as well as its release. Every
+``clk``-domain register that has a reset enters reset together just after the second
+rising edge of ``clk`` after ``rst_n`` falls, or the third when ``rst_n`` falls within
+the synchronizer's setup and hold window. Every ``clk``-domain output (the AXI outputs,
+the ``phy_*`` outputs and ``irq``) keeps its value until that edge and then takes its
+reset value, and none changes between ``clk`` edges. ``clk`` must therefore run while
+``rst_n`` is low, and ``rst_n`` must stay low for at least three rising edges of ``clk``,
+because a shorter pulse may be ignored. With ``test_mode`` at 1 the resets are driven
+straight from the pins.
 
-When ``phy_tx_init`` falls, the neighbor must discard any partly received request packet
-and send one credit pulse for each free link buffer, then return credits as usual. The
-credit count starts at 0.
+From that edge until the synchronizers release, every transaction is abandoned.
+``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid``, ``axi_rvalid``,
+``phy_tx_valid`` and ``phy_rx_ready`` are low, ``phy_tx_init`` is high, and registers
+hold their reset values. No AXI response is given for a transaction accepted before the
+reset, so the masters' AXI state must be reset with it. APB accesses complete at once
+with PSLVERR and no effect.
 
-After the core reset ends, the block accepts no AXI request for eight ticks at the reset
-value of ``TIMEOUT.PRESCALE`` (8,192 cycles), which is two timeout periods
-(``STATUS.QUARANTINE``). During that time ``phy_rx_ready`` is high and every response is
-dropped and counted as unexpected. No response to a transaction issued before the reset
-can therefore complete one issued after it, provided the targets answer within
-8,192 cycles. Software that raises ``TIMEOUT.PRESCALE`` to allow slower targets loses that
-guarantee across a core reset, because the quarantine is counted at the reset value. An AXI request presented in the first cycle
-after the reset ends waits until the quarantine is over. A response beat in that cycle is
-taken and dropped.
+The synchronizers release the core at the fourth rising edge of ``clk`` after ``rst_n``
+rises, or at the fifth when ``rst_n`` rises within the synchronizer's setup and hold
+window, and the edges below are counted in the same way. ``phy_rx_ready`` rises at that
+edge, one cycle before ``phy_tx_init`` falls. When ``phy_tx_init`` falls, the neighbor
+must discard any partly received request packet and send one credit pulse for each free
+link buffer, then return credits as usual. The neighbor sends no credit pulse while
+``phy_tx_init`` is high. The credit count starts at 0.
+
+After the release the block accepts no AXI request for eight ticks at the reset value of
+``TIMEOUT.PRESCALE`` (8,192 cycles), which is two timeout periods
+(``STATUS.QUARANTINE``). ``axi_awready``, ``axi_wready`` and ``axi_arready`` rise at the
+8,197th rising edge of ``clk`` after ``rst_n`` rises (the release at the fourth, the
+quarantine and one cycle in the ready register). An AXI request presented when ``rst_n``
+rises, or in the first cycle after the release, therefore waits and is taken at the
+8,198th. During the quarantine ``phy_rx_ready`` is high, and every response is dropped,
+counted in ``UNEXPECTED_COUNT`` and sets ``IRQ_STATUS.UNEXPECTED``. A response beat in
+the first cycle after the release is taken and dropped. No response to a transaction
+issued before the reset can therefore complete one issued after it, provided the targets
+answer within 8,192 cycles. Software that raises ``TIMEOUT.PRESCALE`` to allow slower
+targets loses that guarantee across a core reset, because the quarantine is counted at
+the reset value.
 
 6.2 APB reset alone
 -------------------
 
 While ``presetn`` is low, and until its synchronizer in ``pclk`` releases, ``apb_pready``
-is low and no access completes. The core keeps running and its registers keep their
-values. The core side of the APB handshake sees ``presetn`` through its own synchronizer
-in ``clk`` and restarts from the request toggle without executing anything.
-``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` are 0 from the start of the APB reset.
+is low and no access completes. ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` clear
+at once when ``presetn`` falls. The core keeps running and its registers keep their
+values.
+
+The core side of the APB handshake samples ``presetn`` through its own two-flop
+synchronizer in ``clk``, for its assertion as well as its release. It enters reset at the
+second rising edge of ``clk`` after ``presetn`` falls, or the third when ``presetn`` falls
+within the synchronizer's setup and hold window, and the registers that decide whether an
+access is taken change only at ``clk`` edges. An access that the core side has taken at
+or before that edge is executed whole, and any other access is not executed. After the
+release the core side restarts from the request toggle without executing anything.
 
 6.3 APB accesses around resets
 ------------------------------
 
 The APB bridge is ready when neither domain is in reset and the two sides of the
 handshake agree. While it is not ready, an access completes in its first access cycle
-with PSLVERR and no effect. The bridge is ready within 12 ``pclk`` cycles after the later of the
-two resets ends, so an access whose setup phase starts 12 or more cycles after that is
-taken. An access in the
-first cycle after ``presetn`` rises waits with ``apb_pready`` low until the APB side
-leaves reset and then completes with PSLVERR. Polling ``ID`` until it reads without
-PSLVERR is the way to find that the bridge is ready.
+with PSLVERR and no effect. The bridge is ready within 12 ``pclk`` cycles after the later
+of the two resets ends, so an access whose setup phase starts 12 or more cycles after
+that is taken. An access in the first cycle after ``presetn`` rises waits with
+``apb_pready`` low until the APB side leaves reset and then completes with PSLVERR.
+Polling ``ID`` until it reads without PSLVERR is the way to find that the bridge is
+ready.
 
-A reset of either domain during an access can let the access take effect or not, but a
-write either lands whole in its own register or not at all, and a read returns either
-PSLVERR or the value of the register it addressed.
+A reset of either domain during an access can let the access take effect or not (for an
+APB reset, as section 6.2 states), but a write either lands whole in its own register or
+not at all, and a read returns either PSLVERR or the value of the register it addressed.
 
 7. Registers
 ============
@@ -521,9 +566,9 @@ cleared by any write. A clearing write takes precedence over an event in the sam
 which is then not counted. In ``IRQ_STATUS`` an event in the cycle of a clearing write
 stays set. Reserved bits read 0.
 
-=========  ======================  ======  ============  ===========================================
+=========  ======================  ======  ============  ==================================================================
 Address    Name                    Access  Reset         Fields
-=========  ======================  ======  ============  ===========================================
+=========  ======================  ======  ============  ==================================================================
 0x000      ID                      RO      0x544F_0100   Block identifier and version
 0x004      CONFIG                  RO      0x0000_2020   [6:0] PENDING_ENTRIES, [13:8] payload slots
 0x008      SOURCE_ID               RW      0x0000_0000   [7:0] own device ID
@@ -538,11 +583,11 @@ Address    Name                    Access  Reset         Fields
 0x02C      REQUEST_COUNT           RO/WC   0             Request packets sent
 0x030      RESPONSE_COUNT          RO/WC   0             Responses matched
 0x034      LAST_TIMEOUT            RO      0             [7:0] transaction ID, [11:8] AXI ID, [12] write, [16] valid
-0x038      LAST_TIMEOUT_ADDRESS    RO      0             AXI address of the piece
+0x038      LAST_TIMEOUT_ADDRESS    RO      0             AXI address of the first byte that the burst touches in the piece
 0x03C      LATENCY_LAST            RO      0             [13:0] cycles from allocation to response
 0x040      LATENCY_MAX             RO/WC   0             [13:0] largest latency since cleared
 0x080+4w   WINDOW0 to WINDOW15     RW      0             [0] ENABLE, [15:8] DEST_ID, [21:16] ADDR_HIGH
-=========  ======================  ======  ============  ===========================================
+=========  ======================  ======  ============  ==================================================================
 
 ``irq`` is high while any bit of ``IRQ_STATUS`` is set whose bit in ``IRQ_ENABLE`` is set.
 It follows both registers one ``clk`` cycle later.

@@ -42,7 +42,7 @@ Module               Function
 ``toe_sram_2p``      Wrapper of one 256x32 two-port macro
 ``toe_clock_gate``   Wrapper of ``sg13g2_slgcp_1``
 ``toe_sync``         Two-flop synchronizer
-``toe_reset_sync``   Reset synchronizer, asynchronous assertion, with test bypass
+``toe_reset_sync``   Reset synchronizer, sampled or asynchronous assertion, test bypass
 ===================  ==================================================================
 
 Every SRAM wrapper registers the macro's DOUT in a flop with no logic between, so a read
@@ -97,9 +97,10 @@ byte mask. A byte-strobe mask of 64 bits is collected for the block being filled
 the burst's last beat in the block arrives, the block record (slot, mask, first and last
 doubleword, AW fields, first and last block of the burst) enters a queue of two block
 records, and the piece generator cuts it into pieces (section 3.2 of the interface
-datasheet) one piece per launch. ``axi_wready`` is low while no slot is free or the block
-queue is full. W beats of a burst through a disabled window, or of a FIXED or WRAP
-burst, are taken and dropped without a slot, and one local piece follows the last beat.
+datasheet) one piece per launch. The request unit's W ready (``w_ready``, behind the W
+skid register) is low while no slot is free or the block queue is full. W beats of a
+burst through a disabled window, or of a FIXED or WRAP burst, are taken and dropped
+without a slot, and one local piece follows the last beat.
 
 3.3 Read side
 -------------
@@ -109,13 +110,15 @@ AR requests wait in a queue of four and are cut into one piece per block.
 3.4 Posted-write floor
 ----------------------
 
-``toe_request`` keeps for each window a floor valid bit and a floor queue. An SWRITE
-allocated in R2 sets the floor of its window to the lower of its queue and the current
-floor. R0 computes a piece's queue as the lower of its requested queue and its window's
-floor, including a floor set in the same cycle. When an allocated non-posted piece is in
-the floor's queue of its window, a fence bit is kept for its tag. When that piece's
-response is matched (DONE or ERROR) and the floor still has that queue, the floor is
-cleared.
+``toe_request`` keeps for each window a bit for each queue that holds an SWRITE not yet
+shown to have arrived, and the floor is the lowest queue whose bit is set. An SWRITE
+allocated in R2 sets the bit of its queue. R0 computes a piece's queue as the lower of
+its requested queue and its window's floor, including an SWRITE that leaves R2 in the
+same cycle, but the later pieces of a write block take the queue of the block's first
+piece. A non-posted piece allocated in the floor's queue of its window becomes the
+window's fence, with its tag and queue. An SWRITE allocated later in the fence's queue,
+or a new allocation of the fence's tag after a timeout, drops the fence. When the fence's
+response is matched (DONE or ERROR), the bit of its queue is cleared.
 
 4. Ordering unit
 ================
@@ -177,12 +180,14 @@ X5     R output register
 =====  =============================================================================
 
 A response whose tag is at the head of its ID's read list gives its first R beat 5 cycles
-after its header beat is registered in X0. With the cycle of X0 itself and the AXI skid
-register, the first beat is at the port 7 cycles after the header beat is taken from the
-PHY, which is the bound (bench run ``model_cases``, figure ``first_beat_cycles``). The read buffer is written
-at the doubleword's index within the piece's aligned region. An R beat never reads a
-doubleword before it is written. Between two pieces that are ready, R waits at most one
-idle cycle.
+after its header beat is registered in X0, when the burst's first byte is in the first
+doubleword of the NREAD region. With the cycle of X0 itself and the AXI skid register,
+the first beat is at the port 7 cycles after the header beat, plus one cycle for each
+doubleword of the NREAD region before the one that holds the burst's first byte, which
+is the bound (bench run ``model_cases``, figure ``first_beat_cycles``). The read buffer
+is written at the doubleword's index within the piece's aligned region. An R beat never
+reads a doubleword before it is written. Between two pieces that are ready, R waits at
+most one idle cycle.
 
 The table port is shared: a response's X1 read first, then a table read for timeout
 status, then a request's R2 write. The response's claim is decoded from the PHY inputs
@@ -290,12 +295,15 @@ array, the order lists and the register file.
 ----------
 
 Three reset synchronizers are used: ``rst_n`` in ``clk`` (core reset), ``presetn`` in
-``pclk`` (APB side), and ``presetn`` in ``clk`` (core side of the APB handshake). Each
-asserts asynchronously and releases after two edges of its clock. ``test_mode`` bypasses
-them. The synchronized core reset then feeds one more synchronizer pair for each unit
-(``u_axi_reset_sync`` and the like), so that every unit leaves reset on the same edge,
-two cycles later. The pairs carry a keep attribute, because synthesis would otherwise
-merge them into one flop that drives the reset pins of the whole core. ``phy_tx_init`` is the
+``pclk`` (APB side), and ``presetn`` in ``clk`` (core side of the APB handshake). The two
+in ``clk`` sample their input for its assertion as well as its release, so the core and
+the core side of the handshake enter reset only at a ``clk`` edge, the second after the
+input falls. The one in ``pclk`` asserts asynchronously. Each releases after two edges of
+its clock. ``test_mode`` bypasses them. The synchronized core reset then feeds one more
+synchronizer pair for each unit (``u_axi_reset_sync`` and the like), which asserts at
+once from it and releases two cycles later, so that every unit enters and leaves reset on
+the same edge. The pairs carry a keep attribute, because synthesis would otherwise merge
+them into one flop that drives the reset pins of the whole core. ``phy_tx_init`` is the
 inverted output of a flop that the core reset clears and that sets in the first cycle
 after the release.
 
@@ -330,10 +338,11 @@ data are held in registers without reset, stable while the toggles cross.
   request toggle, without executing anything, and sets the flag. The APB side accepts
   accesses only while its synchronized copy of the flag is set.
 
-Table 8-2 gives the reset of each part of the core side. An access that has reached
-``reg_access`` runs to its end through an APB reset, because the asynchronous assertion
-of the copy of ``presetn`` could otherwise cut a write short in the middle of a cycle.
-The core reset stops it, and resets ``toe_regs`` at the same time.
+Table 8-2 gives the reset of each part of the core side. The copy of ``presetn`` changes
+only at a ``clk`` edge, so the ready flag and the last seen toggle, which decide whether
+a request is taken, change only at edges. An access that has reached ``reg_access`` runs
+to its end through an APB reset and is executed whole. The core reset stops it, and
+resets ``toe_regs`` at the same time.
 
 .. list-table:: Table 8-2
    :header-rows: 1
