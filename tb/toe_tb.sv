@@ -253,7 +253,7 @@ module toe_tb;
   );
 
   toe_tb_phy u_phy (
-    .clk(clk), .rst_n(rst_n),
+    .clk(clk),
     .tx_data(tx_data), .tx_sop(tx_sop), .tx_eop(tx_eop), .tx_half(tx_half),
     .tx_valid(tx_valid), .tx_ready(tx_ready), .tx_credit(tx_credit), .tx_init(tx_init),
     .rx_data(rx_data), .rx_sop(rx_sop), .rx_eop(rx_eop), .rx_half(rx_half),

@@ -6,7 +6,6 @@
 
 module toe_tb_phy (
   input  logic        clk,
-  input  logic        rst_n,
   input  logic [63:0] tx_data,
   input  logic        tx_sop,
   input  logic        tx_eop,
@@ -508,13 +507,14 @@ module toe_tb_phy (
       credit_due.push_back(cycle);
     end
 
-    // one credit pulse per cycle; while the core is in reset only forwarded
-    // buffers pulse, and never in the cycles around the release of phy_tx_init
+    // One credit pulse per cycle, and none while phy_tx_init is high
+    // (interface datasheet 6.1). Buffers forwarded during a core reset are
+    // returned after its fall.
     tx_credit <= 1'b0;
     if (!tx_init && pulses_owed > 0 && !credits_paused) begin
       tx_credit <= 1'b1;
       pulses_owed--;
-    end else if (credit_due.size() > 0 && credit_due[0] <= cycle && (!tx_init || !rst_n)) begin
+    end else if (credit_due.size() > 0 && credit_due[0] <= cycle && !tx_init) begin
       void'(credit_due.pop_front());
       in_use--;
       tx_credit <= 1'b1;
