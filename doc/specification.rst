@@ -676,7 +676,7 @@ repair buffers are fanout trees for the library's limit of 8. Hold repair uses s
 13.1 Testbench runs
 -------------------
 
-The top-level testbench (``toe_tb``) has eleven runs. Table 13-1 lists them.
+The top-level testbench (``toe_tb``) has twelve runs. Table 13-1 lists them.
 
 ===================  ==========================================================================
 Run                  Content
@@ -685,20 +685,30 @@ workload             Sustained workload: the three measured phases, then mixed t
 flow                 Single-flow bound, a held read with writes flowing and the reverse, 256-byte
                      bursts over 16 destinations
 writes               Splitting: every strobe pattern, partial last strobes, W late, 0x1008 burst,
-                     more pieces than tags, NWRITE_R bursts with an ERROR on a middle piece
+                     more pieces than tags, NWRITE_R bursts with an ERROR on a middle piece,
+                     a two-piece block whose fence is answered between its pieces
 tags                 Tag reuse with delayed responses, 31 tags used, tag, slot and table-port
                      exhaustion
 errors               Timeouts, late, duplicate and unexpected responses, ERROR responses, irq
 priority             Watermarks under scarce credits, a queued write that must not time out,
-                     the posted-write floor with a fabric that lets priority 2 pass priority 0
+                     the posted-write floor with a fabric that lets priority 2 pass priority 0,
+                     an SWRITE of queue 1 held while a fence in queue 0 is answered
 core_reset           Core reset alone in mid-traffic with reads outstanding, quarantine, credits
-                     and ``phy_tx_init``, first accesses after the reset
+                     and ``phy_tx_init``, first accesses after the reset, ``rst_n`` falling at
+                     four points of a ``clk`` cycle with outputs changing only at ``clk`` edges
 apb                  Registers, APB resets at every phase of a crossing access, first accesses
 random (seeds 1-3)   Random traffic on all 16 IDs with the scoreboard
+model_cases          The counterexamples of the protocol models (section 14)
 ===================  ==========================================================================
 
 Every run starts with a reset applied while both clocks are stopped and ``test_mode`` is
 set, and checks that the core leaves reset at the first ``clk`` edge.
+
+The APB reset bench (``make apb-reset``) drops ``presetn`` at 30 points of the ``clk``
+cycle in which the core side captures a write, each from a fresh reset. It checks that
+the capture signal of ``toe_apb`` changes only at ``clk`` edges and that the write lands
+whole or not at all with no other register changed. It reads that internal signal, so it
+is a bench of its own and not a run of the top-level testbench.
 
 13.2 Workload figures
 ---------------------

@@ -127,7 +127,8 @@ CI (`.ci/run`) installs what it uses and runs
 
     make test
 
-which runs `signoff run signoff/toe.toml --only lock,design,bench`, the reference-model
+which runs `signoff run signoff/toe.toml --only lock,design,bench`, the APB reset bench
+(`make apb-reset`, `presetn` falling at 30 points of the core's capture cycle), the reference-model
 tests (`python3 -m pytest -q tests/model`), the flow through detailed placement with its
 checks (unconstrained endpoints, constraints that match nothing, illegal macros,
 unconnected supplies), the excluded-cell count, the floorplan and scan check,
