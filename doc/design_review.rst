@@ -295,3 +295,56 @@ structure of specification table 8-2, and no gate-level simulation with timing w
      - none
      - Settled by R-2.
      - Bench run ``apb`` (first reads poll ``ID`` after each reset)
+
+4. Faults found after layout
+============================
+
+Four faults of the release 1.2 RTL were found against the interface datasheet, the
+integration datasheet and the requirements, each with a legal input sequence. Table 4-1
+lists them with the fix and the test. Each test fails on the release 1.2 RTL and passes
+on the mended one. F-3 concerns a reset asserted inside the setup window of a register,
+which a zero-delay simulation cannot show, so its test checks that the signal that
+decides the capture changes only at ``clk`` edges.
+
+.. list-table:: Table 4-1
+   :header-rows: 1
+   :widths: 6 30 8 34 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F-1
+     - An answered fence in queue 0 cleared the posted-write floor while an SWRITE of
+       queue 1, held by its watermark, was still unsent, so a later read of its block
+       went out in queue 3 and could pass it in the fabric.
+     - high
+     - The floor is recorded per queue, and an answered fence clears its own queue alone
+       (interface datasheet 4.4).
+     - Bench run ``priority`` (the sequence) and the scoreboard's floor check in every run
+   * - F-2
+     - The two pieces of one write block were allocated in queues 1 and 3 across a floor
+       change. The later piece, sent first, freed the block's payload slot, and the
+       earlier one was then sent with another block's byte.
+     - high
+     - The pieces of one block stay in the queue of its first piece (interface datasheet
+       3.2).
+     - Bench run ``writes`` (24 trials of the sequence) and the scoreboard's block-queue
+       and payload checks in every run
+   * - F-3
+     - An APB reset inside the setup window of the capture edge cleared the registers
+       that decide the capture at once, while the request copy and ``reg_access`` kept
+       loading, so a mixed or repeated access could execute.
+     - high
+     - The core side of the handshake samples ``presetn`` for its assertion too
+       (interface datasheet 6.2), so the capture changes only at ``clk`` edges.
+     - ``make apb-reset`` (30 points of the capture cycle)
+   * - F-4
+     - A core reset changed the ``phy_*`` outputs at once, inside the neighbor's sampling
+       window, so it could take a last beat with part of its data cleared.
+     - high
+     - The core reset synchronizer samples ``rst_n`` for its assertion too, so every
+       ``clk``-domain output changes only at a ``clk`` edge (interface datasheet 6.1).
+     - Bench run ``core_reset`` (``rst_n`` falling at four points of a cycle) and the
+       scoreboard's reset checks in every run
