@@ -346,5 +346,5 @@ decides the capture changes only at ``clk`` edges.
      - high
      - The core reset synchronizer samples ``rst_n`` for its assertion too, so every
        ``clk``-domain output changes only at a ``clk`` edge (interface datasheet 6.1).
-     - Bench run ``core_reset`` (``rst_n`` falling at four points of a cycle) and the
-       scoreboard's reset checks in every run
+     - Bench run ``core_reset`` (``rst_n`` falling at four points of a cycle, the PHY,
+       AXI and ``irq`` outputs changing only at ``clk`` edges)
