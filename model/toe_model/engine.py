@@ -361,8 +361,7 @@ class Engine:
         self._count("RESPONSE_COUNT")
         if error:
             self._count("ERROR_COUNT", IRQ_ERROR)
-        if entry.fence:
-            self.floors[piece.burst.window].confirmed(piece.queue)
+        self.floors[piece.burst.window].answered(piece)
 
         data = None
         if piece.kind == "NREAD" and not error:
@@ -533,7 +532,7 @@ class Engine:
             if piece.kind == "SWRITE":
                 floor.posted(piece.queue)
             else:
-                self.tags[tag].fence = floor.fences(piece.queue)
+                floor.allocated(piece)
             self.tx[piece.queue].append(piece)
         return True
 

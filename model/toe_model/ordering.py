@@ -21,7 +21,6 @@ class Entry:
     waiting: bool = False
     generation: int = 0
     age: int = 0
-    fence: bool = False
     piece: object = None
 
     @property
@@ -78,7 +77,6 @@ class Tags:
         entry.pending = not piece.local
         entry.waiting = False
         entry.age = 0
-        entry.fence = False
         entry.piece = piece
         return (entry.generation << 6) | tag
 
@@ -126,18 +124,30 @@ class Tags:
 
 @dataclass
 class Floor:
-    """Floor of one window: the lowest queue of an unconfirmed SWRITE."""
-    queue: int = None
+    """Queues of one window holding an SWRITE not yet shown to have arrived."""
+    queues: set = field(default_factory=set)
+    fence: object = None
+
+    @property
+    def queue(self):
+        return min(self.queues, default=None)
 
     def limit(self, queue):
-        return queue if self.queue is None else min(queue, self.queue)
+        return queue if not self.queues else min(queue, self.queue)
 
     def posted(self, queue):
-        self.queue = self.limit(queue)
+        self.queues.add(queue)
+        if self.fence is not None and self.fence.queue == queue:
+            self.fence = None
 
-    def fences(self, queue):
-        return self.queue is not None and queue == self.queue
+    # A fence proves only the SWRITEs ahead of it in its own queue, since one of
+    # a higher queue can still be unsent when the fence leaves. The window keeps
+    # one fence, and a later one replaces it.
+    def allocated(self, piece):
+        if self.queues and piece.queue == self.queue:
+            self.fence = piece
 
-    def confirmed(self, queue):
-        if self.queue == queue:
-            self.queue = None
+    def answered(self, piece):
+        if piece is self.fence:
+            self.queues.discard(piece.queue)
+            self.fence = None

@@ -121,6 +121,9 @@ def test_acceptance_order_decides_same_block_order():
 # Posted-write floor
 # ---------------------------------------------------------------------------
 
+FULL_BLOCK = [(0, 0xFF)] * 8
+
+
 def post(engine, address=0x0000_1000, qos=0x8):
     write_burst(engine, 1, address, [(0, 0xFF)], cache=1, qos=qos)
 
@@ -193,3 +196,58 @@ def test_floor_belongs_to_its_window():
     packets = send_all(engine)
     read = next(packet for packet in packets if packet.kind == "NREAD")
     assert (read.priority, read.crf) == (2, 1)
+
+
+def test_answered_fence_clears_only_its_own_queue():
+    engine = engine_with_windows()
+    engine.write_register(0x010, 0x00F0)
+    write_burst(engine, 1, 0x0000_1000, FULL_BLOCK, cache=1, qos=0x4)
+    write_burst(engine, 2, 0x0000_2000, FULL_BLOCK, cache=1, qos=0x0)
+    assert engine.floors[0].queue == 0
+    lower, = send_all(engine)
+    assert (lower.kind, lower.priority) == ("SWRITE", 0)
+
+    engine.read_request(3, 0x0000_3000, 0, 3, qos=0x0)
+    fence, = send_all(engine)
+    assert respond(engine, fence)
+
+    engine.write_register(0x010, 0)
+    held, = send_all(engine)
+    assert (held.kind, held.priority, addresses([held])) == ("SWRITE", 1, [0x1000])
+    engine.read_request(4, 0x0000_1000, 0, 3, qos=0xC)
+    read, = send_all(engine)
+    assert (read.priority, read.crf) == (1, 0)
+
+
+def test_swrite_after_the_fence_in_its_queue_keeps_the_floor():
+    engine = engine_with_windows()
+    post(engine)
+    send_all(engine)
+    beats = [(0, 0x00)] + FULL_BLOCK[1:] + FULL_BLOCK
+    write_burst(engine, 2, 0x0000_3000, beats, cache=1, qos=0x8)
+    fence, swrite = send_all(engine)
+    assert (fence.kind, swrite.kind) == ("NWRITE_R", "SWRITE")
+    assert respond(engine, fence)
+    engine.read_request(3, 0x0000_4000, 0, 3, qos=0xC)
+    read, = send_all(engine)
+    assert (read.priority, read.crf) == (2, 0)
+
+
+def test_later_fence_replaces_an_earlier_one():
+    engine = engine_with_windows()
+    post(engine, 0x0000_1000, qos=0x8)
+    send_all(engine)
+    engine.read_request(2, 0x0000_2000, 0, 3, qos=0xC)
+    first, = send_all(engine)
+    post(engine, 0x0000_4000, qos=0x4)
+    engine.read_request(3, 0x0000_5000, 0, 3, qos=0xC)
+    swrite, second = send_all(engine)
+    assert (first.priority, second.priority) == (2, 1)
+
+    assert respond(engine, first)
+    assert engine.floors[0].queue == 1
+    assert respond(engine, second)
+    engine.read_request(4, 0x0000_6000, 0, 3, qos=0xC)
+    later, = send_all(engine)
+    assert (later.priority, later.crf) == (2, 0)
+
