@@ -125,6 +125,7 @@ class Block:
     data: bytearray = field(default_factory=lambda: bytearray(BLOCK))
     strobes: int = 0
     unsent: int = 0
+    queue: int = None
 
 
 @dataclass(eq=False)
@@ -507,8 +508,15 @@ class Engine:
     def _try_allocate(self, piece):
         burst = piece.burst
         floor = self.floors[burst.window]
+        block = piece.block
         if not piece.local:
-            piece.queue = floor.limit(burst.qos >> 2)
+            # The pieces of a block share its payload slot, which is freed when the
+            # last of them is sent. They stay in the queue of the first piece so
+            # that they are sent in order, even when the floor rises between them.
+            if block is not None and block.queue is not None:
+                piece.queue = block.queue
+            else:
+                piece.queue = floor.limit(burst.qos >> 2)
             if self.tags.holders(piece):
                 return False
         tag = self.tags.free_tag()
@@ -516,6 +524,8 @@ class Engine:
             return False
         piece.tag = tag
         piece.tid = self.tags.allocate(tag, piece)
+        if block is not None:
+            block.queue = piece.queue
 
         if burst.channel == "read":
             self.read_lists[burst.id].append(piece)

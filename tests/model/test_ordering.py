@@ -251,3 +251,27 @@ def test_later_fence_replaces_an_earlier_one():
     later, = send_all(engine)
     assert (later.priority, later.crf) == (2, 0)
 
+
+# ---------------------------------------------------------------------------
+# Pieces of one block
+# ---------------------------------------------------------------------------
+
+def test_pieces_of_one_block_keep_the_queue_of_the_first():
+    engine = make_engine(WINDOWS, entries=3)
+    post(engine, qos=0x4)
+    send_all(engine)
+    engine.read_request(2, 0x1000_5000, 0, 3)
+    other, = send_all(engine)
+
+    beats = FULL_BLOCK + [(0, 0x80)] + FULL_BLOCK[1:]
+    write_burst(engine, 3, 0x0000_3000, beats, qos=0xC)
+    assert engine.tags.free_tag() is None
+    engine.credit(1)
+    whole = engine.send()
+    assert addresses([whole]) == [0x3000]
+    assert respond(engine, whole)
+    assert respond(engine, other)
+
+    pieces = send_all(engine)
+    assert addresses(pieces) == [0x3040, 0x3048]
+    assert [(piece.priority, piece.crf) for piece in pieces] == [(1, 0), (1, 0)]
