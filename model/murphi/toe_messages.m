@@ -122,8 +122,7 @@ type
   end;
 
   floor_rec : record
-    valid : boolean;
-    queue : queue_t;
+    posted : array [queue_t] of boolean;
   end;
 
   ring_rec : record
@@ -223,6 +222,19 @@ begin
   response[k].valid := false;
 end;
 
+function floor_set(d : destination_t) : boolean;
+begin
+  return exists q : queue_t do floor[d].posted[q] endexists;
+end;
+
+function floor_queue(d : destination_t) : queue_t;
+begin
+  for q : queue_t do
+    if floor[d].posted[q] then return q; endif;
+  end;
+  return QUEUES - 1;
+end;
+
 function worse(a : status_t; b : status_t) : status_t;
 begin
   if a = SLVERR | b = SLVERR then return SLVERR; else return OKAY; endif;
@@ -267,6 +279,7 @@ begin
   endif;
   entry[t].pending := false;
   entry[t].waiting := false;
+  entry[t].fence := false;
   request[r].completed := request[r].completed + 1;
   request[r].status := worse(request[r].status, status);
   if status = SLVERR & entry[t].kind != NREAD then
@@ -313,8 +326,7 @@ begin
     ring[q].count := 0;
   end;
   for d : destination_t do
-    undefine floor[d];
-    floor[d].valid := false;
+    for q : queue_t do floor[d].posted[q] := false; end;
   end;
 end;
 
@@ -400,7 +412,7 @@ ruleset c : channel_t do
     r := waiting_cut[c].item[0];
     d := request[r].destination;
     q := request[r].queue;
-    if POSTED_FLOOR & floor[d].valid & floor[d].queue < q then q := floor[d].queue; endif;
+    if POSTED_FLOOR & floor_set(d) & floor_queue(d) < q then q := floor_queue(d); endif;
 
     -- same flow or same block of the same destination, any other request
     hold := false;
@@ -443,12 +455,24 @@ ruleset c : channel_t do
       entry[t].queue := q;
       entry[t].request := r;
       entry[t].index := request[r].allocated;
-      entry[t].fence := POSTED_FLOOR & request[r].kind != SWRITE & floor[d].valid & floor[d].queue = q;
       ring[q].item[ring[q].count] := t;
       ring[q].count := ring[q].count + 1;
-      if POSTED_FLOOR & request[r].kind = SWRITE then
-        floor[d].valid := true;
-        floor[d].queue := q;
+
+      -- One fence per destination. An SWRITE in the fence's queue cancels it,
+      -- since the fence no longer proves every SWRITE ahead of it there.
+      entry[t].fence := false;
+      if POSTED_FLOOR & (request[r].kind = SWRITE | floor_set(d) & floor_queue(d) = q) then
+        for k : tag_t do
+          if entry[k].fence & entry[k].destination = d
+             & (request[r].kind != SWRITE | entry[k].queue = q) then
+            entry[k].fence := false;
+          endif;
+        end;
+        if request[r].kind = SWRITE then
+          floor[d].posted[q] := true;
+        else
+          entry[t].fence := true;
+        endif;
       endif;
 
       -- ghost: order of acceptance at the block
@@ -660,10 +684,9 @@ ruleset k : response_t do
         request[r].data := response[k].data;
         request[r].data_valid := true;
       endif;
-      if POSTED_FLOOR & entry[t].fence & floor[entry[t].destination].valid
-         & floor[entry[t].destination].queue = entry[t].queue then
-        floor[entry[t].destination].valid := false;
-        undefine floor[entry[t].destination].queue;
+      -- an answered fence clears its own queue alone
+      if POSTED_FLOOR & entry[t].fence then
+        floor[entry[t].destination].posted[entry[t].queue] := false;
       endif;
       if response[k].failed then
         complete_piece(t, SLVERR);
