@@ -125,6 +125,7 @@ class Block:
     data: bytearray = field(default_factory=lambda: bytearray(BLOCK))
     strobes: int = 0
     unsent: int = 0
+    queue: int = None
 
 
 @dataclass(eq=False)
@@ -361,8 +362,7 @@ class Engine:
         self._count("RESPONSE_COUNT")
         if error:
             self._count("ERROR_COUNT", IRQ_ERROR)
-        if entry.fence:
-            self.floors[piece.burst.window].confirmed(piece.queue)
+        self.floors[piece.burst.window].answered(piece)
 
         data = None
         if piece.kind == "NREAD" and not error:
@@ -508,8 +508,15 @@ class Engine:
     def _try_allocate(self, piece):
         burst = piece.burst
         floor = self.floors[burst.window]
+        block = piece.block
         if not piece.local:
-            piece.queue = floor.limit(burst.qos >> 2)
+            # The pieces of a block share its payload slot, which is freed when the
+            # last of them is sent. They stay in the queue of the first piece so
+            # that they are sent in order, even when the floor rises between them.
+            if block is not None and block.queue is not None:
+                piece.queue = block.queue
+            else:
+                piece.queue = floor.limit(burst.qos >> 2)
             if self.tags.holders(piece):
                 return False
         tag = self.tags.free_tag()
@@ -517,6 +524,8 @@ class Engine:
             return False
         piece.tag = tag
         piece.tid = self.tags.allocate(tag, piece)
+        if block is not None:
+            block.queue = piece.queue
 
         if burst.channel == "read":
             self.read_lists[burst.id].append(piece)
@@ -533,7 +542,7 @@ class Engine:
             if piece.kind == "SWRITE":
                 floor.posted(piece.queue)
             else:
-                self.tags[tag].fence = floor.fences(piece.queue)
+                floor.allocated(piece)
             self.tx[piece.queue].append(piece)
         return True
 
