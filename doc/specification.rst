@@ -692,7 +692,8 @@ tags                 Tag reuse with delayed responses, 31 tags used, tag, slot a
 errors               Timeouts, late, duplicate and unexpected responses, ERROR responses, irq
 priority             Watermarks under scarce credits, a queued write that must not time out,
                      the posted-write floor with a fabric that lets priority 2 pass priority 0,
-                     an SWRITE of queue 1 held while a fence in queue 0 is answered
+                     an SWRITE of queue 1 and one of queue 2 each held while a fence in queue 0
+                     is answered
 core_reset           Core reset alone in mid-traffic with reads outstanding, quarantine, credits
                      and ``phy_tx_init``, first accesses after the reset, ``rst_n`` falling at
                      four points of a ``clk`` cycle with outputs changing only at ``clk`` edges

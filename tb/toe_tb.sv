@@ -1240,12 +1240,45 @@ module toe_tb;
     set_watermark(16'h0123);
   endtask
 
+  // The same with the held SWRITE in queue 2, to a block of its own. The
+  // answered fence in queue 0 must leave the queue 2 part of the floor set.
+  task automatic queue_two_behind_fence();
+    int unsigned writes;
+    int unsigned reads;
+
+    u_phy.pass_enable = 1;
+    u_phy.low_priority_hold = 200;
+    set_watermark(16'h0F00);
+    writes = u_score.writes_done;
+    write_burst(1, axi_address(1, 32'h0000_5000), 7, 3, 4'b0001, 8);
+    wait_cycles(36);
+    write_burst(2, axi_address(1, 32'h0000_6000), 7, 3, 4'b0001, 0);
+    wait (u_score.writes_done > writes);
+    reads = u_score.reads_done;
+    read_burst(3, axi_address(1, 32'h0000_7000), 0, 3, 0);
+    wait (u_score.reads_done > reads);
+    if (u_score.sent_count(window_dest(1), rio_address(1, 32'h0000_5000)) != 0)
+      fail("bench set-up: the SWRITE of queue 2 was sent under a watermark of 15");
+    set_watermark(16'h0000);
+    wait (u_score.writes_done > writes + 1);
+    read_burst(4, axi_address(1, 32'h0000_5000), 0, 3, 12);
+    wait_quiet();
+
+    // a read in queue 2, which ends any floor left on the window
+    read_burst(5, axi_address(1, 32'h0000_5040), 0, 3, 8);
+    wait_quiet();
+    u_phy.pass_enable = 0;
+    u_phy.low_priority_hold = 0;
+    set_watermark(16'h0123);
+  endtask
+
   task automatic run_priority();
     int unsigned done;
 
     start(255);
     u_phy.latency = 60;
     posted_behind_fence();
+    queue_two_behind_fence();
 
     // queue 0 starved of credits while queue 3 sends
     set_watermark(16'h0126);
