@@ -121,7 +121,9 @@ messages_dr6                 no destination match, no         fail      fail    
 messages_duplicate           2 generations, late duplicates   fail      fail      1,207,061    6 s
 ===========================  ===============================  ========  ========  ===========  ======
 
-The whole target takes about 7 minutes and passes. The configurations with timeouts run
+The message model was run again after its posted-write floor became one flag per queue
+(commit 0765026, 3 checker threads): it passed with 4,689,444 states in 205 s. The whole
+target takes 7 to 10 minutes and passes. The configurations with timeouts run
 with one ID and two request shapes (a read and an NWRITE_R over two blocks) without the
 liveness property, because the full size ran past 300 s.
 
@@ -254,6 +256,11 @@ The documents left these points open. The models take the choice given here.
 The message model leaves out local (DECERR and SLVERR) pieces, reads over two blocks, byte
 strobes and the piece generator, the block record queue, the lists and their pointers,
 credits and watermarks, and ``TIMEOUT.PRESCALE`` changes. It bounds a run to two requests.
+With one block per destination, every earlier piece to a destination holds every later
+one, so every SWRITE has been sent before a fence is allocated. The model therefore
+cannot show a fence that leaves ahead of an SWRITE of a higher queue, and it passed with
+the floor cleared whole by an answered fence as well as with the floor kept per queue.
+Nor can a write block be split across queues, since allocation is one step.
 
 The pipeline model leaves out the posted-write floor, destinations, generations and stale
 responses, data values, ERROR status, local pieces, AXI queues deeper than one, the block
