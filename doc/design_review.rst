@@ -322,7 +322,8 @@ decides the capture changes only at ``clk`` edges.
      - high
      - The floor is recorded per queue, and an answered fence clears its own queue alone
        (interface datasheet 4.4).
-     - Bench run ``priority`` (the sequence) and the scoreboard's floor check in every run
+     - Bench run ``priority`` (the sequence, and the same with an SWRITE of queue 2),
+       the scoreboard's floor check in every run, and the reference-model tests
    * - F-2
      - The two pieces of one write block were allocated in queues 1 and 3 across a floor
        change. The later piece, sent first, freed the block's payload slot, and the
