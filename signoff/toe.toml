@@ -88,7 +88,7 @@ reason = "held in clk before the acknowledge toggle flips, and read in pclk only
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n"]
-to     = ["u_core_reset_sync.first_stage", "u_core_reset_sync.second_stage"]
+to     = ["u_core_reset_sync.first_stage"]
 modes  = ["func"]
 reason = "core reset, sampled in clk by its synchronizer for assertion and release"
 
@@ -96,7 +96,7 @@ reason = "core reset, sampled in clk by its synchronizer for assertion and relea
 scheme = "reset"
 from   = ["presetn"]
 to     = ["u_apb_reset_sync.first_stage", "u_apb_reset_sync.second_stage",
-          "u_handshake_reset_sync.first_stage", "u_handshake_reset_sync.second_stage"]
+          "u_handshake_reset_sync.first_stage"]
 modes  = ["func"]
 reason = "APB reset, asserted at once and released through one synchronizer in pclk, and sampled for assertion and release by one in clk for the core side of the handshake"
 
