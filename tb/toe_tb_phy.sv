@@ -142,6 +142,7 @@ module toe_tb_phy (
   longint unsigned held [$];
   int              pulses_owed = 0;
   bit              init_seen = 1;
+  bit              reset_seen = 0;
   int unsigned     packets = 0;
   int unsigned     packet_beats = 0;
   longint unsigned packet_bytes = 0;
@@ -442,6 +443,11 @@ module toe_tb_phy (
   // ==========================================================================
 
   always @(posedge clk) begin
+    // The core enters reset only at clk edges, so in the first cycles of a
+    // run the outputs hold the start state and are not judged.
+    if (tx_init)
+      reset_seen = 1;
+
     // reset edges of the core, seen through phy_tx_init
     if (tx_init && !init_seen) begin
       tx_bytes.delete();
@@ -455,11 +461,11 @@ module toe_tb_phy (
         rx_valid <= 1'b0;
       end
     end
-    if (!tx_init && init_seen)
+    if (!tx_init && init_seen && reset_seen)
       pulses_owed = LINK_BUFFERS - in_use;
 
     // request beats
-    if (tx_valid && tx_ready && !tx_init) begin
+    if (tx_valid && tx_ready && !tx_init && reset_seen) begin
       if (tx_sop) begin
         if (available <= watermark[tx_queue_of(tx_data)])
           fail($sformatf("packet of queue %0d started with %0d link credits, watermark %0d",
