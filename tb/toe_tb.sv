@@ -8,29 +8,6 @@ module toe_tb;
 
   import toe_tb_pkg::*;
 
-  // ==========================================================================
-  // Registers
-  // ==========================================================================
-
-  localparam logic [11:0] REG_ID               = 12'h000;
-  localparam logic [11:0] REG_CONFIG           = 12'h004;
-  localparam logic [11:0] REG_SOURCE_ID        = 12'h008;
-  localparam logic [11:0] REG_TIMEOUT          = 12'h00C;
-  localparam logic [11:0] REG_WATERMARK        = 12'h010;
-  localparam logic [11:0] REG_STATUS           = 12'h014;
-  localparam logic [11:0] REG_IRQ_STATUS       = 12'h018;
-  localparam logic [11:0] REG_IRQ_ENABLE       = 12'h01C;
-  localparam logic [11:0] REG_TIMEOUT_COUNT    = 12'h020;
-  localparam logic [11:0] REG_UNEXPECTED_COUNT = 12'h024;
-  localparam logic [11:0] REG_ERROR_COUNT      = 12'h028;
-  localparam logic [11:0] REG_REQUEST_COUNT    = 12'h02C;
-  localparam logic [11:0] REG_RESPONSE_COUNT   = 12'h030;
-  localparam logic [11:0] REG_LAST_TIMEOUT     = 12'h034;
-  localparam logic [11:0] REG_LAST_ADDRESS     = 12'h038;
-  localparam logic [11:0] REG_LATENCY_LAST     = 12'h03C;
-  localparam logic [11:0] REG_LATENCY_MAX      = 12'h040;
-  localparam logic [11:0] REG_WINDOW           = 12'h080;
-
   localparam int SOURCE = 8'h0A;
 
   localparam int ACTION_ERROR      = 1;
@@ -1206,66 +1183,35 @@ module toe_tb;
   // Run: priority (credit starvation, posted-write floor)
   // ==========================================================================
 
-  // An SWRITE held by its watermark while a lower queue lowers the floor and
-  // its fence is answered. It is sent after the fence, so a read of its
-  // block must still be sent no higher than its queue, or the fabric can
-  // perform the read first.
-  task automatic posted_behind_fence();
+  // An SWRITE of the given queue is held by its watermark while queue 0
+  // lowers the floor and its fence is answered. It is sent after the fence,
+  // so a read of its block must still be sent no higher than its queue, or
+  // the fabric can perform the read first. base is the held SWRITE's block,
+  // and the next three blocks of 4 KB take the other requests.
+  task automatic posted_behind_fence(int queue, logic [31:0] base);
     int unsigned writes;
     int unsigned reads;
 
     u_phy.pass_enable = 1;
     u_phy.low_priority_hold = 200;
-    set_watermark(16'h00F0);
+    set_watermark(16'hF << (4 * queue));
     writes = u_score.writes_done;
-    write_burst(1, axi_address(1, 32'h0000_1000), 7, 3, 4'b0001, 4);
+    write_burst(1, axi_address(1, base), 7, 3, 4'b0001, 4 * queue);
     wait_cycles(36);
-    write_burst(2, axi_address(1, 32'h0000_2000), 7, 3, 4'b0001, 0);
+    write_burst(2, axi_address(1, base + 32'h1000), 7, 3, 4'b0001, 0);
     wait (u_score.writes_done > writes);
     reads = u_score.reads_done;
-    read_burst(3, axi_address(1, 32'h0000_3000), 0, 3, 0);
+    read_burst(3, axi_address(1, base + 32'h2000), 0, 3, 0);
     wait (u_score.reads_done > reads);
-    if (u_score.sent_count(window_dest(1), rio_address(1, 32'h0000_1000)) != 0)
-      fail("bench set-up: the SWRITE of queue 1 was sent under a watermark of 15");
+    if (u_score.sent_count(window_dest(1), rio_address(1, base)) != 0)
+      fail($sformatf("bench set-up: the SWRITE of queue %0d was sent under a watermark of 15", queue));
     set_watermark(16'h0000);
     wait (u_score.writes_done > writes + 1);
-    read_burst(4, axi_address(1, 32'h0000_1000), 0, 3, 12);
+    read_burst(4, axi_address(1, base), 0, 3, 12);
     wait_quiet();
 
-    // a read in queue 1, which ends any floor left on the window
-    read_burst(5, axi_address(1, 32'h0000_1040), 0, 3, 4);
-    wait_quiet();
-    u_phy.pass_enable = 0;
-    u_phy.low_priority_hold = 0;
-    set_watermark(16'h0123);
-  endtask
-
-  // The same with the held SWRITE in queue 2, to a block of its own. The
-  // answered fence in queue 0 must leave the queue 2 part of the floor set.
-  task automatic queue_two_behind_fence();
-    int unsigned writes;
-    int unsigned reads;
-
-    u_phy.pass_enable = 1;
-    u_phy.low_priority_hold = 200;
-    set_watermark(16'h0F00);
-    writes = u_score.writes_done;
-    write_burst(1, axi_address(1, 32'h0000_5000), 7, 3, 4'b0001, 8);
-    wait_cycles(36);
-    write_burst(2, axi_address(1, 32'h0000_6000), 7, 3, 4'b0001, 0);
-    wait (u_score.writes_done > writes);
-    reads = u_score.reads_done;
-    read_burst(3, axi_address(1, 32'h0000_7000), 0, 3, 0);
-    wait (u_score.reads_done > reads);
-    if (u_score.sent_count(window_dest(1), rio_address(1, 32'h0000_5000)) != 0)
-      fail("bench set-up: the SWRITE of queue 2 was sent under a watermark of 15");
-    set_watermark(16'h0000);
-    wait (u_score.writes_done > writes + 1);
-    read_burst(4, axi_address(1, 32'h0000_5000), 0, 3, 12);
-    wait_quiet();
-
-    // a read in queue 2, which ends any floor left on the window
-    read_burst(5, axi_address(1, 32'h0000_5040), 0, 3, 8);
+    // a read in the held queue, which ends any floor left on the window
+    read_burst(5, axi_address(1, base + 32'h0040), 0, 3, 4 * queue);
     wait_quiet();
     u_phy.pass_enable = 0;
     u_phy.low_priority_hold = 0;
@@ -1277,8 +1223,8 @@ module toe_tb;
 
     start(255);
     u_phy.latency = 60;
-    posted_behind_fence();
-    queue_two_behind_fence();
+    posted_behind_fence(1, 32'h0000_1000);
+    posted_behind_fence(2, 32'h0000_5000);
 
     // queue 0 starved of credits while queue 3 sends
     set_watermark(16'h0126);

@@ -7,6 +7,29 @@
 package toe_tb_pkg;
 
   // ==========================================================================
+  // Register map
+  // ==========================================================================
+
+  localparam logic [11:0] REG_ID               = 12'h000;
+  localparam logic [11:0] REG_CONFIG           = 12'h004;
+  localparam logic [11:0] REG_SOURCE_ID        = 12'h008;
+  localparam logic [11:0] REG_TIMEOUT          = 12'h00C;
+  localparam logic [11:0] REG_WATERMARK        = 12'h010;
+  localparam logic [11:0] REG_STATUS           = 12'h014;
+  localparam logic [11:0] REG_IRQ_STATUS       = 12'h018;
+  localparam logic [11:0] REG_IRQ_ENABLE       = 12'h01C;
+  localparam logic [11:0] REG_TIMEOUT_COUNT    = 12'h020;
+  localparam logic [11:0] REG_UNEXPECTED_COUNT = 12'h024;
+  localparam logic [11:0] REG_ERROR_COUNT      = 12'h028;
+  localparam logic [11:0] REG_REQUEST_COUNT    = 12'h02C;
+  localparam logic [11:0] REG_RESPONSE_COUNT   = 12'h030;
+  localparam logic [11:0] REG_LAST_TIMEOUT     = 12'h034;
+  localparam logic [11:0] REG_LAST_ADDRESS     = 12'h038;
+  localparam logic [11:0] REG_LATENCY_LAST     = 12'h03C;
+  localparam logic [11:0] REG_LATENCY_MAX      = 12'h040;
+  localparam logic [11:0] REG_WINDOW           = 12'h080;
+
+  // ==========================================================================
   // Codes
   // ==========================================================================
 

@@ -22,7 +22,7 @@ models=(
 verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
   -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL --x-initial unique --x-assign unique \
   --build-jobs "$jobs" --Mdir "$out/obj" --top-module toe_apb_reset_tb -o apb_reset -Irtl \
-  "${models[@]}" $rtl tests/apb_reset/toe_apb_reset_tb.sv > "$out/compile.log" 2>&1 \
+  "${models[@]}" $rtl tb/toe_tb_pkg.sv tests/apb_reset/toe_apb_reset_tb.sv > "$out/compile.log" 2>&1 \
   || { tail -20 "$out/compile.log"; echo "APB RESET FAIL: compile"; exit 1; }
 "$out/obj/apb_reset" > "$out/run.log" 2>&1 || true
 grep -E "^APB RESET" "$out/run.log" | tail -40

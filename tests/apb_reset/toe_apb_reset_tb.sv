@@ -6,22 +6,11 @@
 
 module toe_apb_reset_tb;
 
-  // ==========================================================================
-  // Registers and values
-  // ==========================================================================
+  import toe_tb_pkg::*;
 
-  localparam logic [11:0] REG_ID               = 12'h000;
-  localparam logic [11:0] REG_SOURCE_ID        = 12'h008;
-  localparam logic [11:0] REG_TIMEOUT          = 12'h00C;
-  localparam logic [11:0] REG_WATERMARK        = 12'h010;
-  localparam logic [11:0] REG_IRQ_STATUS       = 12'h018;
-  localparam logic [11:0] REG_IRQ_ENABLE       = 12'h01C;
-  localparam logic [11:0] REG_TIMEOUT_COUNT    = 12'h020;
-  localparam logic [11:0] REG_UNEXPECTED_COUNT = 12'h024;
-  localparam logic [11:0] REG_ERROR_COUNT      = 12'h028;
-  localparam logic [11:0] REG_REQUEST_COUNT    = 12'h02C;
-  localparam logic [11:0] REG_RESPONSE_COUNT   = 12'h030;
-  localparam logic [11:0] REG_WINDOW           = 12'h080;
+  // ==========================================================================
+  // Trial values
+  // ==========================================================================
 
   localparam logic [11:0] TARGET    = REG_WINDOW + 12'h0C;
   localparam logic [31:0] OLD_VALUE = 32'h0012_3401;
