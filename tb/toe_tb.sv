@@ -1184,11 +1184,12 @@ module toe_tb;
   // ==========================================================================
 
   // An SWRITE of the given queue is held by its watermark while queue 0
-  // lowers the floor and its fence is answered. It is sent after the fence,
-  // so a read of its block must still be sent no higher than its queue, or
-  // the fabric can perform the read first. base is the held SWRITE's block,
-  // and the next three blocks of 4 KB take the other requests.
-  task automatic posted_behind_fence(int queue, logic [31:0] base);
+  // lowers the window's floor and its fence is answered. It is sent after
+  // the fence, so a read of its block must still be sent no higher than its
+  // queue, or the fabric can perform the read first. base is the held
+  // SWRITE's block, and the next three blocks of 4 KB take the other
+  // requests. Each window keeps a floor of its own, so every window is run.
+  task automatic posted_behind_fence(int window, int queue, logic [31:0] base);
     int unsigned writes;
     int unsigned reads;
 
@@ -1196,22 +1197,23 @@ module toe_tb;
     u_phy.low_priority_hold = 200;
     set_watermark(16'hF << (4 * queue));
     writes = u_score.writes_done;
-    write_burst(1, axi_address(1, base), 7, 3, 4'b0001, 4 * queue);
+    write_burst(1, axi_address(window, base), 7, 3, 4'b0001, 4 * queue);
     wait_cycles(36);
-    write_burst(2, axi_address(1, base + 32'h1000), 7, 3, 4'b0001, 0);
+    write_burst(2, axi_address(window, base + 32'h1000), 7, 3, 4'b0001, 0);
     wait (u_score.writes_done > writes);
     reads = u_score.reads_done;
-    read_burst(3, axi_address(1, base + 32'h2000), 0, 3, 0);
+    read_burst(3, axi_address(window, base + 32'h2000), 0, 3, 0);
     wait (u_score.reads_done > reads);
-    if (u_score.sent_count(window_dest(1), rio_address(1, base)) != 0)
-      fail($sformatf("bench set-up: the SWRITE of queue %0d was sent under a watermark of 15", queue));
+    if (u_score.sent_count(window_dest(window), rio_address(window, base)) != 0)
+      fail($sformatf("bench set-up: the SWRITE of queue %0d in window %0d was sent under a watermark of 15",
+                     queue, window));
     set_watermark(16'h0000);
     wait (u_score.writes_done > writes + 1);
-    read_burst(4, axi_address(1, base), 0, 3, 12);
+    read_burst(4, axi_address(window, base), 0, 3, 12);
     wait_quiet();
 
     // a read in the held queue, which ends any floor left on the window
-    read_burst(5, axi_address(1, base + 32'h0040), 0, 3, 4 * queue);
+    read_burst(5, axi_address(window, base + 32'h0040), 0, 3, 4 * queue);
     wait_quiet();
     u_phy.pass_enable = 0;
     u_phy.low_priority_hold = 0;
@@ -1223,8 +1225,10 @@ module toe_tb;
 
     start(255);
     u_phy.latency = 60;
-    posted_behind_fence(1, 32'h0000_1000);
-    posted_behind_fence(2, 32'h0000_5000);
+    for (int w = 0; w < 16; w++) begin
+      posted_behind_fence(w, 1, 32'h0000_1000);
+      posted_behind_fence(w, 2, 32'h0000_5000);
+    end
 
     // queue 0 starved of credits while queue 3 sends
     set_watermark(16'h0126);
