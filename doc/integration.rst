@@ -9,15 +9,17 @@ Stawell-TOE integration datasheet
 1. Overview
 ===========
 
-The block ``toe`` is handed to chip integration as release 1.2, a flat hard block in
+The block ``toe`` is handed to chip integration as release 1.3, a flat hard block in
 IHP SG13G2 closed at 137 MHz. Every view is written from the final database of the
 signed-off run, that of the second timing ECO round. The chip places the block as a
 macro, joins its supply from TopMetal2, drives its ports within the budgets of section 7
 and times it with the abstracts or with the netlist and its parasitics.
 
-Figures are measured on the release database, that of ``make signoff`` at 8844b54,
+Figures are measured on the release database, that of ``make signoff`` at 58756c6,
 unless a section names another run. The sign-off command signed that run off (SIGNOFF
-PASS). The kit's density deck, a chip-level check, was run on the same GDS apart from
+PASS). Two own checks of that run are open: the abstract of the PHY inputs at the slow
+corner is 21 ps more pessimistic than flat timing (section 9), and one setup path misses
+with the filler bound (section 11). The kit's density deck, a chip-level check, was run on the same GDS apart from
 the sign-off and is open on the TopMetal2 minimum alone (section 11). Ports and
 registers are described in the Stawell-TOE interface datasheet, and the design in the
 Stawell-TOE specification.
@@ -245,17 +247,17 @@ may pass on TopMetal1 over the block.
 
 The specification allows a static drop of at most 2% on VDD and on VSS. The sign-off
 command measures the block's own drop with ideal supplies on its TopMetal1 pins, under
-the power of the sustained workload (51.9 mW). Table 4-2 gives the figures of release
-1.2 (``make signoff`` at 8844b54). The chip's own drop from its supply to the block's
+the power of the sustained workload (52.4 mW). Table 4-2 gives the figures of release
+1.3 (``make signoff`` at 58756c6). The chip's own drop from its supply to the block's
 pins comes on top and must stay within the rest of the 2%, about 1.9%.
 
 =======================================  ===================  ===================
 Item                                     VDD                  VSS
 =======================================  ===================  ===================
 Limit of the specification               2% (24 mV)           2% (24 mV)
-Measured static drop inside the block    0.102% (1.22 mV)     0.054% (0.65 mV)
-Worst point                              a register,          a clock buffer,
-                                         (838.7, 1126.0) um   (1262.8, 782.2) um
+Measured static drop inside the block    0.168% (2.01 mV)     0.065% (0.78 mV)
+Worst point                              a buffer,            a clock delay buffer,
+                                         (828.4, 786.7) um    (827.0, 389.6) um
 =======================================  ===================  ===================
 
 5. Clocks
@@ -273,7 +275,7 @@ view's clock tree path. With a buffer of the stated strength that sum is the fla
 insertion. A different buffer changes it by the difference between its delay into the
 lumped pin capacitance and into the pin's 0.0755 pF of wire up to the first clock buffer,
 which is not known from the views. Table 5-1 gives the insertion and the register skew of
-``clk`` in release 1.2 (``make signoff`` at 8844b54), from the abstract check and the
+``clk`` in release 1.3 (``make signoff`` at 58756c6), from the abstract check and the
 own clock report on the command's SPEF of each corner, without derating and behind the
 ``sg13g2_buf_8`` of the constraints. The minimum is the earliest clock pin, the maximum
 the latest (the table macro's ``A_CLK`` at every corner), and the skew is taken over
@@ -283,9 +285,9 @@ grounded metal (section 11).
 ======  ===================  ==================  ===============  ==================  ===============
 Corner  Insertion min (ns)   Insertion max (ns)  Skew (ns)        Max, filler (ns)    Skew, filler
 ======  ===================  ==================  ===============  ==================  ===============
-slow    1.845                2.643               0.327            2.695               0.345
-typ     1.177                1.684               0.200            1.712               0.211
-fast    0.799                1.145               0.140            1.166               0.147
+slow    1.663                2.483               0.515            2.554               0.545
+typ     1.053                1.572               0.322            1.615               0.340
+fast    0.712                1.073               0.214            1.101               0.225
 ======  ===================  ==================  ===============  ==================  ===============
 
 The specification allows at most 2.7 ns of ``clk`` insertion and 0.6 ns of skew. The
@@ -383,14 +385,13 @@ to 7.299 ns.
 ============
 
 Eight chains are stitched in layout. Table 8-1 gives their lengths as traced on the
-final netlist by the scan check of release 1.2, which shifted 3,018 bits through them
+final netlist by the scan check of release 1.3, which shifted 3,023 bits through them
 without an error.
 
 =======  =====  ======  ================
 Chain    Clock  Flops   Ports
 =======  =====  ======  ================
-0 to 5   clk    1,045   scan_in[n], scan_out[n]
-6        clk    1,043   scan_in[6], scan_out[6]
+0 to 6   clk    1,052   scan_in[n], scan_out[n]
 7        pclk   77      scan_in[7], scan_out[7]
 =======  =====  ======  ================
 
@@ -441,19 +442,21 @@ cell, and this comparison guards the steps that write the views rather than the 
 of boundary.
 
 Table 9-2 gives the abstract minus flat slack of each port group (positive is
-optimistic), from ``make handoff`` and the abstract check of release 1.2 (``make
-signoff`` at 8844b54). Every group is within 13 ps, and every difference over 1 ps is
-pessimistic.
+optimistic), from ``make handoff`` and the abstract check of release 1.3 (``make
+signoff`` at 58756c6). Every difference over 1 ps is pessimistic. Every group is within
+14 ps except the setup of the PHY inputs at the slow corner (21 ps), which misses the
+check's tolerance of 20 ps. A chip timed with the abstract sees 21 ps less setup margin
+there than it has.
 
 ======  =========  ==========  =========  ==========  =========  =========  =========
 Corner  Check      axi_in      phy_in     apb_in      axi_out    phy_out    apb_out
 ======  =========  ==========  =========  ==========  =========  =========  =========
-slow    setup      -0.009      -0.009     -0.001      -0.005     -0.005     +0.001
-slow    hold       -0.013      -0.012     +0.001      +0.000     +0.000     -0.001
-typ     setup      -0.005      -0.005     -0.001      -0.004     -0.004     +0.000
-typ     hold       -0.009      -0.008     +0.001      +0.000     +0.000     -0.001
-fast    setup      -0.003      -0.003     -0.000      -0.003     -0.003     +0.000
-fast    hold       -0.006      -0.006     +0.000      +0.000     +0.000     -0.000
+slow    setup      -0.008      -0.021     -0.001      +0.000     +0.000     +0.000
+slow    hold       -0.006      -0.006     +0.000      -0.001     -0.000     -0.001
+typ     setup      -0.004      -0.014     -0.001      +0.000     +0.000     +0.000
+typ     hold       -0.003      -0.003     +0.000      -0.000     -0.000     -0.000
+fast    setup      -0.002      -0.011     -0.001      +0.000     +0.000     +0.000
+fast    hold       -0.002      -0.002     +0.000      -0.000     -0.000     -0.000
 ======  =========  ==========  =========  ==========  =========  =========  =========
 
 Table 9-3 gives the same for ``irq`` and ``scan_out``, and the difference of the
@@ -463,9 +466,9 @@ agrees to within 1 ps at every corner.
 ======  ===========  ===========  ===============  ===============  ===============
 Corner  irq setup    irq hold     scan_out setup   scan_out hold    clk insertion
 ======  ===========  ===========  ===============  ===============  ===============
-slow    -0.003       -0.001       -0.006           -0.001           +0.001, +0.005
-typ     -0.003       -0.000       -0.003           -0.001           +0.001, +0.004
-fast    -0.003       +0.000       -0.003           -0.000           +0.000, +0.003
+slow    -0.004       -0.001       +0.000           -0.000           +0.000, +0.000
+typ     -0.002       -0.001       +0.000           -0.000           +0.000, +0.000
+fast    -0.002       -0.001       +0.000           -0.000           +0.000, +0.000
 ======  ===========  ===========  ===============  ===============  ===============
 
 10. Restricted cell list
@@ -529,24 +532,28 @@ neither includes the filler's coupling. The filler's effect was bounded by timin
 copy of the final database in which every filler rectangle, TopMetal1 fill included,
 is a grounded VSS shape, with the sign-off command's extraction and timing. Grounded
 filler couples more than the floating filler of the chip. Table 11-1 gives the result
-of release 1.2 (own check ``final-fill-timing`` of ``make signoff`` at 8844b54).
+of release 1.3 (own check ``final-fill-timing`` of ``make signoff`` at 58756c6).
 
 =================================  ==============  ==============  ==============
 Figure                             Views (ns)      Filler (ns)     Change (ns)
 =================================  ==============  ==============  ==============
-Setup, func, slow                  +0.194          +0.114          -0.080
-Setup, func, typical               +1.829          +1.789          -0.040
-Hold, func, fast                   +0.053          +0.071          +0.018
-Hold, func, slow                   +0.264          +0.258          -0.006
-``clk`` insertion max, slow        2.643           2.695           +0.052
-``clk`` register skew, slow        0.327           0.345           +0.018
-``clk`` insertion max, fast        1.145           1.166           +0.021
+Setup, func, slow                  +0.208          -0.095          -0.303
+Setup, func, typical               +1.902          +1.853          -0.048
+Hold, func, fast                   +0.043          +0.048          +0.005
+Hold, func, slow                   +0.228          +0.226          -0.002
+``clk`` insertion max, slow        2.483           2.554           +0.071
+``clk`` register skew, slow        0.515           0.545           +0.030
+``clk`` insertion max, fast        1.073           1.101           +0.028
 =================================  ==============  ==============  ==============
 
-The block meets its own timing with the filler bound. For the chip, the views are
-optimistic by at most the change of the table. A chip that times the block with the
-abstracts or the SPEF should allow 0.08 ns of setup inside the block's register paths
-at the slow corner, which the block keeps (+0.114 ns), and up to 0.052 ns more ``clk``
+With the filler bound, one register path misses setup at the slow corner by 0.095 ns
+(``u_request.check_signature[8]`` to ``u_order.check_hold``). The filler's keep-out
+covered the nets of the three worst setup paths to each endpoint, and this path's first
+net was not among them, so it has filler at the kit's 0.42 um. Every other endpoint
+meets setup with the filler bound. For the chip, the views are optimistic by at most the
+change of the table. A chip that times the block with the abstracts or the SPEF should
+allow 0.30 ns of setup inside the block's register paths at the slow corner, which that
+one path does not keep under the grounded bound, and up to 0.071 ns more ``clk``
 insertion at the slow corner when it balances its tree to the block. Hold inside the
 block improves with the filler. The port paths lose at most the insertion change on
 their clock side.
@@ -554,7 +561,7 @@ their clock side.
 12. Not checked and open
 ========================
 
-The following are not checked by the project, or stay open at release 1.2.
+The following are not checked by the project, or stay open at release 1.3.
 
 * The clock arcs of the views are exact only for a clock driver of the strength of
   ``sg13g2_buf_8``. The error for another driver, or for a chip wire ahead of the pin,
@@ -565,12 +572,17 @@ The following are not checked by the project, or stay open at release 1.2.
   and diffusion areas but not its own wiring up to the pin.
 * The filler's coupling is bounded by grounded metal (section 11), not extracted as
   floating metal.
-* The largest ``clk`` insertion at the slow corner, at the table macro's clock pin, is
-  2.643 ns, and 2.695 ns with the filler bound, against the limit of 2.7 ns.
+* One register path misses setup by 0.095 ns at the slow corner with the filler bound
+  (section 11). The own check ``final-fill-timing`` failed on it.
+* The timing abstract of the PHY inputs at the slow corner is 21 ps pessimistic against
+  flat timing, over the own check's tolerance of 20 ps (section 9).
+* The register skew of ``clk`` at the slow corner is 0.515 ns (0.545 ns with the filler
+  bound), against 0.327 ns in release 1.2 and the limit of 0.6 ns. Its growth was not
+  traced.
 * The kit's TopMetal2 density rule (TM2.c) is open in the block's density run at 0%,
   under a ``tool:`` row of the pending list, because TopMetal2 is the chip's.
 * The chip's LVS against ``toe_pwr.v`` and the block's GDS in the chip, and a DRC of the
   block in the chip context, are left to the chip.
-* The cell count is 53,629 against the first estimate of about 31,000. The planned size
+* The cell count is 53,278 against the first estimate of about 31,000. The planned size
   is corrected to about 55,000 in the specification (section 12.1), and the row stays in
   the pending list against the first estimate.

@@ -6,16 +6,16 @@ toe,bench_header_interval_cycles,2
 toe,bench_rx_mbytes_per_s,1096
 toe,bench_single_flow_mbytes_per_s,197
 toe,bench_tx_mbytes_per_s,1041
-toe,cell_area_um2,882626
-toe,core_area_um2,2.83078e+06
-toe,die_area_um2,2.90806e+06
-toe,excepted_endpoints,14852
+toe,cell_area_um2,884319
+toe,core_area_um2,2.83407e+06
+toe,die_area_um2,2.91406e+06
+toe,excepted_endpoints,14930
 toe,exceptions,10
-toe,hold_slack_ns,0.053105
+toe,hold_slack_ns,0.043331
 toe,max_delays_ns,47.299
 toe,period_ns,7.299
-toe,power_mw,51.9059
-toe,setup_slack_ns,0.193775
-toe,synth_cells,49408
-toe,timed_endpoints,45564
-toe,wire_length_um,3.35683e+06
+toe,power_mw,52.3905
+toe,setup_slack_ns,0.20799
+toe,synth_cells,49492
+toe,timed_endpoints,45860
+toe,wire_length_um,3.38037e+06
