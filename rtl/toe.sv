@@ -155,9 +155,13 @@ module toe
     .rst_n_out (pclk_rst_n)
   );
 
+  // The core side of the handshake samples the APB side's own reset, not
+  // presetn. That reset stays low until the second pclk edge after presetn
+  // rises, so even a presetn pulse between two clk edges puts the core side
+  // in reset before the cleared request toggle can reach it.
   toe_reset_sync #(.ASSERT_AT_EDGE(1'b1)) u_handshake_reset_sync (
     .clk       (clk),
-    .rst_n_in  (presetn),
+    .rst_n_in  (pclk_rst_n),
     .test_mode (test_mode),
     .rst_n_out (core_presetn)
   );

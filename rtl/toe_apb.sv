@@ -151,11 +151,12 @@ module toe_apb
     .data_out (refusing_sync)
   );
 
-  // The core side enters reset at a clk edge, since its synchronizer samples
-  // presetn, so capture never changes between edges. An APB reset clears
-  // request_toggle only after presetn has fallen, and that change reaches
-  // request_sync no earlier than the edge at which the core side enters
-  // reset, so it is never captured as a request.
+  // core_presetn is the APB side's reset sampled at clk edges, so capture
+  // never changes between edges. That reset is low for at least one pclk
+  // period, which always spans two clk edges. request_toggle clears only
+  // through its own clear-to-output after that reset has fallen, so the
+  // change reaches request_sync no earlier than the edge at which the core
+  // side enters reset, and is never captured as a request.
   assign capture = bridge_ready & ~reg_access & ~read_stage & (request_sync != last_seen);
 
   // An access that has started runs to its end through an APB reset, so

@@ -95,10 +95,16 @@ reason = "core reset, sampled in clk by its synchronizer for assertion and relea
 [[crossing]]
 scheme = "reset"
 from   = ["presetn"]
-to     = ["u_apb_reset_sync.first_stage", "u_apb_reset_sync.second_stage",
-          "u_handshake_reset_sync.first_stage"]
+to     = ["u_apb_reset_sync.first_stage", "u_apb_reset_sync.second_stage"]
 modes  = ["func"]
-reason = "APB reset, asserted at once and released through one synchronizer in pclk, and sampled for assertion and release by one in clk for the core side of the handshake"
+reason = "APB reset, asserted at once and released through one synchronizer in pclk"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb_reset_sync.second_stage"]
+to     = ["u_handshake_reset_sync.first_stage"]
+modes  = ["func"]
+reason = "APB side's synchronized reset, sampled in clk for assertion and release by the core side of the handshake"
 
 # Inputs that the engine does not read (interface datasheet 2)
 [[allow]]
