@@ -16,8 +16,8 @@ macro, joins its supply from TopMetal2, drives its ports within the budgets of s
 and times it with the abstracts or with the netlist and its parasitics.
 
 Figures are measured on the release database, that of ``make signoff`` at 58756c6,
-unless a section names another run. The sign-off command signed that run off (SIGNOFF
-PASS). Two own checks of that run are open: the abstract of the PHY inputs at the slow
+unless a section names another run. The sign-off command gave that run SIGNOFF PASS,
+but the block is not signed off, because two own checks of that run failed: the abstract of the PHY inputs at the slow
 corner is 21 ps more pessimistic than flat timing (section 9), and one setup path misses
 with the filler bound (section 11). The kit's density deck, a chip-level check, was run on the same GDS apart from
 the sign-off and is open on the TopMetal2 minimum alone (section 11). Ports and

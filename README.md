@@ -39,8 +39,8 @@ every stage. Two own checks failed, so `make` exited 1: the filler timing, where
 endpoint reads -0.095 ns of setup with every filler rectangle grounded, and the Liberty
 abstract check, where the abstract's PHY input setup at the slow corner is 21 ps more
 pessimistic than flat timing against a tolerance of 20 ps (`runs/release_1_3.rst`,
-section 4). Release 1.3 is the block handed to the chip, signed off by the command's
-verdict with those two own checks open.
+section 4). Both misses stand in `signoff/pending`, so release 1.3 is **not signed
+off**. It is the block handed to the chip.
 
 Release 1.2 is commit 8844b54. It checks the block as release 1.0 did, with the kit's
 main and extra rules and LVS, and runs the kit's density deck on the same GDS in a
@@ -198,8 +198,9 @@ outline and LEF checks stand in.
 
 ## Status
 
-Release 1.3 (58756c6) is signed off by the command (SIGNOFF PASS toe: 29 passed), and
-two own checks of its `make signoff` are open:
+Release 1.3 (58756c6) is **not signed off**. The command gave SIGNOFF PASS toe: 29
+passed, but two own checks of its `make signoff` failed, and both stand in
+`signoff/pending` with their figures:
 - the filler timing bound, where `u_request.check_signature[8]` to `u_order.check_hold`
   reads -0.095 ns of setup at the slow corner with every filler rectangle grounded,
   because the filler's keep-out covered only the three worst paths to each endpoint and
