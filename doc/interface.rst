@@ -271,8 +271,8 @@ duplicate or late response to an earlier use of the tag therefore carries an old
 transaction ID.
 
 A tag is allocated from the piece's acceptance until its AXI response has been handed
-over, that is until its last R beat or its B has entered the AXI output register, which
-can be before the master takes it. For a write burst the tag of the first piece stays
+over, that is until its last R beat or its B has been taken by the AXI output stage (the
+port register or the skid register behind it), which can be before it is on the port. For a write burst the tag of the first piece stays
 allocated until the B has been handed over, and the tags of the other pieces are freed
 as soon as each is complete. A tag that timed out stays out of allocation for one
 further timeout period, so that its late response finds no waiting transaction.
