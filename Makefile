@@ -38,7 +38,7 @@ include flow/reports.mk
 # Scan shift, hold buffers and outline
 include tests/scan/scan.mk
 
-# APB reset against the core capture cycle
+# APB reset against clk edges
 include tests/apb_reset/apb_reset.mk
 
 # Protocol models (outside CI)

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # -----------------------------------------------------------------------------
-# run.sh  APB reset capture-cycle simulation of toe in Verilator
+# run.sh  APB reset simulation of toe in Verilator
 # -----------------------------------------------------------------------------
 set -euo pipefail
 out="${1:-build/apb_reset}"
@@ -25,5 +25,5 @@ verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style 
   "${models[@]}" $rtl tb/toe_tb_pkg.sv tests/apb_reset/toe_apb_reset_tb.sv > "$out/compile.log" 2>&1 \
   || { tail -20 "$out/compile.log"; echo "APB RESET FAIL: compile"; exit 1; }
 "$out/obj/apb_reset" > "$out/run.log" 2>&1 || true
-grep -E "^APB RESET" "$out/run.log" | tail -40
+grep -E "^APB RESET" "$out/run.log" | tail -60
 grep -q "^APB RESET PASS" "$out/run.log" && ! grep -q "^APB RESET FAIL" "$out/run.log"

@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------------------
-// toe_apb_reset_tb.sv  APB reset inside the core capture cycle
+// toe_apb_reset_tb.sv  presetn in the capture cycle and between clk edges
 // ----------------------------------------------------------------------------
 
 `timescale 1ns/1ps
@@ -372,6 +372,65 @@ module toe_apb_reset_tb;
   endtask
 
   // ==========================================================================
+  // Pulses between clk edges
+  // ==========================================================================
+
+  realtime last_edge;
+  int      pulses = 0;
+  int      pulse_misses = 0;
+
+  always @(posedge clk)
+    last_edge = $realtime;
+
+  // A presetn pulse offset ns after a clk edge and width ns long, after the
+  // given number of accesses since an APB reset. The last access clears
+  // UNEXPECTED_COUNT and three responses then count it to 3, so a repeat of
+  // that write after the pulse leaves it at 0. An odd count leaves the
+  // request toggle at 1, which the pulse clears.
+  task automatic pulse(real offset, real width, int accesses);
+    realtime start;
+
+    trial_failures = 0;
+    pulses++;
+
+    // APB reset and the accesses
+    presetn = 1'b0;
+    repeat (3) @(posedge pclk);
+    #4.1;
+    presetn = 1'b1;
+    wait_bridge();
+    for (int i = 2; i < accesses; i++)
+      expect_register(REG_SOURCE_ID, 0, "SOURCE_ID");
+    write_register(REG_UNEXPECTED_COUNT, 0);
+
+    repeat (3) unexpected_response();
+
+    // pulse
+    @(posedge clk);
+    start = $realtime;
+    #(offset);
+    presetn = 1'b0;
+    #(width);
+    presetn = 1'b1;
+    if (last_edge != start)
+      fail($sformatf("pulse of %0.3f ns at %0.3f ns crossed a clk edge", width, offset));
+
+    // nothing executed again
+    wait_bridge();
+    access(0, REG_UNEXPECTED_COUNT, 0);
+    if (slave_error || aborted)
+      fail("read of UNEXPECTED_COUNT gave PSLVERR");
+    else if (read_data !== 3)
+      fail($sformatf("pulse of %0.3f ns at %0.3f ns after %0d accesses: UNEXPECTED_COUNT reads %0d, expected 3",
+                     width, offset, accesses, read_data));
+
+    if (trial_failures != 0)
+      pulse_misses++;
+    $display("APB RESET %s pulse of %0.3f ns at %0.3f ns after %0d accesses: UNEXPECTED_COUNT %0d",
+             trial_failures == 0 ? "pass" : "fail", width, offset, accesses, read_data);
+  endtask
+
+  // ==========================================================================
   // Sweep
   // ==========================================================================
 
@@ -383,10 +442,32 @@ module toe_apb_reset_tb;
     for (int index = 0; index < TRIALS; index++)
       trial(index, period_ns * (real'(index) + 0.5) / real'(TRIALS));
 
+    // pulse offset and width in ns, accesses since the APB reset
+    pulse(3.4, 2.8, 3);
+    pulse(0.2, 0.5, 3);
+    pulse(0.2, 6.0, 3);
+    pulse(0.8, 1.0, 5);
+    pulse(1.0, 4.0, 3);
+    pulse(1.6, 2.0, 3);
+    pulse(2.0, 5.0, 3);
+    pulse(2.6, 0.5, 5);
+    pulse(3.4, 1.5, 3);
+    pulse(4.2, 2.5, 3);
+    pulse(4.8, 0.5, 3);
+    pulse(5.3, 1.5, 5);
+    pulse(6.0, 1.0, 3);
+    pulse(6.6, 0.5, 3);
+
+    // even counts leave the toggle at 0 and pass either way
+    pulse(3.4, 2.8, 2);
+    pulse(1.0, 4.0, 4);
+
     if (failures == 0)
-      $display("APB RESET PASS: %0d offsets of presetn in the capture cycle", TRIALS);
+      $display("APB RESET PASS: %0d offsets of presetn in the capture cycle, %0d pulses between clk edges",
+               TRIALS, pulses);
     else
-      $display("APB RESET FAIL: %0d failures over %0d offsets", failures, TRIALS);
+      $display("APB RESET FAIL: %0d failures over %0d offsets and %0d pulses, %0d pulses missed", failures,
+               TRIALS, pulses, pulse_misses);
     $finish;
   end
 
