@@ -30,7 +30,8 @@ The block has two clocks that are asynchronous to each other. Both resets are ac
 and may fall or rise at any time, with no timing relation to either clock. Each is
 released inside the block through a two-flop synchronizer in its own domain. The core
 reset is sampled by its synchronizer for its assertion too, so the core enters reset only
-at a ``clk`` edge (section 6.1). The APB reset clears the APB side at once (section 6.2).
+at a ``clk`` edge (section 6.1). The APB reset clears the APB side at once, and puts the
+core side of the APB handshake in reset for a pulse of any length (section 6.2).
 
 =============  =====  ======  =============================================================
 Port           Dir    Width   Function
@@ -532,10 +533,13 @@ is low and no access completes. ``apb_pready``, ``apb_pslverr`` and ``apb_prdata
 at once when ``presetn`` falls. The core keeps running and its registers keep their
 values.
 
-The core side of the APB handshake samples ``presetn`` through its own two-flop
-synchronizer in ``clk``, for its assertion as well as its release. It enters reset at the
-second rising edge of ``clk`` after ``presetn`` falls, or the third when ``presetn`` falls
-within the synchronizer's setup and hold window, and the registers that decide whether an
+The core side of the APB handshake samples the APB side's synchronized reset through its
+own two-flop synchronizer in ``clk``, for its assertion as well as its release. That
+reset falls with ``presetn`` and rises at the second ``pclk`` edge after ``presetn``
+rises, so it is low for at least one ``pclk`` period and no ``presetn`` pulse, however
+short, escapes the core side. The core side enters reset at the second rising edge of
+``clk`` after ``presetn`` falls, or the third when ``presetn`` falls within the
+synchronizer's setup and hold window, and the registers that decide whether an
 access is taken change only at ``clk`` edges. An access that the core side has taken at
 or before that edge is executed whole, and any other access is not executed. After the
 release the core side restarts from the request toggle without executing anything.

@@ -295,11 +295,15 @@ array, the order lists and the register file.
 ----------
 
 Three reset synchronizers are used: ``rst_n`` in ``clk`` (core reset), ``presetn`` in
-``pclk`` (APB side), and ``presetn`` in ``clk`` (core side of the APB handshake). The two
-in ``clk`` sample their input for its assertion as well as its release, so the core and
-the core side of the handshake enter reset only at a ``clk`` edge, the second after the
-input falls. The one in ``pclk`` asserts asynchronously. Each releases after two edges of
-its clock. ``test_mode`` bypasses them. The synchronized core reset then feeds one more
+``pclk`` (APB side), and the APB side's synchronized reset in ``clk`` (core side of the
+APB handshake). The two in ``clk`` sample their input for its assertion as well as its
+release, so the core and the core side of the handshake enter reset only at a ``clk``
+edge, the second after the input falls. The one in ``pclk`` asserts asynchronously. Each
+releases after two edges of its clock. The APB side's reset therefore stays low from the
+fall of ``presetn`` to the second ``pclk`` edge after its rise, at least one ``pclk``
+period, which spans two ``clk`` edges at any phase. The core side of the handshake
+samples that reset rather than ``presetn``, so it enters reset for every ``presetn``
+pulse, however short. ``test_mode`` bypasses them. The synchronized core reset then feeds one more
 synchronizer pair for each unit (``u_axi_reset_sync`` and the like), which asserts at
 once from it and releases two cycles later, so that every unit enters and leaves reset on
 the same edge. The pairs carry a keep attribute, because synthesis would otherwise merge
@@ -332,15 +336,18 @@ data are held in registers without reset, stable while the toggles cross.
   acknowledge toggle is set equal to the request. No new request is taken while
   ``reg_access`` or ``read_stage`` is high.
 * Bridge ready: the core side clears its ready flag while the core reset or its copy of
-  ``presetn`` is asserted. After both have ended it waits until the APB side has
+  the APB side's reset is asserted. After both have ended it waits until the APB side has
   reported, through a synchronized echo, that it has seen the flag low and refuses
   accesses. It then loads the last seen and acknowledge toggles from the synchronized
   request toggle, without executing anything, and sets the flag. The APB side accepts
   accesses only while its synchronized copy of the flag is set.
 
-Table 8-2 gives the reset of each part of the core side. The copy of ``presetn`` changes
-only at a ``clk`` edge, so the ready flag and the last seen toggle, which decide whether
-a request is taken, change only at edges. An access that has reached ``reg_access`` runs
+Table 8-2 gives the reset of each part of the core side. The copy of the APB side's
+reset changes only at a ``clk`` edge, so the ready flag and the last seen toggle, which
+decide whether a request is taken, change only at edges. An APB reset clears the request
+toggle through the toggle's own clear-to-output after the APB side's reset has fallen,
+so the cleared toggle reaches the request synchronizer's output no earlier than the edge
+at which the core side enters reset, and is never taken as a request. An access that has reached ``reg_access`` runs
 to its end through an APB reset and is executed whole. The core reset stops it, and
 resets ``toe_regs`` at the same time.
 
@@ -351,7 +358,7 @@ resets ``toe_regs`` at the same time.
    * - Core-side registers of the handshake
      - Reset by
    * - Ready flag, last seen toggle, acknowledge toggle, request synchronizer
-     - core reset or copy of ``presetn``
+     - core reset or copy of the APB side's reset
    * - ``reg_access``, ``read_stage``, copy of the address, direction and write data
      - core reset
    * - Group read registers, held read data and error
@@ -708,7 +715,11 @@ set, and checks that the core leaves reset at the first ``clk`` edge.
 The APB reset bench (``make apb-reset``) drops ``presetn`` at 30 points of the ``clk``
 cycle in which the core side captures a write, each from a fresh reset. It checks that
 the capture signal of ``toe_apb`` changes only at ``clk`` edges and that the write lands
-whole or not at all with no other register changed. It reads that internal signal, so it
+whole or not at all with no other register changed. It then applies 16 ``presetn``
+pulses of 0.5 to 6 ns that lie wholly between two rising edges of ``clk``, 14 after an
+odd number of accesses whose last is a write of 0 to ``UNEXPECTED_COUNT`` and 2 after an
+even number, with three unmatched responses counted in between, and checks that the
+count still reads 3, so that no access was executed again. It reads that internal signal, so it
 is a bench of its own and not a run of the top-level testbench.
 
 13.2 Workload figures
