@@ -299,10 +299,10 @@ structure of specification table 8-2, and no gate-level simulation with timing w
 4. Faults found after layout
 ============================
 
-Four faults of the release 1.2 RTL were found against the interface datasheet, the
-integration datasheet and the requirements, each with a legal input sequence. Table 4-1
-lists them with the fix and the test. Each test fails on the release 1.2 RTL and passes
-on the mended one. F-3 concerns a reset asserted inside the setup window of a register,
+Four faults of the release 1.2 RTL and one of the release 1.3 RTL were found against
+the interface datasheet, the integration datasheet and the requirements, each with a
+legal input sequence. Table 4-1 lists them with the fix and the test. Each test fails on
+the RTL of the release in which the fault was found and passes on the mended one. F-3 concerns a reset asserted inside the setup window of a register,
 which a zero-delay simulation cannot show, so its test checks that the signal that
 decides the capture changes only at ``clk`` edges.
 
@@ -338,7 +338,7 @@ decides the capture changes only at ``clk`` edges.
        that decide the capture at once, while the request copy and ``reg_access`` kept
        loading, so a mixed or repeated access could execute.
      - high
-     - The core side of the handshake samples ``presetn`` for its assertion too
+     - The core side of the handshake samples its reset for its assertion too
        (interface datasheet 6.2), so the capture changes only at ``clk`` edges.
      - ``make apb-reset`` (30 points of the capture cycle)
    * - F-4
@@ -349,3 +349,14 @@ decides the capture changes only at ``clk`` edges.
        ``clk``-domain output changes only at a ``clk`` edge (interface datasheet 6.1).
      - Bench run ``core_reset`` (``rst_n`` falling at four points of a cycle, the PHY,
        AXI and ``irq`` outputs changing only at ``clk`` edges)
+   * - F-5
+     - A ``presetn`` pulse wholly between two rising edges of ``clk``, after an odd
+       number of accesses, cleared the request toggle while the core side, which sampled
+       ``presetn``, never entered reset. The core side took the cleared toggle as a
+       request and executed the last access again (a clearing write of
+       ``UNEXPECTED_COUNT`` repeated, so three counted events were lost).
+     - high
+     - The core side samples the APB side's synchronized reset, which stays low for at
+       least one ``pclk`` period (interface datasheet 6.2).
+     - ``make apb-reset`` (16 pulses of 0.5 to 6 ns between ``clk`` edges, 14 after an
+       odd number of accesses)
