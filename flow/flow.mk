@@ -15,7 +15,7 @@ ORFS            = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                   FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(FLOW_THREADS) $(FLOW_ARGS)
 
 .PHONY: lib flow-sdc synth floorplan place check-cells check-floorplan early \
-        report-func layout-picture cts route finish eco1 eco density-fill fill-timing fill-timing-case handoff clock-report clock-stats clock-report-case \
+        report-func layout-picture cts route finish eco1 eco density-fill fill-bound fill-timing fill-timing-case handoff clock-report clock-stats clock-report-case \
         routed-picture
 
 # =============================================================================
@@ -94,11 +94,13 @@ ORFS_VARIANT  = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 ORFS_ECO      = $(call ORFS_VARIANT,eco)
 
 # $(1) the round's variant, $(2) its source variant, $(3) the source's results,
-# $(4) 1 in the last round, which adds the metal density fill.
+# $(4) 1 in the last round, which adds the metal density fill, $(5) the
+# variant whose extraction the round repairs on, if not the source.
 # The extraction run judges its check against the pending list, which may
 # fail it while the parasitics are written, so its files are checked instead.
 define eco_round
-	-signoff run $(SIGNOFF_CONFIG) -j $(FLOW_THREADS) -D variant=$(2) --only parasitics --out build/signoff/$(1)_parasitics
+	-signoff run $(SIGNOFF_CONFIG) -j $(FLOW_THREADS) -D variant=$(or $(5),$(2)) --only parasitics \
+	  --out build/signoff/$(1)_parasitics
 	test -s build/signoff/$(1)_parasitics/parasitics/slow_1p08V_125C.spef && \
 	  test -s build/signoff/$(1)_parasitics/parasitics/fast_1p32V_m40C.spef
 	mkdir -p $(FLOW_WORK)/results/ihp-sg13g2/toe/$(1)
@@ -113,8 +115,13 @@ endef
 eco1: finish
 	$(call eco_round,eco1,$(FLOW_VARIANT),$(FLOW_RESULTS))
 
+# The second round repairs on the filler bound of the first round's layout,
+# so that setup holds with the filler as grounded metal. With the plain
+# extraction it closed at +0.208 ns and lost 0.30 ns to the filler bound on
+# paths of weak hold buffers driving long nets.
 eco: eco1
-	$(call eco_round,eco,eco1,$(ECO1_RESULTS),1)
+	$(MAKE) --no-print-directory density-fill fill-bound FILL_OF=eco1
+	$(call eco_round,eco,eco1,$(ECO1_RESULTS),1,eco1-fill)
 	$(MAKE) --no-print-directory density-fill
 
 # =============================================================================
@@ -124,29 +131,28 @@ eco: eco1
 # filler is added to the streamed GDS alone (runs/density_fill.rst). It reads
 # the GDS that do-gds merged and writes 6_final.gds over its copy, so that a
 # second run starts from the same file. The filler keeps away from the clock
-# wires and from the nets of setup paths within FILL_CRITICAL_SLACK, found on
-# the sign-off command's extraction of the final database. That extraction
-# never sees the filler itself (fill-timing).
-DENSITY_REPORT      = $(FLOW_WORK)/reports/ihp-sg13g2/toe/eco/density_fill.rpt
-FILL_CRITICAL_SLACK = 0.5
-FILL_PARASITICS     = build/signoff/fill_parasitics
+# wires and from every net whose driver has setup slack within
+# FILL_CRITICAL_SLACK, found on the sign-off command's extraction of the final
+# database. That extraction never sees the filler itself (fill-timing).
+FILL_OF             ?= eco
+FILL_OF_RESULTS      = $(FLOW_WORK)/results/ihp-sg13g2/toe/$(FILL_OF)
+DENSITY_REPORT       = $(FLOW_WORK)/reports/ihp-sg13g2/toe/$(FILL_OF)/density_fill.rpt
+FILL_CRITICAL_SLACK  = 0.5
+FILL_PARASITICS      = build/signoff/$(FILL_OF)_fill_parasitics
 
 density-fill:
 	mkdir -p $(dir $(DENSITY_REPORT))
-	-signoff run $(SIGNOFF_CONFIG) -j $(FLOW_THREADS) -D variant=eco --only parasitics --out $(FILL_PARASITICS)
+	-signoff run $(SIGNOFF_CONFIG) -j $(FLOW_THREADS) -D variant=$(FILL_OF) --only parasitics --out $(FILL_PARASITICS)
 	test -s $(FILL_PARASITICS)/parasitics/slow_1p08V_125C.spef
-	$(ORFS_ECO) run RUN_SCRIPT=$(abspath flow/scripts/critical_nets.tcl) RUN_LOG_NAME_STEM=critical_nets \
+	$(call ORFS_VARIANT,$(FILL_OF)) run RUN_SCRIPT=$(abspath flow/scripts/critical_nets.tcl) RUN_LOG_NAME_STEM=critical_nets \
 	  REPORT_ODB=6_final.odb CORNERS=slow CRITICAL_SLACK=$(FILL_CRITICAL_SLACK) \
-	  CRITICAL_SPEF=$(abspath $(FILL_PARASITICS))/parasitics/slow_1p08V_125C.spef CRITICAL_OUT=$(ECO_RESULTS)/critical_nets.txt
-	KEEPOUT_ODB=$(ECO_RESULTS)/6_final.odb KEEPOUT_NETS=$(ECO_RESULTS)/critical_nets.txt \
-	  KEEPOUT_OUT=$(ECO_RESULTS)/keepout_shapes.txt openroad -python -no_init -no_splash -exit flow/scripts/keepout_shapes.py
-	$(DENSITY_FILL) || $(DENSITY_FILL) --critical-cover 0
-
-# Where a window can't reach its goal with the layers over and under the
-# critical wires kept clear, the filler is placed again without that cover.
-DENSITY_FILL = $(KLAYOUT_PYTHON) flow/scripts/density_fill.py --gds $(ECO_RESULTS)/6_1_merged.gds \
-               --out $(ECO_RESULTS)/6_final.gds --keepout-shapes $(ECO_RESULTS)/keepout_shapes.txt \
-               --jobs $(FLOW_THREADS) --report $(DENSITY_REPORT)
+	  CRITICAL_SPEF=$(abspath $(FILL_PARASITICS))/parasitics/slow_1p08V_125C.spef \
+	  CRITICAL_OUT=$(FILL_OF_RESULTS)/critical_nets.txt
+	KEEPOUT_ODB=$(FILL_OF_RESULTS)/6_final.odb KEEPOUT_NETS=$(FILL_OF_RESULTS)/critical_nets.txt \
+	  KEEPOUT_OUT=$(FILL_OF_RESULTS)/keepout_shapes.txt openroad -python -no_init -no_splash -exit flow/scripts/keepout_shapes.py
+	$(KLAYOUT_PYTHON) flow/scripts/density_fill.py --gds $(FILL_OF_RESULTS)/6_1_merged.gds \
+	  --out $(FILL_OF_RESULTS)/6_final.gds --keepout-shapes $(FILL_OF_RESULTS)/keepout_shapes.txt \
+	  --jobs $(FLOW_THREADS) --report $(DENSITY_REPORT)
 
 # =============================================================================
 # Timing of the filled layout
@@ -157,19 +163,26 @@ DENSITY_FILL = $(KLAYOUT_PYTHON) flow/scripts/density_fill.py --gds $(ECO_RESULT
 # the floating filler's coupling from above. The clock report reads both
 # extractions at every corner.
 FILL_VARIANT  = eco-fill
-FILL_RESULTS  = $(FLOW_WORK)/results/ihp-sg13g2/toe/$(FILL_VARIANT)
 FILL_SIGNOFF  = build/signoff/fill_timing
 PLAIN_SIGNOFF = build/signoff/full
 FILL_CLOCK    = $(CLOCK_REPORT) FLOW_VARIANT=eco REPORT_ODB=6_final.odb CLOCK_PARASITICS=spef
 FILL_SPEF     = slow=slow_1p08V_125C typ=typ_1p20V_25C fast=fast_1p32V_m40C
 
+# Copy of a variant's database with its GDS filler as VSS stripes
+FILL_BOUND_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/toe/$(FILL_OF)-fill
+
+fill-bound:
+	mkdir -p $(FILL_BOUND_RESULTS)
+	$(KLAYOUT_PYTHON) flow/scripts/fill_shapes.py --gds $(FILL_OF_RESULTS)/6_final.gds \
+	  --out $(FILL_BOUND_RESULTS)/fill_shapes.txt
+	GROUND_FILL_ODB=$(FILL_OF_RESULTS)/6_final.odb GROUND_FILL_SHAPES=$(FILL_BOUND_RESULTS)/fill_shapes.txt \
+	  GROUND_FILL_OUT=$(FILL_BOUND_RESULTS)/6_final.odb openroad -python -no_init -no_splash -exit flow/scripts/ground_fill.py
+	ln -sf $(FILL_OF_RESULTS)/6_final.gds $(FILL_BOUND_RESULTS)/6_final.gds
+
 fill-timing:
 	test -s $(PLAIN_SIGNOFF)/report.json
-	mkdir -p $(FILL_RESULTS) $(REPORT_WORK)
-	$(KLAYOUT_PYTHON) flow/scripts/fill_shapes.py --gds $(ECO_RESULTS)/6_final.gds --out $(FILL_RESULTS)/fill_shapes.txt
-	GROUND_FILL_ODB=$(ECO_RESULTS)/6_final.odb GROUND_FILL_SHAPES=$(FILL_RESULTS)/fill_shapes.txt \
-	  GROUND_FILL_OUT=$(FILL_RESULTS)/6_final.odb openroad -python -no_init -no_splash -exit flow/scripts/ground_fill.py
-	ln -sf $(ECO_RESULTS)/6_final.gds $(FILL_RESULTS)/6_final.gds
+	mkdir -p $(REPORT_WORK)
+	$(MAKE) --no-print-directory fill-bound FILL_OF=eco
 	-signoff run $(SIGNOFF_CONFIG) -j $(FLOW_THREADS) -D variant=$(FILL_VARIANT) --only parasitics,slack,clocks \
 	  --out $(FILL_SIGNOFF)
 	for pair in $(FILL_SPEF); do corner=$${pair%%=*}; name=$${pair#*=}; \

@@ -25,21 +25,40 @@ close $list_file
 set_propagated_clock [all_clocks]
 read_spef $spef
 
-# Nets of the three worst paths to every endpoint under the slack bound
+# Nets whose driver has setup slack under the bound
+# Every net of every path under the bound is taken, not only those of the
+# worst paths to each endpoint. An endpoint with many near-equal paths (a
+# wide compare) otherwise leaves most of its nets, and their hold buffers,
+# to filler at the minimum spacing.
 set bound $::env(CRITICAL_SLACK)
 set nets [dict create]
-set ends 0
-foreach path_end [find_timing_paths -path_delay max -slack_max $bound -group_path_count 1000000 \
-                    -endpoint_path_count 3] {
-  incr ends
-  foreach point [get_property $path_end points] {
-    # A port's own pin gives no net object here
-    set net [get_nets -quiet -of_objects [get_property $point pin]]
-    if {$net ne "" && $net ne "NULL"} { dict set nets [get_full_name $net] 1 }
-  }
+set drivers 0
+foreach pin [get_pins -hierarchical -filter "direction == output" *] {
+  set slack [get_property $pin slack_max]
+  if {$slack eq "" || $slack eq "INF" || $slack >= $bound} continue
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq "" || $net eq "NULL"} continue
+  incr drivers
+  dict set nets [get_full_name $net] 1
+}
+
+# Input ports, whose nets carry the port's name
+foreach port [get_ports -filter "direction == input" *] {
+  set slack [get_property $port slack_max]
+  if {$slack eq "" || $slack eq "INF" || $slack >= $bound} continue
+  set net [get_nets -quiet [get_full_name $port]]
+  if {$net eq "" || $net eq "NULL"} continue
+  if {![llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} continue
+  incr drivers
+  dict set nets [get_full_name $net] 1
+}
+
+if {![dict size $nets]} {
+  puts "CRITICAL NETS FAIL  no driver with setup slack under $bound ns"
+  exit 1
 }
 
 set out [open $::env(CRITICAL_OUT) w]
 puts $out [join [dict keys $nets] "\n"]
 close $out
-puts "critical nets: [dict size $nets] nets on $ends paths with setup slack under $bound ns"
+puts "critical nets: [dict size $nets] nets from $drivers drivers with setup slack under $bound ns"

@@ -52,10 +52,12 @@ LAYERS = {"Activ": 1, "Metal1": 8, "Metal2": 10, "Metal3": 30, "Metal4": 50, "Me
 # Metal filler keeps 0.42 um to other filler (MFil.b), as the kit's own filler
 # script does, and 0.42 um to drawn metal (MFil.c). It keeps --clock-space
 # from clock wires and --critical-space from the wires of setup paths near
-# the limit, and the layers above and below those wires stay clear
-# --clock-cover or --critical-cover beyond their edges. Of the rest, filler
-# FAR_SPACE from drawn metal, beyond the extractor's coupling range, is taken
-# first, and filler within --signal-space of drawn metal last. Activ filler
+# the limit, and the layers above and below clock wires stay clear
+# --clock-cover beyond their edges. Of the rest, filler FAR_SPACE from drawn
+# metal, beyond the extractor's coupling range, is taken first, then filler
+# within --signal-space of drawn metal, and last filler over or under a
+# critical wire within --critical-cover of its edges, which only tiles of
+# windows that can't reach their goal otherwise take. Activ filler
 # keeps 1.0 um to other Activ filler (AFil.b), wider than the 0.42 um to
 # drawn Activ (AFil.c1).
 FILL_SPACE          = 0.42
@@ -79,6 +81,10 @@ TILE_CAP            = 65.0
 # Rectangles of 5 um at most (MFil.a2, AFil.a) and 1 um at least (MFil.a1,
 # AFil.a1), largest first
 SIZES = [(5.0, 5.0), (5.0, 2.0), (2.0, 5.0), (2.0, 2.0), (1.0, 1.0)]
+
+# Ranks of a metal rectangle: 0 far from drawn metal, 1 within FAR_SPACE,
+# 2 within --signal-space, 3 over or under a critical wire
+LAST_RANK = 3
 
 # Tiles are filled one by one, each from the shapes around it
 TILE   = 100.0
@@ -205,16 +211,26 @@ def fill_rectangles(free, space, needed):
     return placed
 
 
-# Rectangles ranked by their distance to drawn metal, the furthest first
+# Rectangles ranked by their distance to drawn metal, the furthest first.
+# The first ring, if any, is the cover of the critical wires, whose
+# rectangles come after all others.
 def ranked(placed, rings):
     order = []
     rest = placed
+    if len(rings) == 3:
+        cover_rank = len(rings)
+        order_last = [(box.left, box.bottom, box.right, box.top, cover_rank)
+                      for box in (polygon.bbox() for polygon in placed.interacting(rings[0]).each())]
+        rest = placed.not_interacting(rings[0])
+        rings = rings[1:]
+    else:
+        order_last = []
     for ring, keep_out in enumerate(rings):
         outside = rest.not_interacting(keep_out)
         order += [(box.left, box.bottom, box.right, box.top, ring) for box in (polygon.bbox() for polygon in outside.each())]
         rest = rest.interacting(keep_out)
     order += [(box.left, box.bottom, box.right, box.top, len(rings)) for box in (polygon.bbox() for polygon in rest.each())]
-    return order
+    return order + order_last
 
 
 def fill_tile(index):
@@ -251,14 +267,19 @@ def fill_tile(index):
             blocked += shapes_in(around, layer, NOFILL) + shapes_in(around, *NOMETALFILL)
             blocked += macros.sized(um(MACRO_MARGIN))
             level = METALS.index(name)
+            covered_wires = db.Region()
             for kind, (space_to_wire, cover) in KEEPOUT.items():
                 blocked += (keepout_wires[kind][name] & db.Region(around)).sized(um(space_to_wire))
                 for neighbour in METALS[max(level - 1, 0):level + 2]:
                     if neighbour != name and cover > 0:
-                        blocked += (keepout_wires[kind][neighbour] & db.Region(around)).sized(um(cover))
+                        zone = (keepout_wires[kind][neighbour] & db.Region(around)).sized(um(cover))
+                        if kind == "critical":
+                            covered_wires += zone
+                        else:
+                            blocked += zone
             space = FILL_SPACE
             blocked += metal.sized(um(FILL_SPACE))
-            rings = [metal.sized(um(FAR_SPACE)), metal.sized(um(signal_space[name]))]
+            rings = [covered_wires, metal.sized(um(FAR_SPACE)), metal.sized(um(signal_space[name]))]
         area = db.Region(tile.enlarged(-um(space / 2), -um(space / 2)) & inside) - blocked
         material = (shapes_in(around, layer, DRAWING) + shapes_in(around, layer, FILLER)) & db.Region(tile)
         material.merge()
@@ -341,7 +362,7 @@ short = []
 for name in METALS:
     goal = (METAL_MIN + args.margin, METAL_WINDOW_MIN + args.window_margin)
     limit = [1] * len(candidates[name])
-    for ring in range(3):
+    for ring in range(LAST_RANK + 1):
         density, window_density = densities(name, TILE_CAP, [ring] * len(limit))
         log(f"{name} at the cap with filler of rank {ring} or lower: {density:.2f}%, "
             f"worst window {min(window_density):.2f}%")
@@ -359,12 +380,12 @@ for name in METALS:
             target += 0.5
             continue
         widened = [index for index, (tile, order, covered) in enumerate(candidates[name])
-                   if limit[index] < 2 and (density < goal[0] or any(window.overlaps(tile) for window in low))]
+                   if limit[index] < LAST_RANK and (density < goal[0] or any(window.overlaps(tile) for window in low))]
         if not widened:
             target += 0.5
             continue
         for index in widened:
-            limit[index] = 2
+            limit[index] += 1
         target = goal[0]
         exact = False
     else:
@@ -390,16 +411,17 @@ for name in LAYERS:
 # =============================================================================
 # The last three columns split the added area by its distance to drawn metal.
 lines = [f"{'layer':<8} {'target':>7} {'shapes':>8} {'added_um2':>10} {'density':>8} {'worst_window':>13} "
-         f"{'far_pct':>8} {'signal_pct':>11} {'minimum_pct':>12}"]
+         f"{'far_pct':>8} {'signal_pct':>11} {'minimum_pct':>12} {'cover_pct':>10}"]
 for name in LAYERS:
     added = sum(area_of(box) for box in shapes[name]) * dbu * dbu
-    rings = [sum(area_of(box) for box in shapes[name] if box[4] == ring) * dbu * dbu for ring in range(3)]
+    rings = [sum(area_of(box) for box in shapes[name] if box[4] == ring) * dbu * dbu for ring in range(LAST_RANK + 1)]
     shares = [f"{100.0 * area / added:.1f}" if added else "0.0" for area in rings]
     target = f"{targets[name]:.1f}%" if name in targets else "all"
-    density, window_density = densities(name, targets.get(name, 0.0), limits.get(name, [2] * len(tiles)), exact=True)
+    density, window_density = densities(name, targets.get(name, 0.0), limits.get(name, [LAST_RANK] * len(tiles)),
+                                        exact=True)
     worst = min(window_density)
     lines.append(f"{name:<8} {target:>7} {len(shapes[name]):>8} {added:>10.0f} {density:>7.2f}% {worst:>12.2f}% "
-                 f"{shares[0]:>8} {shares[1]:>11} {shares[2]:>12}")
+                 f"{shares[0]:>8} {shares[1]:>11} {shares[2]:>12} {shares[3]:>10}")
 print("\n".join(lines), flush=True)
 if args.report:
     with open(args.report, "w") as stream:
