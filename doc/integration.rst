@@ -55,16 +55,17 @@ toe_cells.rpt          Cells of every flow stage by master, with the excluded co
 Each timing abstract is written by OpenROAD ``write_timing_model`` in a session of its
 own, with only that corner's libraries and parasitics loaded. With several corners in
 one session the fast view takes the slow clock-to-output and hides hold misses at the
-chip. The abstracts are written from the functional constraints, in which every driving
-cell of section 7 except those of ``clk`` and ``pclk`` is replaced by the transition
-that it gives at its port at that corner (``set_input_transition``). A driving cell is
-counted by ``write_timing_model`` into every arc of its port, while the transition only
-sets the slew at which the arcs are taken. The clock ports keep their driving cells, so
-that every clock arc sees the pin's wire as flat timing does. The chip's timer adds the
-delay of its own clock driver into the pin capacitance of the view, and
-``flow/scripts/abstract_clock.tcl`` therefore takes that delay of ``sg13g2_buf_8`` out of
-every arc of the clock (56 ps for ``clk`` at slow). With ``test_mode`` and ``scan_en``
-held at 0, the abstracts carry no arc for ``test_mode``, ``scan_en`` and ``scan_in``.
+chip. The abstracts are written from the functional constraints with the driving cells
+of section 7, so that every arc sees the port's wire behind its driver as flat timing
+does. The chip's timer adds its own driver into the pin capacitance of the view, and
+``flow/scripts/abstract_drivers.tcl`` therefore takes that delay out of every arc of the
+port (147 ps of ``sg13g2_buf_8`` for ``clk`` at slow). A data input's driver comes out
+of its setup check late and of its hold check early, derated, because the chip derates
+the driver and not the check. The clock driver comes out nominal, which leaves 5% of
+its delay in every input check (7 ps at slow). The views of release 1.3 were written
+with a transition in place of each data input's driving cell, which counted the port's
+wire twice (section 9). With ``test_mode`` and ``scan_en`` held at 0, the abstracts
+carry no arc for ``test_mode``, ``scan_en`` and ``scan_in``.
 
 Each corner has a late view (``toe_<corner>.lib``) and an early view
 (``toe_<corner>_min.lib``). A Liberty timing group holds one clock-to-output arc per
@@ -442,22 +443,29 @@ cell, and this comparison guards the steps that write the views rather than the 
 of boundary.
 
 Table 9-2 gives the abstract minus flat slack of each port group (positive is
-optimistic), from ``make handoff`` and the abstract check of release 1.3 (``make
-signoff`` at 58756c6). Every difference over 1 ps is pessimistic. Every group is within
-14 ps except the setup of the PHY inputs at the slow corner (21 ps), which misses the
-check's tolerance of 20 ps. A chip timed with the abstract sees 21 ps less setup margin
-there than it has.
+optimistic) on the release 1.3 database (``make signoff`` at 58756c6), for the views of
+the release and for views written again from that database by the present flow
+(``runs/abstract_drivers.rst``). The release views miss the check's tolerance of 20 ps at
+the setup of the PHY inputs at the slow corner (21 ps), where a chip timed with them sees
+less setup margin than it has. The views written again are within 13 ps everywhere. Every
+difference over 1 ps is pessimistic, and the output groups did not change.
 
-======  =========  ==========  =========  ==========  =========  =========  =========
-Corner  Check      axi_in      phy_in     apb_in      axi_out    phy_out    apb_out
-======  =========  ==========  =========  ==========  =========  =========  =========
-slow    setup      -0.008      -0.021     -0.001      +0.000     +0.000     +0.000
-slow    hold       -0.006      -0.006     +0.000      -0.001     -0.000     -0.001
-typ     setup      -0.004      -0.014     -0.001      +0.000     +0.000     +0.000
-typ     hold       -0.003      -0.003     +0.000      -0.000     -0.000     -0.000
-fast    setup      -0.002      -0.011     -0.001      +0.000     +0.000     +0.000
-fast    hold       -0.002      -0.002     +0.000      -0.000     -0.000     -0.000
-======  =========  ==========  =========  ==========  =========  =========  =========
+======  =====  =======  =========  ==========  =========  ==========  =========  =========
+Corner  Check  Views    axi_in     phy_in      apb_in     axi_out     phy_out    apb_out
+======  =====  =======  =========  ==========  =========  ==========  =========  =========
+slow    setup  1.3      -0.008     -0.021      -0.001     +0.000      +0.000     +0.000
+slow    setup  again    -0.007     -0.013      -0.001     +0.000      +0.000     +0.000
+slow    hold   1.3      -0.006     -0.006      +0.000     -0.001      -0.000     -0.001
+slow    hold   again    -0.007     -0.007      -0.001     -0.001      -0.000     -0.001
+typ     setup  1.3      -0.004     -0.014      -0.001     +0.000      +0.000     +0.000
+typ     setup  again    -0.004     -0.008      -0.001     +0.000      +0.000     +0.000
+typ     hold   1.3      -0.003     -0.003      +0.000     -0.000      -0.000     -0.000
+typ     hold   again    -0.004     -0.004      -0.001     -0.000      -0.000     -0.000
+fast    setup  1.3      -0.002     -0.011      -0.001     +0.000      +0.000     +0.000
+fast    setup  again    -0.002     -0.005      -0.000     +0.000      +0.000     +0.000
+fast    hold   1.3      -0.002     -0.002      +0.000     -0.000      -0.000     -0.000
+fast    hold   again    -0.002     -0.003      -0.000     -0.000      -0.000     -0.000
+======  =====  =======  =========  ==========  =========  ==========  =========  =========
 
 Table 9-3 gives the same for ``irq`` and ``scan_out``, and the difference of the
 ``clk`` insertion at the boundary above (early and late edge). The ``pclk`` insertion

@@ -190,16 +190,18 @@ fill-timing:
 # whose extraction gives the SPEF of each corner. Each timing view is written
 # in a session of its own, with that corner's parasitics, because with
 # several corners loaded the fast view takes the slow clock-to-output. The
-# views are written in a variant of their own from the func constraints, each
-# driving cell replaced by the transition it gives at its port in that
-# corner: write_timing_model would count a driving cell into every arc of its
-# port. It also ignores set_timing_derate, so the block's derating is added
-# to the input checks afterwards. Its clock-to-output arcs come from the
-# latest paths only, so they are timed again on the parasitics, the latest
-# paths into the late view (toe_<corner>.lib) and the earliest into the early
-# view (toe_<corner>_min.lib). The clock ports keep their driving cells, whose
-# delay into the pin's capacitance is then taken out of every clock arc, as
-# the chip's timer adds its own driver there.
+# views are written in a variant of their own from the func constraints as
+# they stand, so that every arc times the port's wire behind its driving cell
+# as flat timing does. An input transition in place of the driving cell times
+# that wire from an ideal source, which made the slow view of phy_tx_ready
+# 14 ps pessimistic. write_timing_model ignores set_timing_derate, so the
+# block's derating is added to the input checks afterwards. Its
+# clock-to-output arcs come from the latest paths only, so they are timed
+# again on the parasitics, the latest paths into the late view
+# (toe_<corner>.lib) and the earliest into the early view
+# (toe_<corner>_min.lib). The chip's timer adds its own driver into each
+# pin's capacitance, so that delay is then taken out of every arc of the
+# port, a data driver's derated in the input checks and all others nominal.
 VIEWS_RESULTS  := $(FLOW_WORK)/results/ihp-sg13g2/toe/views
 HANDOFF        := $(FLOW_WORK)/handoff
 HANDOFF_SPEF   ?= $(abspath build/signoff/full/parasitics)
@@ -227,13 +229,10 @@ handoff:
 
 	# Timing abstract of each corner
 	cp $(ECO_RESULTS)/6_final.odb $(VIEWS_RESULTS)/
+	cp $(HANDOFF)/toe_func.sdc $(VIEWS_RESULTS)/6_final.sdc
 	for pair in $(HANDOFF_CORNERS); do \
 	  corner=$${pair%%:*}; spef=$(HANDOFF_SPEF)/$${pair#*:}.spef; \
 	  cp $$spef $(VIEWS_RESULTS)/6_final.spef && cp $$spef $(HANDOFF)/toe_$$corner.spef && \
-	  $(call ORFS_VARIANT,views) run RUN_SCRIPT=$(abspath flow/scripts/write_views_sdc.tcl) RUN_LOG_NAME_STEM=views_sdc_$$corner \
-	    CORNERS=$$corner HANDOFF_ODB=$(ECO_RESULTS)/6_final.odb HANDOFF_SPEF=$$spef \
-	    HANDOFF_SDC=$(HANDOFF)/toe_func.sdc VIEWS_SDC=$(VIEWS_RESULTS)/6_final.sdc && \
-	  ! grep '^set_driving_cell' $(VIEWS_RESULTS)/6_final.sdc | grep -v -q -E '\[get_ports \{p?clk\}\]$$' && \
 	  $(call ORFS_VARIANT,views) do-generate_abstract CORNERS=$$corner && \
 	  $(call ORFS_VARIANT,views) run RUN_SCRIPT=$(abspath flow/scripts/abstract_ocv.tcl) RUN_LOG_NAME_STEM=abstract_ocv_$$corner \
 	    CORNERS=$$corner OCV_ODB=$(ECO_RESULTS)/6_final.odb OCV_SPEF=$$spef OCV_SDC=$(VIEWS_RESULTS)/6_final.sdc \
@@ -242,12 +241,12 @@ handoff:
 	    CORNERS=$$corner OUTPUTS_ODB=$(ECO_RESULTS)/6_final.odb OUTPUTS_SPEF=$$spef OUTPUTS_SDC=$(VIEWS_RESULTS)/6_final.sdc \
 	    OUTPUTS_LIB_IN=$(VIEWS_RESULTS)/toe_$${corner}_ocv.lib OUTPUTS_LIB_OUT=$(VIEWS_RESULTS)/toe_$${corner}_late.lib \
 	    OUTPUTS_MIN_LIB_OUT=$(VIEWS_RESULTS)/toe_$${corner}_early.lib && \
-	  env CLOCK_LIBS="$$($(call ORFS_VARIANT,views) print-$$(echo $$corner | tr a-z A-Z)_LIB_FILES | sed -n 's/^[A-Z]*_LIB_FILES: //p')" \
-	    CLOCK_SDC=$(VIEWS_RESULTS)/6_final.sdc CLOCK_LATE_IN=$(VIEWS_RESULTS)/toe_$${corner}_late.lib \
-	    CLOCK_EARLY_IN=$(VIEWS_RESULTS)/toe_$${corner}_early.lib CLOCK_LATE_OUT=$(HANDOFF)/toe_$$corner.lib \
-	    CLOCK_EARLY_OUT=$(HANDOFF)/toe_$${corner}_min.lib sta -no_init -no_splash -exit flow/scripts/abstract_clock.tcl \
-	    > $(VIEWS_RESULTS)/abstract_clock_$$corner.log 2>&1; status=$$?; cat $(VIEWS_RESULTS)/abstract_clock_$$corner.log; \
-	  [ $$status -eq 0 ] && grep -q "^CLOCK written: .*_min.lib" $(VIEWS_RESULTS)/abstract_clock_$$corner.log || exit 1; \
+	  env DRIVERS_LIBS="$$($(call ORFS_VARIANT,views) print-$$(echo $$corner | tr a-z A-Z)_LIB_FILES | sed -n 's/^[A-Z]*_LIB_FILES: //p')" \
+	    DRIVERS_SDC=$(VIEWS_RESULTS)/6_final.sdc DRIVERS_LATE_IN=$(VIEWS_RESULTS)/toe_$${corner}_late.lib \
+	    DRIVERS_EARLY_IN=$(VIEWS_RESULTS)/toe_$${corner}_early.lib DRIVERS_LATE_OUT=$(HANDOFF)/toe_$$corner.lib \
+	    DRIVERS_EARLY_OUT=$(HANDOFF)/toe_$${corner}_min.lib sta -no_init -no_splash -exit flow/scripts/abstract_drivers.tcl \
+	    > $(VIEWS_RESULTS)/abstract_drivers_$$corner.log 2>&1; status=$$?; cat $(VIEWS_RESULTS)/abstract_drivers_$$corner.log; \
+	  [ $$status -eq 0 ] && grep -q "^DRIVERS written: .*_min.lib" $(VIEWS_RESULTS)/abstract_drivers_$$corner.log || exit 1; \
 	done
 
 	# Netlists, layout and the abstract with antenna areas

@@ -206,7 +206,9 @@ two own checks of its `make signoff` are open:
   that net was not among them (`runs/release_1_3.rst`, section 4),
 - the Liberty abstract check, where the abstract's setup slack of the PHY inputs at the
   slow corner is 21 ps less than flat timing, against a tolerance of 20 ps. The abstract
-  is pessimistic there.
+  is pessimistic there. Views written again from the release database by the present
+  flow, which keeps the port driving cells, pass the check within 13 ps
+  (`runs/abstract_drivers.rst`).
 
 Open in `signoff/pending`:
 - the cell count against the first estimate (53,278 in release 1.3 against about
