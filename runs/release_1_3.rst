@@ -213,8 +213,8 @@ reads 21 ps less than flat timing, against a tolerance of 20 ps::
 The abstract is pessimistic there, so a chip timed with it is not misled, but the
 check fails as it must. Every other group and corner is within 14 ps.
 
-Release 1.3 is therefore signed off by the command's verdict, with these two own checks
-open.
+Release 1.3 is therefore not signed off. The command's verdict is SIGNOFF PASS, but the
+two own checks failed, and both stand in ``signoff/pending`` with their figures.
 
 5. Worst endpoints
 ==================
