@@ -256,3 +256,21 @@ seed 2   29 of 30       19 of 20          ``!release_select[t]`` stuck at 1,
 
 Coverage on the same RTL is 99.9% of lines and 99.4% of branches. The survivors are
 those of sections 3 and 5. The bench is locked, so no check was added.
+
+8. Release 1.4 RTL
+==================
+
+The second draw was run on the RTL and bench of release 1.4 (``signoff run
+signoff/toe.toml --only mutants --seed 2`` at 3165456). It passed both bars with the
+two survivors of section 7, as the following table gives.
+
+=======  =============  ================  ==========================================
+Draw     All modules    Control logic     Survivors
+=======  =============  ================  ==========================================
+seed 2   29 of 30       19 of 20          ``!release_select[t]`` stuck at 1 in
+                                          ``allocated``, ``apb_psel`` stuck at 1 in
+                                          ``stranded``
+=======  =============  ================  ==========================================
+
+Both survivors change nothing at the ports under legal stimulus (table 5-1), so no
+test was added for them.
