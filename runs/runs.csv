@@ -51,3 +51,4 @@ newfill drc,2026-12-24,a5dfd4c toe_fill.toml --only drc on the fill s1.0 GDS,den
 nofill drc,2026-12-24,a5dfd4c toe_fill.toml --only drc on the 9fb8845 GDS without added filler,density deck (M2.j to M5.j and M2Fil.h to M4Fil.h fail),,,,,,,
 release 8844b54,2026-12-24,8844b54 (clean clone beside the checkout),make signoff (SIGNOFF PASS toe: 29 passed; density run open only TM2.c under its tool row; fill timing pass; make exit 0),0.194,0.000,0.053,0,0,882626,53629
 release 58756c6,2026-12-24,58756c6 (clean clone beside the checkout),make signoff (SIGNOFF PASS toe: 29 passed; density run open only TM2.c under its tool row; own checks final-abstract and final-fill-timing fail; make exit 1),0.208,0.000,0.043,0,0,884319,53278
+release 3165456,2026-12-25,3165456 (clean clone beside the checkout),make signoff (SIGNOFF PASS toe: 29 passed; density run open only TM2.c under its tool row; every own check passes; make exit 0),0.195,0.000,0.047,0,0,883471,53318

@@ -24,6 +24,21 @@ commit and was the signed-off block until release 1.2. At 260e68d the command wa
 receive lines (`runs/release_1_1.rst`, section 1). A commit that moves a recorded
 figure is followed by a run that records it.
 
+Release 1.4 is commit 3165456, the block handed to the chip. The core side of the APB
+handshake samples the APB side's synchronized reset instead of `presetn`, so that a
+`presetn` pulse between two `clk` edges can no longer make it execute the last access
+again (design review record table 4-1, F-5). The GDS filler keeps away from every net
+whose driver has setup slack under 0.5 ns, the second ECO round repairs on the
+extraction of the first round's layout with its filler grounded, and the timing
+abstracts keep the port driving cells. `make signoff THREADS=12 SIGNOFF_FLAGS=--record`
+in a clean clone of 3165456 beside the checkout (23:22 to 02:19 UTC, 177 minutes) ended
+with **SIGNOFF PASS toe: 29 passed** (not applicable: frozen, rebuilt, levels, faults,
+record), and the density run with SIGNOFF PARTIAL toe-fill, open on TM2.c alone under
+its `tool:` row. Every own check passed, including the filler timing (+0.117 ns of
+setup with the filler grounded) and the abstract check (within 13 ps), and `make`
+exited 0. The excluded-cell count is 0 at every stage. Release 1.4 is **signed off**
+(`runs/release_1_4.rst`).
+
 Release 1.3 is commit 58756c6. It mends four RTL faults of release 1.2. The posted-write
 floor is kept per queue, and an answered fence clears only its own queue. The pieces of
 one write block stay in one queue, so the block's payload slot is freed only after its
@@ -39,8 +54,7 @@ every stage. Two own checks failed, so `make` exited 1: the filler timing, where
 endpoint reads -0.095 ns of setup with every filler rectangle grounded, and the Liberty
 abstract check, where the abstract's PHY input setup at the slow corner is 21 ps more
 pessimistic than flat timing against a tolerance of 20 ps (`runs/release_1_3.rst`,
-section 4). Both misses stand in `signoff/pending`, so release 1.3 is **not signed
-off**. It is the block handed to the chip.
+section 4). Release 1.3 is therefore **not signed off**, and release 1.4 replaces it.
 
 Release 1.2 is commit 8844b54. It checks the block as release 1.0 did, with the kit's
 main and extra rules and LVS, and runs the kit's density deck on the same GDS in a
@@ -54,8 +68,8 @@ does. `make signoff THREADS=12 SIGNOFF_FLAGS=--record` in a clean clone of 8844b
 beside the checkout (04:00 to 06:48 UTC, 168 minutes) ended with **SIGNOFF PASS toe: 29
 passed** (not applicable: frozen, rebuilt, levels, faults, record), and the density run
 with SIGNOFF PARTIAL toe-fill, open on TM2.c alone under its `tool:` row. Every own
-check passed and `make` exited 0. Release 1.2 was the signed-off block until release
-1.3. With the filler as grounded metal, setup reads +0.114 ns and hold +0.071 ns, and the largest
+check passed and `make` exited 0. Release 1.2 was the last signed-off block before
+release 1.4. With the filler as grounded metal, setup reads +0.114 ns and hold +0.071 ns, and the largest
 `clk` insertion 2.695 ns against 2.7 (`runs/release_1_2.rst`).
 
 Release 1.1 is commit 9fb8845. It times the block with the Liberty files that the flow
@@ -83,8 +97,9 @@ by raising the clock power, so release 1.1 keeps the gating of release 1.0
 
 RTL freeze: commit b2cf451. After it the register read was registered in two stages
 (commits 916ed85 and df64c6c), with the reason from the sign-off report in each commit
-message, and four faults were mended for release 1.3 (commit 6a6b452), with a new layout
-run instead of an ECO.
+message, four faults were mended for release 1.3 (commit 6a6b452) and one for release
+1.4 (commit 0013e56), each with a new layout run instead of an ECO. No ECO or metal-change
+script of an earlier layout is therefore kept.
 
 ## Hand-off views
 
@@ -101,41 +116,41 @@ chip team's datasheet of the block.
 
 ## Targets and results
 
-"release 58756c6" is `make signoff THREADS=12 SIGNOFF_FLAGS=--record` in a fresh clone
-of 58756c6 beside the project checkout, with an empty `build/`, and "release 8844b54"
-the same at 8844b54. Timing is the sign-off command's, with its extracted parasitics and
+"release 3165456" is `make signoff THREADS=12 SIGNOFF_FLAGS=--record` in a fresh clone
+of 3165456 beside the project checkout, with an empty `build/`, and "release 58756c6"
+the same at 58756c6. Timing is the sign-off command's, with its extracted parasitics and
 5% OCV, on the kit's Liberty files (revision 0.1.4). The run records are
-`runs/release_1_3.rst`, sections 3 and 4, and `runs/release_1_2.rst`, sections 5 and 6.
+`runs/release_1_4.rst`, sections 4 and 5, and `runs/release_1_3.rst`, sections 3 and 4.
 
-| Target                                   | Limit              | Release 1.3 (58756c6)    | Release 1.2 (8844b54) | Run of 1.3 |
+| Target                                   | Limit              | Release 1.4 (3165456)    | Release 1.3 (58756c6) | Run of 1.4 |
 |------------------------------------------|--------------------|--------------------------|-----------------------|-----|
 | TX / RX throughput, sustained workload   | at least 1000 MB/s | 1041 / 1096 MB/s         | 1041 / 1096 MB/s      | bench `workload` |
 | Header interval                          | at most 2.0 cycles | 2.00                     | 2.00                  | bench `workload` |
 | First R beat after a response header     | at most 7 cycles, plus 1 for each doubleword of the NREAD region before the one that holds the burst's first byte | 7 (first byte in the region's first doubleword) | 7 | bench `model_cases` |
 | APB wait states (interface datasheet 2.4)| 5 to 6             | 5 in every access        | 5 in every access     | bench, every run |
-| Setup, every mode, slow corner           | 0 ns or better     | +0.208 ns (func)         | +0.194 ns (func)      | command |
-| Hold, every mode and corner              | 0 ns or better     | +0.043 ns (fast)         | +0.053 ns (fast)      | command |
-| Setup / hold with the filler grounded    | 0 ns or better     | **-0.095** / +0.048 ns (missed) | +0.114 / +0.071 ns | `final-fill-timing` |
+| Setup, every mode, slow corner           | 0 ns or better     | +0.195 ns (func)         | +0.208 ns (func)      | command |
+| Hold, every mode and corner              | 0 ns or better     | +0.047 ns (fast)         | +0.043 ns (fast)      | command |
+| Setup / hold with the filler grounded    | 0 ns or better     | +0.117 / +0.073 ns       | **-0.095** / +0.048 ns (missed) | `final-fill-timing` |
 | Slew, capacitance, fanout, port buffers  | within limits      | pass                     | pass                  | command |
-| Clock insertion / register skew, slow    | at most 2.7 / 0.6 ns | 2.483 / 0.515 ns (command: 0.517) | 2.643 / 0.327 ns | `final-clock` |
+| Clock insertion / register skew, slow    | at most 2.7 / 0.6 ns | 2.608 / 0.396 ns (command: 0.398); 2.680 / 0.411 ns with the filler grounded | 2.483 / 0.515 ns | `final-clock`, `final-fill-timing` |
 | Clock buffers added by the ECO           | none               | 0                        | 0                     | ECO log |
-| Hold buffers                             | under 8% of cell area | 1.86%                 | 1.84%                 | `final-hold-buffers` |
-| Outline / utilization at floorplan       | 3:2 / 52%          | 1.5053 / 52.72%          | 1.5035 / 52.67%       | `final-outline` |
-| Die area (goal)                          | at most 2,925,000 um2 | 2,914,056 um2         | 2,908,056 um2         | command |
+| Hold buffers                             | under 8% of cell area | 1.99%                 | 1.86%                 | `final-hold-buffers` |
+| Outline / utilization at floorplan       | 3:2 / 52%          | 1.5053 / 52.72%          | 1.5053 / 52.72%       | `final-outline` |
+| Die area (goal)                          | at most 2,925,000 um2 | 2,914,056 um2         | 2,914,056 um2         | command |
 | Excluded cells, synthesis to final       | 0                  | 0 at every stage and round| 0 at every stage and round | `final-cells` |
-| Scan shift through the eight chains      | no wrong bit       | pass, 3023 bits          | pass, 3018 bits       | `final-scan` |
+| Scan shift through the eight chains      | no wrong bit       | pass, 3023 bits          | pass, 3023 bits       | `final-scan` |
 | Four-state reset simulation              | no unknown control output | pass              | pass                  | `final-fourstate` |
-| APB capture at an APB reset              | changes only at `clk` edges | pass, 30 points | not run               | `make apb-reset` (CI) |
-| Static IR drop, worst rail               | at most 2%         | 0.168%                   | 0.102%                | command |
+| APB capture at an APB reset, short APB reset pulses | changes only at `clk` edges, no access repeated | pass, 30 points and 16 pulses | pass, 30 points (pulses not run) | `make apb-reset` (CI) |
+| Static IR drop, worst rail               | at most 2%         | 0.127%                   | 0.168%                | command |
 | DRC (main and extra rules) / LVS         | clean              | clean / clean            | clean / clean         | command |
-| Density deck, run on its own             | kit's rules        | open on TM2.c alone (tool row); Metal1 to Metal5 37.02 to 37.23%, Activ 37.32% | open on TM2.c alone (tool row) | `signoff-fill` |
+| Density deck, run on its own             | kit's rules        | open on TM2.c alone (tool row); Metal1 to Metal5 37.03 to 37.13%, Activ 37.32% | open on TM2.c alone (tool row) | `signoff-fill` |
 | LEF abstract against the database        | exact              | pass                     | pass                  | `final-lef` |
-| Liberty abstracts against flat timing    | 20 ps per port group | **21 ps** at slow PHY inputs (missed), others within 14 ps | within 13 ps | `final-abstract` |
-| Cells as placed                          | about 55,000 (corrected plan; first estimate about 31,000) | 53,278 | 53,629 | command |
-| Line and branch coverage                 | at least 90%       | 100% / 99.7%             | 99.9% / 99.4%         | command |
-| Mutants, all / control                   | locked bars        | 86.7% / 95% (90% at d2ccda7) | 90% / 95%         | command |
-| Power, sustained workload                | none (clock aim 20 mW) | 52.4 mW (14.2 mW clock) | 51.9 mW (14.0 mW clock) | command |
-| Registers behind a clock gate            | aim 75%            | 2,431, 33.0% (pending)   | 2,431, 33.2%          | `clock-stats` |
+| Liberty abstracts against flat timing    | 20 ps per port group | within 13 ps            | **21 ps** at slow PHY inputs (missed) | `final-abstract` |
+| Cells as placed                          | about 55,000 (corrected plan; first estimate about 31,000) | 53,318 | 53,278 | command |
+| Line and branch coverage                 | at least 90%       | 100% / 99.7%             | 100% / 99.7%          | command |
+| Mutants, all / control                   | locked bars        | 90% / 95% (second draw 96.7% / 95%) | 86.7% / 95%  | command |
+| Power, sustained workload                | none (clock aim 20 mW) | 52.6 mW (14.3 mW clock); light load 46.8 mW | 52.4 mW (14.2 mW clock) | command |
+| Registers behind a clock gate            | aim 75%            | 2,431, 33.0% (pending)   | 2,431, 33.0%          | `clock-stats` |
 
 The release 1.1 figures are in `runs/release_1_2.rst`, section 5, and the release 1.0
 figures in `runs/release_1_1.rst`, section 10.
@@ -147,7 +162,8 @@ CI (`.ci/run`) installs what it uses and runs
     make test
 
 which runs `signoff run signoff/toe.toml --only lock,design,bench`, the APB reset bench
-(`make apb-reset`, `presetn` falling at 30 points of the core's capture cycle), the reference-model
+(`make apb-reset`, `presetn` falling at 30 points of the core's capture cycle and 16
+short `presetn` pulses between `clk` edges), the reference-model
 tests (`python3 -m pytest -q tests/model`), the flow through detailed placement with its
 checks (unconstrained endpoints, constraints that match nothing, illegal macros,
 unconnected supplies), the excluded-cell count, the floorplan and scan check,
@@ -157,7 +173,7 @@ judgements of the density run and of the filler timing on recorded bad inputs.
 Other targets: `make model` runs the Murphi protocol models (outside CI), `make mutants`
 the mutant check, `make signoff` the full sign-off (from a clean checkout, about 110 to
 130 minutes on 8 threads with the machine to itself, 234 minutes for release 795128f
-beside other runs, and 154 to 170 minutes for releases 1.2 and 1.3 on 12 threads, density run included). `make layout-pictures` draws `runs/toe_layout.png` and
+beside other runs, and 154 to 177 minutes for releases 1.2 to 1.4 on 12 threads, density run included). `make layout-pictures` draws `runs/toe_layout.png` and
 `runs/toe_congestion.png`, and `make size-report` tabulates the final database by unit
 and cell class, and `make worst-endpoints` lists the ten worst setup and hold endpoints of
 the final database on the command's extraction. `make trace-path` lists the worst setup paths with their nets and the registers in
@@ -198,27 +214,17 @@ outline and LEF checks stand in.
 
 ## Status
 
-Release 1.3 (58756c6) is **not signed off**. The command gave SIGNOFF PASS toe: 29
-passed, but two own checks of its `make signoff` failed, and both stand in
-`signoff/pending` with their figures:
-- the filler timing bound, where `u_request.check_signature[8]` to `u_order.check_hold`
-  reads -0.095 ns of setup at the slow corner with every filler rectangle grounded,
-  because the filler's keep-out covered only the three worst paths to each endpoint and
-  that net was not among them (`runs/release_1_3.rst`, section 4),
-- the Liberty abstract check, where the abstract's setup slack of the PHY inputs at the
-  slow corner is 21 ps less than flat timing, against a tolerance of 20 ps. The abstract
-  is pessimistic there. Views written again from the release database by the present
-  flow, which keeps the port driving cells, pass the check within 13 ps
-  (`runs/abstract_drivers.rst`).
+Release 1.4 (3165456) is **signed off**: its `make signoff` gave SIGNOFF PASS toe: 29
+passed, every own check passed, and `make` exited 0 (`runs/release_1_4.rst`).
 
 Open in `signoff/pending`:
-- the cell count against the first estimate (53,278 in release 1.3 against about
+- the cell count against the first estimate (53,318 in release 1.4 against about
   31,000, with `PENDING_ENTRIES` at its lowest value; the plan is corrected to about
   55,000 cells in the specification, section 12.1),
 - the kit's global TopMetal2 density (TM2.c, 0% against 25%) in the density run
   (`signoff/toe_fill.toml`), which is not the block's sign-off. This is a `tool:` row:
   the deck can't be limited to the layers that a block draws, and the block's limits
-  and requirements leave TopMetal2 to the chip. It was tried again in release 1.3 and
+  and requirements leave TopMetal2 to the chip. It was tried again in release 1.4 and
   still fails. The own outline check (no TopMetal2 shape in the final database) and LEF
   check (no TopMetal2 pin or obstruction) stand in for it. Every other main, extra and
   density rule must pass in that run, and `make signoff` fails when one doesn't,
@@ -227,10 +233,17 @@ Open in `signoff/pending`:
   power (`runs/release_1_1.rst`, section 5).
 
 The metal filler is not in the extraction, so its coupling is bounded with the filler
-as grounded metal (`make fill-timing`) and not extracted as floating metal. The register
-skew at the slow corner grew from 0.327 ns in release 1.2 to 0.515 ns (limit 0.6 ns),
-and its cause was not traced. The second mutant draw (`--seed 2`) was not run on the
-RTL of release 1.3. The run records are `runs/release_1_3.rst`, `runs/release_1_2.rst`,
+as grounded metal (`make fill-timing`) and not extracted as floating metal. The second
+ECO round repairs on that bound. The largest `clk` insertion at the slow corner grew from
+2.483 ns in release 1.3 to 2.608 ns, and reads 2.680 ns with the filler grounded, 20 ps
+inside the limit of 2.7 ns. Its cause was not traced. The timing abstracts' setup arcs
+of `rst_n` and `presetn` are up to 1.91 ns optimistic at the slow corner, and the hold
+check of `axi_wstrb[1]` is 70 ps optimistic against flat timing of `toe.v`; neither is
+in a group of the abstract check (`runs/abstract_drivers.rst`, section 5). The ordering
+of the APB side's reset and the cleared request toggle at the core side's synchronizers
+rests on the toggle's clear-to-output, and no timing check bounds it. The run records
+are `runs/release_1_4.rst`, `runs/abstract_drivers.rst`, `runs/release_1_3.rst`,
+`runs/release_1_2.rst`,
 `runs/release_1_1.rst`, `runs/clock_tree.rst`, `runs/density_fill.rst`,
 `runs/make_signoff.rst`, `runs/rc_correlation.rst`, `runs/pdn_metal5.rst` and
 `runs/size_and_buffers.rst`, and `runs/runs.csv` is the table of runs.
