@@ -9,18 +9,17 @@ Stawell-TOE integration datasheet
 1. Overview
 ===========
 
-The block ``toe`` is handed to chip integration as release 1.3, a flat hard block in
+The block ``toe`` is handed to chip integration as release 1.4, a flat hard block in
 IHP SG13G2 closed at 137 MHz. Every view is written from the final database of the
 signed-off run, that of the second timing ECO round. The chip places the block as a
 macro, joins its supply from TopMetal2, drives its ports within the budgets of section 7
 and times it with the abstracts or with the netlist and its parasitics.
 
-Figures are measured on the release database, that of ``make signoff`` at 58756c6,
-unless a section names another run. The sign-off command gave that run SIGNOFF PASS,
-but the block is not signed off, because two own checks of that run failed: the abstract of the PHY inputs at the slow
-corner is 21 ps more pessimistic than flat timing (section 9), and one setup path misses
-with the filler bound (section 11). The kit's density deck, a chip-level check, was run on the same GDS apart from
-the sign-off and is open on the TopMetal2 minimum alone (section 11). Ports and
+Figures are measured on the release database, that of ``make signoff`` at 3165456,
+unless a section names another run. The block is signed off: the sign-off command gave
+that run SIGNOFF PASS, and every own check of the run passed. The kit's density deck, a
+chip-level check, was run on the same GDS apart from the sign-off and is open on the
+TopMetal2 minimum alone (section 11). Ports and
 registers are described in the Stawell-TOE interface datasheet, and the design in the
 Stawell-TOE specification.
 
@@ -59,12 +58,10 @@ chip. The abstracts are written from the functional constraints with the driving
 of section 7, so that every arc sees the port's wire behind its driver as flat timing
 does. The chip's timer adds its own driver into the pin capacitance of the view, and
 ``flow/scripts/abstract_drivers.tcl`` therefore takes that delay out of every arc of the
-port (147 ps of ``sg13g2_buf_8`` for ``clk`` at slow). A data input's driver comes out
+port (130 ps of ``sg13g2_buf_8`` for ``clk`` at slow). A data input's driver comes out
 of its setup check late and of its hold check early, derated, because the chip derates
 the driver and not the check. The clock driver comes out nominal, which leaves 5% of
-its delay in every input check (7 ps at slow). The views of release 1.3 were written
-with a transition in place of each data input's driving cell, which counted the port's
-wire twice (section 9). With ``test_mode`` and ``scan_en`` held at 0, the abstracts
+its delay in every input check (7 ps at slow). With ``test_mode`` and ``scan_en`` held at 0, the abstracts
 carry no arc for ``test_mode``, ``scan_en`` and ``scan_in``.
 
 Each corner has a late view (``toe_<corner>.lib``) and an early view
@@ -248,17 +245,17 @@ may pass on TopMetal1 over the block.
 
 The specification allows a static drop of at most 2% on VDD and on VSS. The sign-off
 command measures the block's own drop with ideal supplies on its TopMetal1 pins, under
-the power of the sustained workload (52.4 mW). Table 4-2 gives the figures of release
-1.3 (``make signoff`` at 58756c6). The chip's own drop from its supply to the block's
+the power of the sustained workload (52.6 mW). Table 4-2 gives the figures of release
+1.4 (``make signoff`` at 3165456). The chip's own drop from its supply to the block's
 pins comes on top and must stay within the rest of the 2%, about 1.9%.
 
 =======================================  ===================  ===================
 Item                                     VDD                  VSS
 =======================================  ===================  ===================
 Limit of the specification               2% (24 mV)           2% (24 mV)
-Measured static drop inside the block    0.168% (2.01 mV)     0.065% (0.78 mV)
-Worst point                              a buffer,            a clock delay buffer,
-                                         (828.4, 786.7) um    (827.0, 389.6) um
+Measured static drop inside the block    0.127% (1.52 mV)     0.065% (0.78 mV)
+Worst point                              a clock delay buffer, a hold buffer,
+                                         (827.0, 386.0) um    (646.0, 956.0) um
 =======================================  ===================  ===================
 
 5. Clocks
@@ -270,13 +267,13 @@ must be driven by a chip clock buffer of the strength of ``sg13g2_buf_8``, which
 abstracts assume. The timing abstracts state each clock's insertion as its earliest and
 latest arrival at a register or macro clock pin, from the block pin and without
 derating. It is the flat insertion behind ``sg13g2_buf_8`` less that buffer's delay into
-the pin capacitance of the view (0.0928 pF for ``clk`` at slow), as section 2 describes.
+the pin capacitance of the view (0.216 pF for ``clk`` at slow), as section 2 describes.
 The chip must balance its clock tree to its own buffer's delay into the pin plus the
 view's clock tree path. With a buffer of the stated strength that sum is the flat
 insertion. A different buffer changes it by the difference between its delay into the
-lumped pin capacitance and into the pin's 0.0755 pF of wire up to the first clock buffer,
+lumped pin capacitance and into the pin's distributed wire up to the first clock buffer,
 which is not known from the views. Table 5-1 gives the insertion and the register skew of
-``clk`` in release 1.3 (``make signoff`` at 58756c6), from the abstract check and the
+``clk`` in release 1.4 (``make signoff`` at 3165456), from the abstract check and the
 own clock report on the command's SPEF of each corner, without derating and behind the
 ``sg13g2_buf_8`` of the constraints. The minimum is the earliest clock pin, the maximum
 the latest (the table macro's ``A_CLK`` at every corner), and the skew is taken over
@@ -286,13 +283,14 @@ grounded metal (section 11).
 ======  ===================  ==================  ===============  ==================  ===============
 Corner  Insertion min (ns)   Insertion max (ns)  Skew (ns)        Max, filler (ns)    Skew, filler
 ======  ===================  ==================  ===============  ==================  ===============
-slow    1.663                2.483               0.515            2.554               0.545
-typ     1.053                1.572               0.322            1.615               0.340
-fast    0.712                1.073               0.214            1.101               0.225
+slow    1.666                2.608               0.396            2.680               0.411
+typ     1.050                1.652               0.241            1.695               0.251
+fast    0.709                1.133               0.160            1.159               0.167
 ======  ===================  ==================  ===============  ==================  ===============
 
 The specification allows at most 2.7 ns of ``clk`` insertion and 0.6 ns of skew. The
-chip's clock tree must allow for the insertion that the abstracts give.
+largest insertion at slow is 92 ps inside that limit, and 20 ps with the filler bound.
+The chip's clock tree must allow for the insertion that the abstracts give.
 
 6. Resets and link start
 ========================
@@ -317,14 +315,17 @@ u_sched_reset_sync        clk       core reset   at once     scheduler and PHY t
 u_response_reset_sync     clk       core reset   at once     response matching
 u_regs_reset_sync         clk       core reset   at once     register file
 u_apb_reset_sync          pclk      presetn      at once     APB side of the handshake
-u_handshake_reset_sync    clk       presetn      sampled     core side of the APB handshake
+u_handshake_reset_sync    clk       APB reset    sampled     core side of the APB handshake
 ========================  ========  ===========  ==========  ===================================
 
 The core enters reset just after the second rising edge of ``clk`` after ``rst_n`` falls,
 or the third when ``rst_n`` falls within the synchronizer's setup and hold window, and
 its outputs change only at ``clk`` edges. The chip must therefore keep ``clk`` running
 while ``rst_n`` is low and hold ``rst_n`` low for at least three rising edges of ``clk``,
-because a shorter pulse may be ignored. The core reset reaches every unit through its own
+because a shorter pulse may be ignored. ``u_handshake_reset_sync`` samples the output of
+``u_apb_reset_sync``, which stays low from the fall of ``presetn`` to the second ``pclk``
+edge after its rise. ``presetn`` therefore has no minimum low time: a pulse of any length
+puts the core side of the APB handshake in reset. The core reset reaches every unit through its own
 synchronizer, so all units enter reset after the same edge and leave reset on the same
 ``clk`` edge, two cycles after the core synchronizer releases. ``test_mode`` bypasses
 every synchronizer and drives the resets straight from the pins.
@@ -386,7 +387,7 @@ to 7.299 ns.
 ============
 
 Eight chains are stitched in layout. Table 8-1 gives their lengths as traced on the
-final netlist by the scan check of release 1.3, which shifted 3,023 bits through them
+final netlist by the scan check of release 1.4, which shifted 3,023 bits through them
 without an error.
 
 =======  =====  ======  ================
@@ -443,29 +444,21 @@ cell, and this comparison guards the steps that write the views rather than the 
 of boundary.
 
 Table 9-2 gives the abstract minus flat slack of each port group (positive is
-optimistic) on the release 1.3 database (``make signoff`` at 58756c6), for the views of
-the release and for views written again from that database by the present flow
-(``runs/abstract_drivers.rst``). The release views miss the check's tolerance of 20 ps at
-the setup of the PHY inputs at the slow corner (21 ps), where a chip timed with them sees
-less setup margin than it has. The views written again are within 13 ps everywhere. Every
-difference over 1 ps is pessimistic, and the output groups did not change.
+optimistic) in release 1.4 (``make signoff`` at 3165456). Every group is within 13 ps.
+Every difference over 3 ps is pessimistic, the largest being the setup of the PHY inputs
+at the slow corner, where 7 ps of the clock driver's derating stay in the input checks
+(section 2).
 
-======  =====  =======  =========  ==========  =========  ==========  =========  =========
-Corner  Check  Views    axi_in     phy_in      apb_in     axi_out     phy_out    apb_out
-======  =====  =======  =========  ==========  =========  ==========  =========  =========
-slow    setup  1.3      -0.008     -0.021      -0.001     +0.000      +0.000     +0.000
-slow    setup  again    -0.007     -0.013      -0.001     +0.000      +0.000     +0.000
-slow    hold   1.3      -0.006     -0.006      +0.000     -0.001      -0.000     -0.001
-slow    hold   again    -0.007     -0.007      -0.001     -0.001      -0.000     -0.001
-typ     setup  1.3      -0.004     -0.014      -0.001     +0.000      +0.000     +0.000
-typ     setup  again    -0.004     -0.008      -0.001     +0.000      +0.000     +0.000
-typ     hold   1.3      -0.003     -0.003      +0.000     -0.000      -0.000     -0.000
-typ     hold   again    -0.004     -0.004      -0.001     -0.000      -0.000     -0.000
-fast    setup  1.3      -0.002     -0.011      -0.001     +0.000      +0.000     +0.000
-fast    setup  again    -0.002     -0.005      -0.000     +0.000      +0.000     +0.000
-fast    hold   1.3      -0.002     -0.002      +0.000     -0.000      -0.000     -0.000
-fast    hold   again    -0.002     -0.003      -0.000     -0.000      -0.000     -0.000
-======  =====  =======  =========  ==========  =========  ==========  =========  =========
+======  =========  ==========  =========  ==========  =========  =========  =========
+Corner  Check      axi_in      phy_in     apb_in      axi_out    phy_out    apb_out
+======  =========  ==========  =========  ==========  =========  =========  =========
+slow    setup      -0.006      -0.013     -0.002      +0.001     +0.001     +0.000
+slow    hold       -0.007      -0.007     -0.002      -0.001     -0.001     -0.001
+typ     setup      -0.004      -0.009     -0.001      +0.000     +0.001     +0.000
+typ     hold       -0.004      -0.004     -0.001      -0.000     -0.001     -0.001
+fast    setup      -0.002      -0.005     -0.001      +0.000     +0.000     +0.000
+fast    hold       -0.002      -0.002     -0.001      -0.000     -0.000     -0.000
+======  =========  ==========  =========  ==========  =========  =========  =========
 
 Table 9-3 gives the same for ``irq`` and ``scan_out``, and the difference of the
 ``clk`` insertion at the boundary above (early and late edge). The ``pclk`` insertion
@@ -474,9 +467,9 @@ agrees to within 1 ps at every corner.
 ======  ===========  ===========  ===============  ===============  ===============
 Corner  irq setup    irq hold     scan_out setup   scan_out hold    clk insertion
 ======  ===========  ===========  ===============  ===============  ===============
-slow    -0.004       -0.001       +0.000           -0.000           +0.000, +0.000
-typ     -0.002       -0.001       +0.000           -0.000           +0.000, +0.000
-fast    -0.002       -0.001       +0.000           -0.000           +0.000, +0.000
+slow    +0.003       -0.002       +0.000           -0.000           +0.000, -0.000
+typ     +0.001       -0.001       +0.000           -0.001           -0.000, -0.000
+fast    +0.001       -0.001       +0.000           -0.001           -0.000, +0.000
 ======  ===========  ===========  ===============  ===============  ===============
 
 10. Restricted cell list
@@ -528,9 +521,12 @@ The GDS holds filler cells in every row, decap cells in place of filler cells th
 not beside a logic cell, database fill on TopMetal1 (the platform's rules, 17,115
 shapes), and filler on Activ and Metal1 to Metal5 that ``make density-fill`` adds to
 the streamed GDS alone. The metal filler keeps 1.5 um from clock wires and 1.0 um from
-the wires of setup paths within 0.5 ns of the limit, and the layers over and under both
-stay clear for 0.5 um beyond their edges. Elsewhere it keeps the kit's 0.42 um, and
-rectangles 3 um or more from other metal are used first. Each metal layer is filled to
+every net whose driver has setup slack within 0.5 ns of the limit (2,917 nets). The
+layers over and under clock wires stay clear for 0.5 um beyond their edges, and those
+over and under the critical nets take filler there only in windows that can't reach
+their density otherwise (1.9% of the Metal2 filler and 2.0% of the Metal3 filler).
+Elsewhere it keeps the kit's 0.42 um, and rectangles 3 um or more from other metal are
+used first. Each metal layer is filled to
 37% and each 800 um window to at least 25.5%, against the kit's 35% and 25%. Nothing is
 drawn on TopMetal2, so the kit's density deck, run on the block's GDS, is open on its
 TopMetal2 minimum (TM2.c) alone, which the chip's TopMetal2 grid and fill must meet.
@@ -539,37 +535,34 @@ The extraction that gives the SPEF and the timing abstracts reads no fill shape,
 neither includes the filler's coupling. The filler's effect was bounded by timing a
 copy of the final database in which every filler rectangle, TopMetal1 fill included,
 is a grounded VSS shape, with the sign-off command's extraction and timing. Grounded
-filler couples more than the floating filler of the chip. Table 11-1 gives the result
-of release 1.3 (own check ``final-fill-timing`` of ``make signoff`` at 58756c6).
+filler couples more than the floating filler of the chip. The second timing ECO round
+repairs setup on that bound, extracted from the first round's layout with its filler.
+Table 11-1 gives the result of release 1.4 (own check ``final-fill-timing`` of ``make
+signoff`` at 3165456).
 
 =================================  ==============  ==============  ==============
 Figure                             Views (ns)      Filler (ns)     Change (ns)
 =================================  ==============  ==============  ==============
-Setup, func, slow                  +0.208          -0.095          -0.303
-Setup, func, typical               +1.902          +1.853          -0.048
-Hold, func, fast                   +0.043          +0.048          +0.005
-Hold, func, slow                   +0.228          +0.226          -0.002
-``clk`` insertion max, slow        2.483           2.554           +0.071
-``clk`` register skew, slow        0.515           0.545           +0.030
-``clk`` insertion max, fast        1.073           1.101           +0.028
+Setup, func, slow                  +0.195          +0.117          -0.077
+Setup, func, typical               +1.850          +1.818          -0.032
+Hold, func, fast                   +0.047          +0.073          +0.026
+Hold, func, slow                   +0.266          +0.259          -0.007
+``clk`` insertion max, slow        2.608           2.680           +0.072
+``clk`` register skew, slow        0.396           0.411           +0.015
+``clk`` insertion max, fast        1.133           1.159           +0.026
 =================================  ==============  ==============  ==============
 
-With the filler bound, one register path misses setup at the slow corner by 0.095 ns
-(``u_request.check_signature[8]`` to ``u_order.check_hold``). The filler's keep-out
-covered the nets of the three worst setup paths to each endpoint, and this path's first
-net was not among them, so it has filler at the kit's 0.42 um. Every other endpoint
-meets setup with the filler bound. For the chip, the views are optimistic by at most the
-change of the table. A chip that times the block with the abstracts or the SPEF should
-allow 0.30 ns of setup inside the block's register paths at the slow corner, which that
-one path does not keep under the grounded bound, and up to 0.071 ns more ``clk``
-insertion at the slow corner when it balances its tree to the block. Hold inside the
-block improves with the filler. The port paths lose at most the insertion change on
-their clock side.
+Every endpoint meets setup and hold with the filler bound. For the chip, the views are
+optimistic by at most the change of the table. A chip that times the block with the
+abstracts or the SPEF should allow 0.08 ns of setup inside the block's register paths at
+the slow corner, and up to 0.072 ns more ``clk`` insertion at the slow corner when it
+balances its tree to the block. Hold inside the block improves with the filler at the
+fast corner. The port paths lose at most the insertion change on their clock side.
 
 12. Not checked and open
 ========================
 
-The following are not checked by the project, or stay open at release 1.3.
+The following are not checked by the project, or stay open at release 1.4.
 
 * The clock arcs of the views are exact only for a clock driver of the strength of
   ``sg13g2_buf_8``. The error for another driver, or for a chip wire ahead of the pin,
@@ -580,17 +573,18 @@ The following are not checked by the project, or stay open at release 1.3.
   and diffusion areas but not its own wiring up to the pin.
 * The filler's coupling is bounded by grounded metal (section 11), not extracted as
   floating metal.
-* One register path misses setup by 0.095 ns at the slow corner with the filler bound
-  (section 11). The own check ``final-fill-timing`` failed on it.
-* The timing abstract of the PHY inputs at the slow corner is 21 ps pessimistic against
-  flat timing, over the own check's tolerance of 20 ps (section 9).
-* The register skew of ``clk`` at the slow corner is 0.515 ns (0.545 ns with the filler
-  bound), against 0.327 ns in release 1.2 and the limit of 0.6 ns. Its growth was not
-  traced.
+* The largest ``clk`` insertion at the slow corner is 2.608 ns (2.680 ns with the
+  filler bound), against 2.483 ns in release 1.3 and the limit of 2.7 ns. Its growth
+  was not traced.
+* The abstracts' setup arcs of ``rst_n`` and ``presetn`` are up to 1.91 ns optimistic at
+  the slow corner, and the hold check of ``axi_wstrb[1]`` is 70 ps optimistic against
+  flat timing of ``toe.v``. Neither is in a port group of the abstract check
+  (``runs/abstract_drivers.rst``, section 5). The chip should time those inputs with the
+  netlist and its SPEF.
 * The kit's TopMetal2 density rule (TM2.c) is open in the block's density run at 0%,
   under a ``tool:`` row of the pending list, because TopMetal2 is the chip's.
 * The chip's LVS against ``toe_pwr.v`` and the block's GDS in the chip, and a DRC of the
   block in the chip context, are left to the chip.
-* The cell count is 53,278 against the first estimate of about 31,000. The planned size
+* The cell count is 53,318 against the first estimate of about 31,000. The planned size
   is corrected to about 55,000 in the specification (section 12.1), and the row stays in
   the pending list against the first estimate.

@@ -163,20 +163,22 @@ Space between filler                    0.42 um         MFil.b, the kit's minimu
 Space to clock wires                    1.5 um          14 to 21% of a lone wire
 Clear over and under clock wires        0.5 um          plate coupling, 25 to 47% of a lone wire
 Space to critical wires                 1.0 um          31 to 42% of a lone wire, kept for density
-Clear over and under critical wires     0.5 um          as for clock wires
-Critical nets                           setup slack     the worst three paths to each endpoint,
-                                        under 0.5 ns    on the command's extraction
+Clear over and under critical wires     0.5 um          as for clock wires, waived last where a
+                                                        window can't reach its goal
+Critical nets                           setup slack     every net whose driver has it, on the
+                                        under 0.5 ns    command's extraction
 Order of use                            3 um, 1.0 um,   least coupling first
-                                        0.42 um
+                                        0.42 um, over
+                                        critical wires
 Layer target                            37%             kit's 35% and 2 points
 Window target                           25.5%           kit's 25% and 0.5 points
 Tile cap                                65%             under the kit's window maximum of 75%
 Macros                                  1.2 um clear    as before, not filled
 ======================================= =============== ==========================================
 
-Each layer takes the lowest tile target that brings it to 37% and every window to 25.5%, first with rectangles of the first two ranks only. Only the tiles of windows that can't reach their goal that way take the closest rank too. The window margin is small because the Metal2 window beside the SRAM column reaches only 25.74% with every rectangle that the rules allow. Where even that is short, ``make density-fill`` places the filler again without the clear zones over and under the critical wires, which gave that window 26.11%.
+Each layer takes the lowest tile target that brings it to 37% and every window to 25.5%, first with rectangles of the first two ranks only. Only the tiles of windows that can't reach their goal that way take the next rank, 0.42 um from other wires, and then the last, over and under critical wires. The window margin is small because the Metal2 window beside the SRAM column reaches only about 25.8% with every rectangle that the rules allow. In release 1.4 the last rank gave 1.9% of the Metal2 filler and 2.0% of the Metal3 filler, and none on the other layers (``runs/release_1_4.rst``, section 3).
 
-``make density-fill`` first runs the command's extraction on the final database, finds the critical nets there (``flow/scripts/critical_nets.tcl``) and writes the clock and critical wires (``flow/scripts/keepout_shapes.py``). On the release 1.1 database these were 1,507 clock nets with 222,318 um of wire and 1,308 critical nets with 74,624 um.
+``make density-fill`` first runs the command's extraction on the final database, finds the critical nets there (``flow/scripts/critical_nets.tcl``) and writes the clock and critical wires (``flow/scripts/keepout_shapes.py``). On the release 1.1 database these were 1,507 clock nets with 222,318 um of wire and 1,308 critical nets with 74,624 um, then taken from the three worst paths to each endpoint. The critical nets are now every net whose driver has setup slack under 0.5 ns, 2,917 in release 1.4.
 
 6.5 Effect on timing
 --------------------
