@@ -116,9 +116,9 @@ eco1: finish
 	$(call eco_round,eco1,$(FLOW_VARIANT),$(FLOW_RESULTS))
 
 # The second round repairs on the filler bound of the first round's layout,
-# so that setup holds with the filler as grounded metal. With the plain
-# extraction it closed at +0.208 ns and lost 0.30 ns to the filler bound on
-# paths of weak hold buffers driving long nets.
+# so that setup holds with the filler as grounded metal. Paths of weak hold
+# buffers on long nets lose up to 0.2 ns to that bound even when every net
+# is kept clear, more than the plain repair's margin leaves.
 eco: eco1
 	$(MAKE) --no-print-directory density-fill fill-bound FILL_OF=eco1
 	$(call eco_round,eco,eco1,$(ECO1_RESULTS),1,eco1-fill)

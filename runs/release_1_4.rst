@@ -83,7 +83,7 @@ results in the following table.
 Figure (slow corner)                Release 1.3   Keep-out      Keep-out and
                                                                 ECO on bound
 ==================================  ============  ============  ============
-critical nets                       1,031         2,268         2,268
+critical nets, final fill           1,031         2,268         2,131
 setup, plain extraction             +0.208 ns     +0.208 ns     +0.229 ns
 setup, filler grounded              -0.095 ns     +0.033 ns     +0.176 ns
 hold (fast), filler grounded        +0.048 ns     +0.049 ns     +0.046 ns
